@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second review of the plan followed. Each finding below held for the plan as
+reviewed, and the design was changed as stated. R1 to R12 come from the
+first review and S1 to S4 from the second. The rules that the fixes
+introduced are specified in :doc:`the design plan <plan>` and
+:doc:`the interface specification <interface>`, and the models that check
+ordering and replay are described with
+:doc:`the protocol models <protocol_models>`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two loads of one missing line are granted on consecutive edges. The
+       second reads the tags before the first's allocation is written,
+       misses as well and installs the line in a second way. A load right
+       after its own lane's store hit likewise reads the line before the
+       invalidation lands and returns the old bytes.
+     - serious
+     - A tag write takes the port at the edge after its decision. The slot
+       that would read the tags at that edge stays empty, and a request one
+       cycle behind to the same set is replayed.
+     - test ``races``, pipeline model (planned)
+   * - R2
+     - A load reads its sector as invalid just before that sector's beat
+       is written and the beat looks for waiters before the load's entry
+       exists. The load never returns, its entry never retires and a
+       shootdown that marks it is never acknowledged. The same window lets
+       a fill set line valid again after a store hit.
+     - serious
+     - A fill beat is never issued in the cycle after a request to its set,
+       so the request decides first and is answered from the fill buffer.
+       The primary entry keeps a mask of arrived sectors for the tag write.
+     - test ``races`` (a beat lined up with a lookup of its sector),
+       pipeline model (planned)
+   * - R3
+     - Two loads of one lane wait on sector 0. The return register carries
+       one id a cycle, so the second load needs the beat after it has gone,
+       and after a store hit the data is held nowhere else.
+     - serious
+     - A one-entry fill buffer holds each beat until all loads waiting on
+       its sector has been answered, one a slot. Beats and hits take
+       separate slots, so they do not share the pair or the return register.
+     - test ``races`` (four loads waiting on one sector, one after a store
+       hit)
+   * - R4
+     - Lanes 0 and 1 store to lines X and Y of one bank in one cycle. The
+       data is queued in acceptance order but the bank grants lane 1 first,
+       so L2 receives lane 0's data for Y and lane 1's for X.
+     - serious
+     - Store data leaves the hub at grant, at most one store a cycle, into
+       a queue for each bank that follows the order of that bank's
+       write-through tokens.
+     - tests ``races`` and ``random``, checked at the L2 model against the
+       reference model
+   * - R5
+     - With a one-entry lane register and a registered ready, a lane that
+       sends to banks 0, 1 and 2 in turn gets ready every second cycle, and
+       the cache moves 64 bytes a cycle.
+     - serious
+     - Two-entry lane buffers, with ready registered as "at most one entry
+       full".
+     - ``FIGURE hit_bytes_per_cycle`` of test ``workload``
+   * - R6
+     - The tag macros keep their contents through a core reset. After
+       power-up the first lookup reads unknown valid bits. After a reset in
+       mid-traffic a stale line with no OLT entry is hit by a secondary
+       miss that never returns, and a shootdown skips its set because the
+       summary was cleared.
+     - serious
+     - After ``rst_n`` each bank writes all ways invalid (32 cycles), and
+       the core ports stay closed until all banks have finished.
+     - tests ``reset_core`` and ``reset_both``, four-state reset
+       simulation (planned)
+   * - R7
+     - L2 holds a line request tagged {0, 0} when ``rst_n`` pulses. The
+       first miss after the reset reuses that tag and receives the old
+       line's beats.
+     - serious
+     - The L2 stop's queues for this cache and the shootdown initiator
+       must be reset with ``rst_n``. The interface specification and the
+       integration notes state it, and the testbench models it.
+     - test ``reset_core``, with misses and a shootdown outstanding
+   * - R8
+     - Mode ``shift`` defined only ``clk``, so the ``apb_clk`` flops had no
+       clock and a chain through both domains could not shift.
+     - serious
+     - The top has one chain for each clock domain, and mode ``shift``
+       times both clocks at 10 ns, asynchronous to each other.
+     - scan shift simulation through all chains, sign-off in mode
+       ``shift`` (planned)
+   * - R9
+     - A hit accepted as a full sweep starts returns near E72, and one held
+       by ``respK_ready`` later still, so the latency figure could not meet
+       its bound.
+     - serious
+     - The figure counts only loads that hit with no bank conflict, no
+       sweep, no tag-port bubble and the response ready held high. Other
+       hits are flagged and counted apart.
+     - ``FIGURE hit_latency_cycles`` in every run, test ``latency`` for
+       the excluded cases
+   * - R10
+     - The regions did not add up to the outline (326 um in the left column
+       against 297 um in the right), and the corridor beside ``u_bank1``
+       was 126 x 64 um, wider than any channel allowed. The top held 27% of
+       the die at under 10% utilization.
+     - serious
+     - ``u_resp`` spans both bank columns, and each top region is a
+       channel of at most 10 um. The L2 logic sits at the north-east end,
+       and shootdown and APB sit in a south channel.
+     - floorplan run and the CI check of channel widths and utilization
+       (planned)
+   * - R11
+     - ``u_resp`` sized to 54% from a plain netlist gains about six points
+       once its roughly 4,300 flops become SDFHx1 (0.073 um2 more each),
+       and a bank gains about two.
+     - serious
+     - Outlines are sized from a netlist with scan flops mapped, and the
+       flop count behind each figure is recorded.
+     - outline derivation at RTL freeze and the placed utilization check
+       (planned)
+   * - R12
+     - Four lanes of 352 pins stacked in 77 um put 548 merged-bus wires
+       across each lane boundary against about 600 vertical tracks, and
+       their two-entry buffers (1,024 um2 as scan flops) could not sit
+       within 20 um of the pins.
+     - serious
+     - Request pins are ordered bit by bit with the lanes interleaved, each
+       4:1 multiplexer sits beside its four lane flops, and the buffers
+       spread over about 150 um of the west edge. Port paths are held to
+       the ECO budgets by timing.
+     - placement and global route of the top, port timing at the ECO
+       budgets (planned)
+   * - S1
+     - Bank 0 is granted store S1 to set 5, then store S2 to set 9. S1 is
+       replayed for a tag write in set 5 while S2 goes on, so S2's token
+       reaches L2 first and is paired with S1's data. A load replayed
+       because all four ways are in flight can likewise be passed by a
+       younger store to its line and return the newer value.
+     - serious
+     - A replay squashes all younger requests in flight and rewinds the
+       issue pointer, so requests take effect in grant order.
+     - tests ``races`` and ``replacement``, pipeline model (planned)
+   * - S2
+     - A cut through the 10 um north channel above ``u_bank1`` would carry
+       the store data bus, the fill bus and the L2 requests of banks 0 and
+       2, about 677 wires against about 356 usable tracks.
+     - serious
+     - The fill bus and the L2 requests of banks 0 and 2 run between ec
+       and vc through the channels beside ``u_resp``. Track demand is
+       estimated at each channel cut in the plan.
+     - global route of the top, still to be run
+   * - S3
+     - A store to page P waits in its bank's L2 queue with ``l2req_ready``
+       low when a shootdown of P arrives. Stores hold no OLT entry, so
+       nothing is marked, the sweep ends and ``sd_ack`` pulses. The
+       initiator remaps P, and the store then writes into the new page.
+     - serious
+     - ``sd_ack`` waits until the write-throughs of all stores accepted
+       before the shootdown have been taken at ``l2req``.
+     - test ``shootdown`` (stores held in the L2 queue), message model
+   * - S4
+     - Load A misses, and its fill is in flight with the install right when
+       invalidate-all runs. A's next beat makes the line valid again, and
+       its summary bit, cleared by the sweep, is missing, so a later
+       shootdown of A's page skips the set.
+     - serious
+     - Invalidate-all is a shootdown of every page and context, ordered
+       with other shootdowns, and it removes all install rights before
+       its sweep.
+     - test ``apb`` (invalidate-all with a fill in flight), message model
+
+The tests named are runs of the top-level testbench (``+test=NAME``). A
+check marked planned is not written yet, and the global route of the top has
+not been run.
+
+The fix of R2 differs from the one that the plan first gave, which compared
+every beat with the lookups in flight and replayed them as hits. Ordering
+the fill's issue behind the request closes the same window with one rule.

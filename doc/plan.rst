@@ -1,0 +1,1238 @@
+Dillane-L1 design plan
+======================
+
+Design
+------
+
+Dillane-L1 (``l1_cache``) is the virtually tagged L1 data cache of one compute
+shader core. It holds 64 KB in four banks of 16 KB and serves four request
+lanes at 1.06 GHz in ASAP7, closed at the slow corner (SS, 0.63 V, 100 C).
+A bank holds 32 sets of four 128-byte lines, and consecutive lines go to
+consecutive banks. Tags carry the virtual address and an 8-bit context, and
+replacement is tree-PLRU. Stores write through to L2 and invalidate the line
+on a hit, so the data arrays are written by fills alone. Each bank returns one
+32-byte sector a cycle, which gives 128 bytes a cycle when the four lanes
+address four different banks.
+
+The block is hardened in three levels. Module and instance names are fixed,
+because the limits, the constraints and the layout scripts find objects by
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 14 40
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - contents
+   * - top
+     - ``l1_cache``
+     - 1
+     - 13,000
+     - request hub (lane buffers, allocators, request crossbar), store data
+       path, L2 region, fill broadcast, shootdown control, APB registers
+   * - bank partition
+     - ``l1_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 20,000 each
+     - four tag macros, four data macros, PLRU, page summaries,
+       outstanding-load table (OLT), fill buffer, sweep
+   * - response partition
+     - ``l1_resp``
+     - ``u_resp``
+     - 19,000
+     - skid buffers, 4x4 crossbar of bank returns, byte rotation, response
+       ports
+
+The cache holds 32 SRAM macros and about 112,000 cells as placed. All SRAMs,
+clock gates and synchronizers are instantiated through wrappers (``sram_tag``,
+``sram_data``, ``clock_gate``, ``sync_2ff``).
+
+The one sizing parameter is ``OLT_ENTRIES`` in ``l1_pkg``, the number of
+outstanding-load table entries in a bank. It sets how many loads a bank can
+have waiting for L2 and most of the bank's flops, but not the hit throughput.
+It is 32 as planned and is set between 16 and 48 after the first synthesis,
+to the value that brings a bank nearest 20,000 cells. The OLT index travels
+to L2 in a 6-bit field, so the parameter cannot exceed 64.
+
+What is seen at the ports and APB registers is specified in
+:doc:`the interface specification <interface>`. The port budgets and
+constraints are given with :doc:`the budgets <budgets>`, and the models that
+check the ordering and replay rules below are described with
+:doc:`the protocol models <protocol_models>`.
+
+Addresses
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - field
+     - bits
+     - use
+   * - sector offset
+     - VA[4:0]
+     - byte rotation of a load
+   * - sector
+     - VA[6:5]
+     - one of the four 32-byte sectors of a line
+   * - bank
+     - VA[8:7]
+     - bank select
+   * - set
+     - VA[13:9]
+     - one of 32 sets
+   * - tag
+     - VA[46:14]
+     - 33 bits
+   * - page
+     - VA[46:12]
+     - 4 KB page, 35 bits, the unit of a shootdown range. The page of a
+       line is {tag, set[4:3]}.
+   * - granule
+     - VA[46:21]
+     - 2 MB granule, page[34:9]
+   * - region
+     - VA[24:21]
+     - page[12:9], the bit of the 16-bit page summary that a line sets
+
+A tag entry is 46 bits: tag (33), context (8), four sector valid bits and a
+line valid bit, packed as {tag, ctx, sector_valid[3:0], line_valid}. One
+32x46 macro (``fakeram_32x46``) holds one way, so a set's four entries are
+read or written in one cycle. Data sits in four 256x128 macros
+(``fakeram_256x128``) used as two pairs. Both macros of a pair are read at
+the same address and give one 256-bit sector between them. Pair 0 holds ways
+0 and 1, pair 1 ways 2 and 3, and the address within a pair is {way[0], set,
+sector}.
+
+Pipeline and load hit path
+--------------------------
+
+A load that hits passes these edges, counted from the acceptance edge E0 at
+the request port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 52 30
+
+   * - edge
+     - level
+     - register or macro loaded
+     - path into it (estimate)
+   * - E0
+     - top
+     - lane buffer (acceptance)
+     - port input budget
+   * - E1
+     - bank
+     - input queue, after allocator and crossbar
+     - about 650 ps to ``u_bank1`` and ``u_bank3``
+   * - E2
+     - bank
+     - tag macros latch the set
+     - issue select
+   * - E3
+     - bank
+     - lookup decision registered, hit pair latches {way[0], set, sector}
+     - about 750 ps (tag access and compare)
+   * - E4
+     - bank
+     - return register (bank output), through the pair select
+     - about 500 ps (data access and select)
+   * - E5
+     - resp
+     - skid buffer of that bank
+     - channel crossing
+   * - E6
+     - resp
+     - crossbar register of the lane
+     - lane arbitration
+   * - E7
+     - resp
+     - output register, ``respK_valid`` asserted
+     - byte rotation
+
+With ``respK_ready`` high the response is taken at E8, eight cycles after
+acceptance. The limit is ten, so two cycles are in reserve, and a stage added
+later needs a timing report as its reason.
+
+Bank
+----
+
+Operation slot
+~~~~~~~~~~~~~~
+
+The bank starts at most one operation a cycle into a three-stage pipeline.
+Each operation uses fixed edges counted from its issue: the tag macros at
+the first edge (E2 for a request), the data pair at the second (E3) and the
+return register at the third (E4). When several kinds are ready, the issue
+arbiter takes them in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - order
+     - operation
+     - effect
+   * - 1
+     - reset sweep step
+     - writes all four ways of one set invalid
+   * - 2
+     - shootdown sweep step
+     - reads or writes back the four tags of one set
+   * - 3
+     - fill-buffer answer
+     - sends one waiting load from the fill buffer through the return
+       register
+   * - 4
+     - fill beat
+     - writes a sector valid bit into the tags and the sector into its pair
+   * - 5
+     - request
+     - looks up the request at the issue pointer of the input queue
+
+The input queue (``IQ_DEPTH`` = 8) holds each request from E1 until it
+commits and keeps an issue pointer and a commit pointer, so requests issue
+and commit in grant order. A load lookup or a fill-buffer answer is issued
+only with a return credit, which is reserved at issue and given back when
+the operation returns no data.
+
+Lookup
+~~~~~~
+
+A way matches when its line valid bit is set and its tag and context equal
+the request's. A way is in flight when its line valid bit is set and not all
+four sector valid bits are, which means that a fill holding the install
+right is on its way. The decision is registered at E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - case
+     - condition
+     - action
+   * - hit
+     - load, match, sector valid
+     - data read at E3, return at E4, PLRU update, ``ev_hit``
+   * - secondary miss
+     - load, match, sector not valid
+     - secondary OLT entry linked to the primary entry of the line, no L2
+       request, ``ev_miss``
+   * - primary miss
+     - load, no match
+     - victim chosen, tag entry {tag, ctx, 0000, 1} written at E4, summary
+       bit set, primary OLT entry, line request to L2 with the load's
+       sector first, PLRU update, ``ev_miss``
+   * - store hit
+     - store, match
+     - tag entry written at E4 with line valid 0, all OLT entries of the
+       line lose their install right, write-through token to L2
+   * - store miss
+     - store, no match
+     - write-through token to L2
+   * - replay
+     - all four ways in flight, OLT full, or the bank's L2 queue full when
+       a line request or token is needed
+     - nothing takes effect, the request is issued again
+
+The victim is an invalid way if there is one, else the PLRU way if it is not
+in flight, else another way that is not in flight. PLRU state is 3 bits a
+set in flops. With ``enable`` at 0 a primary miss writes no tag and sets no
+summary bit, and its OLT entry has no install right, so the load is answered
+from its fill beat and nothing is installed.
+
+Tag-port rule
+~~~~~~~~~~~~~
+
+The tag macros are single port without a write mask. An operation whose
+decision writes the tags (an allocation or a store hit) takes the port at E4,
+one edge after its decision. The issue stage leaves empty the slot whose
+first edge is that E4, so the write has the port to itself. A request issued
+one cycle behind the writer has already read the tags, and if it addresses
+the same set it is replayed. These bubbles occur only with misses
+and stores, so the hit throughput is unchanged.
+
+Replay
+~~~~~~
+
+A replayed request and all younger requests in flight are squashed before
+any of them has an effect, and the issue pointer rewinds to the replayed
+request. Requests therefore take effect in grant order, which keeps
+write-through tokens in the order of the store data that the top queued for
+them, and keeps a younger store from passing an older load to the same line.
+
+Misses and the OLT
+~~~~~~~~~~~~~~~~~~
+
+Each bank has ``OLT_ENTRIES`` entries. An entry is allocated at a primary or
+secondary miss and holds what is needed to answer the load and to judge a
+shootdown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - field
+     - use
+   * - valid, primary
+     - entry in use, primary or secondary
+   * - tag, set, ctx
+     - line and context, which give the page {tag, set[4:3]}
+   * - way, sector
+     - where the line is installed, sector that the load waits for
+   * - lane, id, offset
+     - return lane, ``reqK_id`` and rotation of the load
+   * - install right
+     - the fill may write tags and data. Cleared by a store hit to the
+       line and by a shootdown that marks the entry.
+   * - marked
+     - inside a shootdown range, holds ``sd_done`` until the entry retires
+   * - arrived mask
+     - primary only, sectors whose beats have been written
+   * - primary index
+     - secondary only, the primary entry of the line
+   * - waiting
+     - the load is still to be answered
+
+The OLT index of the primary entry travels to L2 as the low bits of
+``l2req_tag`` and comes back on ``l2fill_tag``. The entry registers are
+clock-gated.
+
+Fills and the fill buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill beat is issued from the bank's fill queue (``FQ_DEPTH`` = 2), but
+never in the cycle right after a request to the same set was issued. That
+request then decides before the beat writes the tags, so a load that read
+the sector as invalid just before its beat landed has become a waiting
+secondary entry by the time the fill buffer looks for waiters.
+
+At issue the beat reads its primary OLT entry. With the install right, the
+beat writes the tag entry {tag, ctx, arrived mask with this sector, 1} at
+its first edge and the sector into its pair at its second. Without it, the
+beat writes neither. In both cases the beat then enters the one-entry fill
+buffer, which answers all loads waiting on that sector (the secondary
+entries of that primary and sector, and the primary itself when this is its
+sector), one a slot through the return register. The beat leaves the buffer
+when its last waiter is answered. A secondary entry retires when it is
+answered and a primary entry when its fourth beat leaves the buffer. The
+fill credit goes back to the top when the beat leaves the fill queue.
+
+Stores
+~~~~~~
+
+A store is looked up in order with the loads of its bank. Its data and mask
+never enter the bank. The bank emits a write-through token into its L2
+queue, in order with its line requests, and the top pairs the token
+with the store's data as described under Store data path. A store hit clears
+line valid and all install rights of the line, so a fill that left L2
+before the store cannot install stale data afterwards.
+
+Page summaries and the sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each set has a 16-bit page summary in clock-gated flops. The bit of a line's
+region is set at each tag allocation and is cleared only by a sweep's
+rebuild and by reset, so a summary may hold stale bits but never misses one.
+
+On ``sd_valid`` the bank waits until its input queue is empty and no request
+is in flight. It then marks each valid OLT entry whose page lies in the
+range and whose context matches (all entries when ``sd_all`` is set). A
+marked entry loses its install right. The sweep follows, at one set every
+two cycles. A set whose summary has no bit in common with ``sd_mask`` is
+skipped. Any other set has its four tags read, the matching ways (line
+valid, page in range, context equal or ``sd_all``) written invalid, and its
+summary rebuilt from the ways that stay valid. A full sweep takes 64 cycles.
+Lookups wait during the sweep. Fill beats may be issued between sweep steps,
+because a beat that keeps its install right never writes a way that the
+sweep removes. ``sd_done`` pulses once the sweep has ended, no marked OLT
+entry remains and the bank's L2 queue is empty.
+
+A process uses many virtual memory regions at once (Region-specific cache
+structures for Android mobile platforms, section 3.1.1), and the sustained
+workload interleaves such regions and contexts over the sets. Most sets then
+hold lines of several regions, so a range of a few granules skips many sets
+but a wide range sweeps nearly all of them.
+
+Reset sweep
+~~~~~~~~~~~
+
+The tag macros keep their contents through a reset. When the bank leaves
+reset it writes all four ways of each set invalid, one set a cycle, which
+takes 32 cycles. Summaries and PLRU state are flops and are cleared by the
+reset itself. ``init_done`` is raised when the sweep ends, and the top keeps
+all core ports closed until all four banks have raised it.
+
+Top
+---
+
+Lane buffers
+~~~~~~~~~~~~
+
+Each lane has a two-entry buffer in the hub. Its ready is registered and
+means that at most one entry is full, so a lane can move one request a cycle
+with a registered ready. A request is accepted into the buffer at E0.
+
+Allocator and request crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a round-robin allocator over the lane buffer heads that
+address it (VA[8:7]). Only the head of a lane buffer can be granted, and one
+lane moves at most one request a cycle. A bank grants one lane a cycle while
+its input-queue credit count is not zero. A store also needs a credit of its
+bank's store data queue, and at most one store is granted a cycle over all
+banks, which is the rate of the L2 request port. The granted head drives the
+bank's request pins through the crossbar with no register between, and the
+bank registers it at E1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bank pin
+     - value
+   * - ``req_tag``
+     - VA[46:14]
+   * - ``req_set``
+     - VA[13:9]
+   * - ``req_sector``
+     - VA[6:5]
+   * - ``req_offset``
+     - VA[4:0]
+   * - ``req_ctx``, ``req_id``, ``req_store``
+     - ``reqK_ctx``, ``reqK_id``, ``reqK_store`` of the granted lane
+   * - ``req_lane``
+     - K
+
+Store data path
+~~~~~~~~~~~~~~~
+
+When a store is granted, its data and mask are selected by lane and
+registered in the hub, and then pushed into the store data queue of its bank
+(two entries a bank, in the L2 region). Because the push happens at grant,
+each queue holds its bank's store data in grant order, which is the order of
+the bank's write-through tokens.
+
+L2 region
+~~~~~~~~~
+
+Each bank has a two-entry L2 request queue (``L2Q_DEPTH`` = 2) in the L2
+region, returning a credit to the bank for each entry taken. A round-robin
+arbiter takes one request a cycle from the four queues into the output
+register, which drives ``l2req`` and holds ``l2req_valid`` until
+``l2req_ready``. A write-through token is joined there with the head of its
+bank's store data queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - field
+     - line request
+     - write-through
+   * - ``l2req_write``
+     - 0
+     - 1
+   * - ``l2req_va``
+     - {tag, set, bank, critical sector}
+     - {tag, set, bank, sector}
+   * - ``l2req_ctx``
+     - context
+     - context
+   * - ``l2req_data``, ``l2req_mask``
+     - 0
+     - head of the bank's store data queue
+   * - ``l2req_tag``
+     - {bank, OLT index}
+     - {bank, 000000}
+
+Fill broadcast
+~~~~~~~~~~~~~~
+
+``l2fill`` enters a two-entry buffer with a registered ``l2fill_ready``. The
+head goes to bank ``l2fill_tag[7:6]`` as ``fill_valid`` with ``fill_index``
+= ``l2fill_tag[5:0]`` and ``fill_sector``, on a fill credit of that bank.
+``fill_data`` is one bus broadcast to all four banks.
+
+Shootdown control
+~~~~~~~~~~~~~~~~~
+
+The top takes one shootdown at a time, with ``sd_ready`` registered.
+
+1. A shootdown is accepted when ``sd_valid`` and ``sd_ready`` are high. From
+   the next cycle each ``reqK_ready`` is low, so the requests accepted at
+   or before the shootdown's acceptance edge are exactly those older than
+   it.
+2. The top waits until all lane buffers are empty, which means that all
+   older requests have been granted to their banks.
+3. ``sd_valid`` pulses to all four banks with the range, the context,
+   ``sd_all`` at 0 and the region mask.
+4. The top waits for all four ``sd_done`` pulses and for all write-throughs
+   to have been taken at ``l2req``, that is until the L2 request queues,
+   the store data queues and the output register hold no store.
+5. ``sd_ack`` pulses for one cycle, the shootdown is counted and the request
+   ports open again.
+
+The region mask is derived from the granules of the range. When
+``sd_end`` is below ``sd_start`` the range is empty, the mask is 0, and the
+banks mark and sweep nothing, but ``sd_ack`` still pulses. When
+end[34:9] - start[34:9] is 15 or more the mask is all ones. Otherwise it
+holds bits start[12:9] to end[12:9] inclusive, counted upward modulo 16.
+
+Invalidate-all
+~~~~~~~~~~~~~~
+
+Writing 1 to bit 1 of ``CTRL`` starts an invalidate-all, which is a
+shootdown with ``sd_all`` at 1, start 0, end all ones and the mask all ones.
+It goes through the same steps as a port shootdown and is ordered with them.
+It waits for a port shootdown in progress, and a port shootdown offered
+meanwhile waits for it. Because it marks all OLT entries, it removes all
+install rights before its sweep, so no fill in flight can revive a line and
+no line can be left without its summary bit. It gives no ``sd_ack`` and is
+not counted. When it ends the core acknowledges to the APB side, and bit 1
+of ``CTRL`` reads 0 again.
+
+APB registers and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB registers (``apb_regs``) decode a 4 KB space in the ``apb_clk``
+domain, and their map is given in
+:doc:`the interface specification <interface>`. ``apb_pready`` is a register
+that is high whenever the APB domain is out of reset. The event
+counters are 32 bits, live in the core domain and are cleared by ``rst_n``.
+They count ``ev_hit`` and ``ev_miss`` pulses of the four banks (up to four
+of each a cycle), write-throughs at the ``l2req`` handshake and shootdowns
+at ``sd_ack``. All crossings go through ``sync_2ff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - signal
+     - direction
+     - scheme
+   * - enable
+     - APB to core
+     - level through ``sync_2ff``
+   * - invalidate-all
+     - APB to core
+     - four-phase request and acknowledge. A request that is pending on the
+       APB side when the core is reset is seen again after the reset and
+       started again.
+   * - status and counters
+     - core to APB
+     - free-running four-phase request and acknowledge. The core holds its
+       snapshot register stable while the request is acknowledged, and the
+       APB side captures it, so a read returns a snapshot a few ``apb_clk``
+       cycles old.
+
+Response partition
+------------------
+
+Each bank's returns enter a skid buffer of ``RET_DEPTH`` = 6 entries, loaded
+at E5, which returns a credit for each entry popped. Each lane has a
+round-robin 4:1 crossbar register (E6) over the skid heads addressed to it,
+followed by the rotation into the output register (E7). ``respK_valid`` is
+held until ``respK_ready``. Byte j of ``respK_data`` is byte (offset + j)
+mod 32 of the sector. A stage loads when it is empty or its contents
+leave in the same cycle, so each lane takes one response a cycle. The skid
+buffers sit where each bank's returns enter, and the crossbar and rotation
+sit at the west end beside the response pins.
+
+Partition boundaries
+--------------------
+
+Each transfer across a partition edge is a valid signal with its payload
+from sender to receiver. The receiver returns a one-cycle credit pulse from a
+register each time it frees an entry. The sender keeps a credit counter,
+reset to the receiver's depth, and sends only with a credit. All outputs of
+a partition come from registers. On the top's side, the request to a bank
+leaves the lane buffer through the allocator and crossbar without a
+register, which is the E0 to E1 path of the pipeline table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 24 52
+
+   * - constant
+     - depth
+     - receiver
+     - reason for the depth
+   * - ``IQ_DEPTH``
+     - 8
+     - bank input queue
+     - A credit returns at most five cycles after its grant (grant, E1, E2,
+       commit at E3, credit register), so five entries keep one grant a
+       cycle and three absorb tag-port bubbles and replays.
+   * - ``RET_DEPTH``
+     - 6
+     - skid buffer in ``u_resp``
+     - A return credit is reserved at issue and comes back six cycles later
+       (E2 to E7) when the crossbar takes the skid head at once, so six
+       entries keep one load a cycle per bank.
+   * - ``FQ_DEPTH``
+     - 2
+     - bank fill queue
+     - The L2 fill port delivers at most one beat a cycle for all banks, and
+       a bank drains its beats through a one-entry fill buffer, so two
+       entries keep the bank's fill pipeline busy.
+   * - ``L2Q_DEPTH``
+     - 2
+     - L2 request queue in the top
+     - The L2 request port takes one request a cycle for all banks. The
+       bank's own L2 queue holds line requests and tokens while its credits
+       are out, and a miss or store that finds it full is replayed.
+
+A return credit is held for the whole E2 to E7 loop, so a lane that holds
+``respK_ready`` low, or two banks that return to one lane together, slow the
+bank's loads until the skid buffer drains.
+
+The ports of ``l1_bank``, from ``rtl/l1_bank.sv``, with the edge of an R0
+copy (an MX copy swaps north and south):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 56 8 12
+
+   * - interface
+     - dir
+     - ports
+     - pins
+     - edge
+   * - requests
+     - in
+     - ``req_valid``, ``req_store``, ``req_tag[32:0]``, ``req_set[4:0]``,
+       ``req_sector[1:0]``, ``req_offset[4:0]``, ``req_ctx[7:0]``,
+       ``req_lane[1:0]``, ``req_id[5:0]``
+     - 63
+     - west
+   * -
+     - out
+     - ``req_credit``
+     - 1
+     - west
+   * - returns
+     - out
+     - ``ret_valid``, ``ret_lane[1:0]``, ``ret_id[5:0]``,
+       ``ret_offset[4:0]``, ``ret_data[255:0]``
+     - 270
+     - south
+   * -
+     - in
+     - ``ret_credit``
+     - 1
+     - south
+   * - fill
+     - in
+     - ``fill_valid``, ``fill_index[5:0]``, ``fill_sector[1:0]``,
+       ``fill_data[255:0]``
+     - 265
+     - east
+   * -
+     - out
+     - ``fill_credit``
+     - 1
+     - east
+   * - L2 requests
+     - out
+     - ``l2_valid``, ``l2_write``, ``l2_tag[32:0]``, ``l2_set[4:0]``,
+       ``l2_sector[1:0]``, ``l2_ctx[7:0]``, ``l2_index[5:0]``
+     - 56
+     - east
+   * -
+     - in
+     - ``l2_credit``
+     - 1
+     - east
+   * - shootdown
+     - in
+     - ``sd_valid``, ``sd_all``, ``sd_start[34:0]``, ``sd_end[34:0]``,
+       ``sd_ctx[7:0]``, ``sd_mask[15:0]``
+     - 96
+     - east
+   * -
+     - out
+     - ``sd_done``
+     - 1
+     - east
+   * - control and status
+     - in
+     - ``enable``
+     - 1
+     - east
+   * -
+     - out
+     - ``init_done``, ``olt_count[5:0]``, ``ev_hit``, ``ev_miss``
+     - 9
+     - east
+   * - clock and reset
+     - in
+     - ``clk``, ``rst_n``
+     - 2
+     - west
+   * - test
+     - in
+     - ``scan_en``, ``test_mode``, ``scan_in[1:0]``
+     - 4
+     - east
+   * -
+     - out
+     - ``scan_out[1:0]``
+     - 2
+     - east
+
+That is 773 signal pins. The request, clock and reset pins sit in a band at
+the south end of the west edge, next to the tag macros.
+
+The ports of ``l1_resp``, from ``rtl/l1_resp.sv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 56 8 12
+
+   * - interface
+     - dir
+     - ports
+     - pins
+     - edge
+   * - returns of bank K (K = 0 to 3)
+     - in
+     - ``retK_valid``, ``retK_lane[1:0]``, ``retK_id[5:0]``,
+       ``retK_offset[4:0]``, ``retK_data[255:0]``
+     - 4 x 270
+     - north under ``u_bank0`` and ``u_bank1``, south over ``u_bank2``
+       and ``u_bank3``
+   * -
+     - out
+     - ``retK_credit``
+     - 4 x 1
+     - as the returns
+   * - responses of lane K
+     - out
+     - ``respK_valid``, ``respK_data[255:0]``, ``respK_id[5:0]``
+     - 4 x 263
+     - west, and the west 20 um of north and south
+   * -
+     - in
+     - ``respK_ready``
+     - 4 x 1
+     - as the responses
+   * - clock, reset, test
+     - in
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]``
+     - 6
+     - west
+   * -
+     - out
+     - ``scan_out[1:0]``
+     - 2
+     - west
+
+That is 2,148 signal pins. The response ports of ``u_resp`` connect to the
+top's response ports through the hub without a register.
+
+Clocks, modes and resets
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - clock
+     - period (func)
+     - period (shift)
+     - entry and domain
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - west edge, middle. All partitions and the top except the APB side.
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - south edge. APB registers and the APB side of the crossings.
+
+The two clocks are asynchronous to each other in both modes. Uncertainty is
+28 ps for setup and 8 ps for hold on both. Timing uses 5% OCV derates, and
+10% on the SRAM macros, whose Liberty is typical only, so SRAM path figures
+are estimates. The top's clock tree drives each partition's ``clk`` pin and
+balances the partitions' insertion delay against its own registers. The
+SRAM clock pins hang on the register tree of their bank.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - mode
+     - ``scan_en``, ``test_mode``
+     - timed
+   * - ``func``
+     - 0, 0
+     - both clocks at their functional periods
+   * - ``shift``
+     - 1, 1
+     - ``clk`` and ``apb_clk`` as 10 ns shift clocks, asynchronous to each
+       other
+
+Reset synchronization
+~~~~~~~~~~~~~~~~~~~~~
+
+ASAP7 scan flops have no asynchronous reset, so all flops are reset
+synchronously. Each reset is asserted asynchronously at its pin and enters
+its domain through a ``sync_2ff``. In the core domain the top registers the
+synchronizer's output once more (``rst_core_n``) for its own logic and
+drives the partitions' ``rst_n`` pins with the synchronizer's output. Each
+partition registers its ``rst_n`` once. The top and the partitions therefore
+enter and leave reset on the same ``clk`` edge, and no credit pulse can cross
+a boundary between a reset and a live partition. ``apb_rst_n`` is handled
+the same way in the ``apb_clk`` domain.
+
+In ``test_mode`` the synchronizer and the registers behind it are bypassed,
+so the reset pin drives the reset directly and scan capture can control it.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A pin reset reaches the registers three edges after it is first sampled low
+(two synchronizer stages and one register) and leaves three edges after it
+is sampled high, so the logic sees the reset for as many edges as the pin
+was sampled low. One edge can be lost where the pin changes close to a clock
+edge. One edge with reset applied clears all registers, including those
+behind a clock gate, because each gate's enable is forced on while its
+domain is in reset.
+
+``rst_n`` must be low for at least 8 ``clk`` cycles and ``apb_rst_n`` for at
+least 4 ``apb_clk`` cycles, with both clocks running. The core's eight
+leave at least seven edges with reset applied, which also lets the
+two-stage synchronizers that carry APB signals into the core (which have no
+reset) settle to the APB side's state before the core acts on them. The APB
+domain's four leave at least three, which does the same for the
+synchronizers of the core's signals. The edge-by-edge behaviour at the ports
+is given in :doc:`the interface specification <interface>`.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset (``rst_n``) clears all registers of the core domain. In the
+top these are the lane buffers, allocators, store data queues, L2 request
+queues, output register, fill broadcast buffer, shootdown control, counters
+and the core side of each crossing. In the banks they are the input queues,
+OLTs, fill queues, fill buffers, summaries and PLRU state, and in ``u_resp``
+the skid buffers and lane registers.
+Requests, line requests and fills in flight are lost, and a store whose
+write-through was not taken at ``l2req`` is lost. After the reset each bank
+runs its reset sweep, and the core ports stay closed until all four banks
+have finished. The APB domain keeps running. ``CTRL`` keeps its value, and
+an invalidate-all that the APB side still requests is started again.
+
+An APB reset (``apb_rst_n``) clears ``CTRL`` to enable at 1 with no
+invalidate-all pending, and clears the APB side of the crossings. The core
+keeps serving requests. It sees enable at 1 once the level has crossed, and
+an invalidate-all that it has already started runs to its end. The counters
+live in the core domain and keep counting.
+
+Scan
+----
+
+The design has 12 scan chains, so that no chain crosses between clocks.
+Scan ports are declared in each level's RTL with their outputs tied low,
+and the chains are made in the layout. Flops are swapped to scan flops
+after the floorplan and stitched by location after a first global
+placement. No chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - chain
+     - clock
+   * - [1:0]
+     - ``u_bank0``
+     - ``clk``
+   * - [3:2]
+     - ``u_bank1``
+     - ``clk``
+   * - [5:4]
+     - ``u_bank2``
+     - ``clk``
+   * - [7:6]
+     - ``u_bank3``
+     - ``clk``
+   * - [9:8]
+     - ``u_resp``
+     - ``clk``
+   * - [10]
+     - top
+     - ``clk``
+   * - [11]
+     - top
+     - ``apb_clk``
+
+Outlines are sized from a netlist with scan flops mapped, because SDFHx1
+takes 0.365 um2 against 0.292 um2 for DFFHQNx1, and the flop count behind
+each area figure is recorded with it.
+
+Clock gating
+------------
+
+Clock gates are instantiated through ``clock_gate``, which wraps
+ICGx1_ASAP7_75t_R with its test enable tied to ``scan_en``, so gated flops
+shift in ``shift`` mode. Gates sit on the OLT entries, the page summaries,
+the skid buffers, the lane buffers, the fill buffer, the store data queues
+and other wide registers. A register that reset must clear has its gate
+enabled while its domain is in reset.
+
+Floorplan
+---------
+
+Levels and regions
+~~~~~~~~~~~~~~~~~~
+
+The partitions route on M1 to M6 and the top on M1 to M7. The partitions are
+tiled with top channels of 10 um, and the top's logic lives in the channels.
+Horizontal top wiring uses the channels. Vertical top wiring may also cross
+a partition on M7, the one layer above it. ``u_resp`` spans both bank
+columns, so each bank hands its returns straight across one channel.
+
+::
+
+              north edge: L2 pins (base revision), east end
+   +-----+-------------------------------------------------+-----+
+   |     | north channel: store data, u_bank1 requests     |     |
+   |     |                            L2 region            |  L2 | <- L2 (ECO)
+   |     +-----------------------+----+--------------------+     |
+   |     | u_bank0  R0           | vc | u_bank1  R0        |  ec |
+   |     |                       |    |                    |     |
+   |  h  +-----------------------+----+--------------------+     |
+   |  u  | channel: returns, fill, u_bank0 L2              |     |
+   |  b  +-------------------------------------------------+     |
+   |     | u_resp: crossbar and rotation at the west end   |     |
+   |     +-------------------------------------------------+     |
+   |     | channel: returns, fill, u_bank2 L2              |     |
+   |     +-----------------------+----+--------------------+     |
+   |     | u_bank2  MX           | vc | u_bank3  MX        |     |
+   |     |                       |    |                    |     |
+   |     +-----------------------+----+--------------------+     |
+   |     | south channel: shootdown, APB, u_bank3 requests |     |
+   +-----+-------------------------------------------------+-----+
+    west edge: requests, responses, clk, rst_n
+    south edge: shootdown, APB, apb_clk, apb_rst_n, test
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - region
+     - width
+     - holds
+   * - hub
+     - 10 um, full height
+     - lane buffers, allocators, request crossbar, store data multiplexer
+       and register
+   * - north channel
+     - 10 um
+     - store data bus and ``u_bank1`` requests going east, and the L2
+       region at its east end
+   * - L2 region
+     - north-east corner
+     - the north channel above ``u_bank1`` and the tops of vc and ec:
+       store data queues, L2 request queues and arbiter, output register,
+       fill buffer and broadcast
+   * - vc
+     - 10 um
+     - requests of ``u_bank1`` and ``u_bank3`` from the north and south
+       channels, and the east-edge signals of ``u_bank0`` and ``u_bank2``.
+       The shootdown and control signals of ``u_bank0`` cross ``u_resp``
+       on M7.
+   * - ec
+     - 10 um, full height
+     - fill bus down from the L2 region, L2 requests up to it, and the
+       shootdown and control signals of ``u_bank1`` and ``u_bank3``
+   * - channels beside ``u_resp``
+     - 10 um
+     - returns crossing into ``u_resp``, and the fill bus and the L2
+       requests of ``u_bank0`` (north) and ``u_bank2`` (south) between ec
+       and vc
+   * - south channel
+     - 10 um
+     - ``u_bank3`` requests going east, shootdown control and APB
+       registers under their pins
+
+The fill bus and the L2 requests of ``u_bank0`` and ``u_bank2`` do not run
+through the north channel above ``u_bank1``, which has no room for them
+beside the store data bus. The fill bus runs down ec, past the east edges of
+``u_bank1`` and ``u_bank3``, and turns west through both channels beside
+``u_resp`` to vc. The L2 requests of ``u_bank0`` and ``u_bank2`` return east
+through the same channels.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edge of the die
+     - pins
+   * - west
+     - requests and responses, ``clk`` and ``rst_n`` in the middle. The
+       response pins sit around ``u_resp``, and the request pins spread over
+       about 150 um around them, ordered bit by bit with the four lanes
+       interleaved.
+   * - north, east end
+     - L2 request and fill ports (base revision)
+   * - east, north end
+     - L2 request and fill ports (ECO revision)
+   * - south
+     - shootdown, APB, ``apb_clk``, ``apb_rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+
+Each interface of a bank sits on one edge, as given in the port table of
+``l1_bank``. The banks are placed R0 (``u_bank0``, ``u_bank1``) or MX
+(``u_bank2``, ``u_bank3``), so that each copy faces ``u_resp`` with its
+return pins, the hub or vc with its request pins, and vc or ec with its east
+pins.
+
+The hub's lane cluster is interleaved because each 4:1 multiplexer then sits
+beside its four lane flops, and the store data and bank request buses leave
+the hub already merged. Stacking the lanes would need about 548 merged-bus
+wires across each lane boundary.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+In an R0 bank the four data macros stand upright in a row along the north
+edge, away from the return pins. Their signal pins lie on one 84 um side on
+M4, so they are placed in facing pairs (MY, R0, MY, R0). The two macros that
+hold the low half of a sector, one from each pair, face each other across
+one channel, and the two high halves face each other across the other. The
+way select of each half then sits in its channel, and only the selected 128
+bits, the shared write data and the addresses leave it, about 280 wires. The
+row keeps about 20 um of logic to its west (tags and request registers) and
+14 um to its east (fill and L2 queue logic). At the planning estimate that
+leaves each channel (126 - 4 x 16.72 - 34) / 2 = 12.6 um, about 450 usable
+vertical tracks. The tag macros stand in a column on the west edge just
+above the request pins, and the return register runs along the south edge.
+
+Sizes
+~~~~~
+
+All sizes here are estimates until the scan-mapped synthesis gives cell
+areas, and the run records supply those figures. Utilization is the area of
+standard cells and macros over the core area, and it is 56% in the banks and
+54% in ``u_resp``. Each partition's outline is its core with a 1.08 um
+margin all round, and the top channels between outlines are 10 um wide. The
+sizes follow from these formulas, so only the cell areas change when the
+synthesis figures come in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - quantity
+     - formula
+     - planning estimate
+     - scan-mapped synthesis
+   * - A_cell,bank
+     - cell area of one ``l1_bank``
+     - 3,000 um2 (20,000 cells at 0.15 um2)
+     - pending
+   * - A_macro,bank
+     - 4 x 16.72 x 84 + 4 x 6.08 x 11.2
+     - 5,890 um2
+     - 5,890 um2
+   * - A_bank
+     - (A_cell,bank + A_macro,bank) / 0.56, the core area
+     - 15,876 um2
+     - pending
+   * - W_bank = H_bank
+     - sqrt(A_bank) + 2 x 1.08, the outline
+     - 128.2 um
+     - pending
+   * - A_cell,resp
+     - cell area of ``l1_resp``
+     - 2,971 um2 (19,000 cells)
+     - pending
+   * - W_resp
+     - 2 W_bank + 10
+     - 266.3 um
+     - pending
+   * - H_resp
+     - A_cell,resp / (0.54 (W_resp - 2.16)) + 2.16
+     - 23.0 um
+     - pending
+   * - W_die
+     - 10 (hub) + 2 W_bank + 10 (vc) + 10 (ec)
+     - 286.3 um
+     - pending
+   * - H_die
+     - 2 H_bank + H_resp + 4 x 10 (north, south and the two channels beside
+       ``u_resp``)
+     - 319.3 um
+     - pending
+   * - die area
+     - W_die x H_die
+     - 91,420 um2
+     - pending
+   * - channel share
+     - 1 - (4 W_bank H_bank + W_resp H_resp) / die area
+     - 21%
+     - pending
+   * - flops behind the cell areas
+     - bank, ``u_resp``, top
+     - not counted
+     - pending
+   * - ``OLT_ENTRIES``
+     - nearest 20,000 cells a bank
+     - 32
+     - pending
+
+A square bank at the planning estimate leaves 42 um under the 84 um data
+macros for the logic. Note that ``u_resp``'s skid buffers alone hold
+4 x 6 x 270 = 6,480 flops, about 2,370 um2 as scan flops, which is most of
+its planning estimate, so the synthesis figure is likely to raise H_resp
+above 23 um. A taller ``u_resp`` adds horizontal tracks to its crowded cut
+and adds the same height to the die.
+
+The top's logic gathers in two regions, which are planned at 60% density.
+The lane cluster holds 4 x 2 x 350 lane-buffer flops and the 288-bit store
+register, about 3,090 flops or 1,130 um2 as scan flops, and about 1,250 um2
+with its multiplexers. It therefore needs about 210 um of the hub's height,
+more than the 150 um of request pins, and extends beyond them. The L2 region
+holds the store data queues (4 x 2 x 288 flops), the L2 request queues
+(4 x 2 x 56), the output register (348) and the fill broadcast buffer
+(2 x 266), about 3,630 flops or 1,330 um2. That needs about 2,200 um2, which
+the north channel above ``u_bank1`` (1,280 um2) and about 50 um of vc and
+ec below it provide.
+
+Routing capacity
+~~~~~~~~~~~~~~~~
+
+Track demand is checked at each cut through a channel or strip that a bus
+crosses. On the ASAP7 routing grid M2 has 7 tracks in a 0.27 um row (25.9
+per um), M3 has 27.8 per um, M4 and M5 have 20.8, and M6 and M7 have 15.6.
+In a region with cells only a quarter of the lowest
+layer (M2 or M3) is counted, because pin access and the rails take the
+rest, and 80% of each higher layer is counted, which leaves room for the
+power straps and vias. A region with repeaters only counts 80% of each
+layer. That gives 35.6 horizontal or 36.1 vertical tracks per um with cells,
+49.9 or 51.4 with repeaters only, and 12.5 per um on M7 over a partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 10 12 10
+
+   * - cut
+     - wires crossing it
+     - demand
+     - usable tracks
+     - use
+   * - inside ``u_resp``, west of where ``u_bank1`` returns enter
+     - returns and credits of banks 1 and 3
+     - 542
+     - 742 (20.8 um core, cells)
+     - 73%
+   * - hub, at the north end of the lane cluster
+     - store data, mask and queue credits, ``u_bank1`` requests
+     - 359
+     - 611 (361 in the hub, 250 on M7 over the west 20 um of ``u_bank0``)
+     - 59%
+   * - north channel above ``u_bank0``
+     - store data bus, ``u_bank1`` requests
+     - 359
+     - 499 (repeaters)
+     - 72%
+   * - north channel above ``u_bank1`` (L2 region)
+     - store data bus
+     - 295
+     - 356 (cells)
+     - 83%
+   * - same cut, had the fill bus and the L2 requests of banks 0 and 2 run
+       there
+     - store data bus, fill bus, L2 requests of banks 0 and 2
+     - 677
+     - 356 (cells)
+     - 190%
+   * - each channel beside ``u_resp``
+     - fill bus, one bank's L2 requests, their valids and credits
+     - 325
+     - 499 (repeaters)
+     - 65%
+   * - ec, at the south end of ``u_bank1``
+     - fill bus, L2 requests of banks 0, 2 and 3, shootdown and control of
+       ``u_bank1``
+     - 548
+     - 764 (514 in ec, 250 on M7 over the east 20 um of ``u_bank1``)
+     - 72%
+   * - ``u_resp`` crossed on M7 at vc
+     - shootdown and control of ``u_bank0``
+     - 107
+     - 250 (M7 over 20 um)
+     - 43%
+
+The response pins (4 x 264 = 1,056 wires with the readies) need about 58 um
+of edge at half the M4 and M6 tracks (18.2 per um). The west edge of
+``u_resp`` and the west 20 um of its north and south edges give about
+63 um. The
+L2 pins (617) need about 34 um at the same density, on either edge of the
+north-east corner. These figures are estimates and are checked by the top's
+global route.
+
+ECO revision
+~~~~~~~~~~~~
+
+The next shader-core floorplan moves the L2 stop to the east side and the
+operand collectors farther away. The ECO revision therefore moves the L2
+pins from the east end of the north edge to the north end of the east edge
+and meets the ECO column of the budgets (request inputs 470 ps and response
+outputs 515 ps). The L2 region's fill and request registers sit at the
+north-east corner, within reach of both pin positions, so the pins move
+without moving logic. The lane buffers and ``u_resp``'s output registers
+stay beside their pins, since the ECO budgets leave about 400 ps inside the
+block for each port path.
+
+The ECO is made on the routed database with the clock tree frozen. At most
+3% of each partition's instances and 10% of the top's may be added or moved,
+partition outlines and pins stay, and a new flop joins an existing clock
+leaf and scan chain. The result is proved equivalent to the frozen RTL and
+signed off again. The base revision goes without the ECO, and both are
+delivered.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - level
+     - rails
+     - straps
+     - supply pins
+   * - partitions
+     - M1 and M2
+     - M5 and M6. M5 crosses the SRAMs' M4 supply rails.
+     - M6
+   * - top
+     - M1 and M2 in the channels
+     - M5 and M6 in the channels, M7 over the whole die joined to the
+       partitions' M6
+     - the M7 straps
+
+The IR-drop limit of 2% of the supply on each rail is shared between the
+levels, because their drops add. The top has 1% and each partition 1%,
+which is 7 mV a level at the 0.70 V typical supply. The SRAMs are budgeted
+at 2.5 mW for each data macro and 0.6 mW for each tag macro, which is
+12.4 mW a bank and 49.6 mW for the 32 macros. These budgets are estimates.
+SLVT cells are at most 25% of the cells at each level.
