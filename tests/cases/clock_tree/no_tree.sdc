@@ -1,0 +1,7 @@
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition -clock_path 60 [get_clocks clk]
+
+set_input_delay -clock clk 0 [get_ports d]
+set_output_delay -clock clk 0 [get_ports q]
