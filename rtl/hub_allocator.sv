@@ -1,0 +1,69 @@
+module hub_allocator
+  import l1_pkg::*;
+#(
+  parameter int STORE_DEPTH = 2
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic [3:0] candidate,
+  input  logic [3:0] head_store,
+  input  logic       store_win,
+  output logic [3:0] select,
+  output logic       store_request,
+  output logic       grant,
+
+  input  logic       req_credit,
+  input  logic       store_release,
+  output logic       stores_idle
+);
+
+  localparam int QUEUE_COUNT_BITS = $clog2(IQ_DEPTH + 1);
+  localparam int STORE_COUNT_BITS = $clog2(STORE_DEPTH + 1);
+
+  logic [QUEUE_COUNT_BITS-1:0] queue_credits;
+  logic [QUEUE_COUNT_BITS-1:0] queue_credits_next;
+  logic                        queue_open;
+  logic [STORE_COUNT_BITS-1:0] store_credits;
+  logic [STORE_COUNT_BITS-1:0] store_credits_next;
+  logic                        store_open;
+  logic [3:0]                  eligible;
+
+  // a store also needs room in the store data queue of this bank
+  assign eligible = candidate & {4{queue_open}} & (~head_store | {4{store_open}});
+
+  rotating_arbiter #(
+    .WIDTH(4)
+  ) u_lane_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request(eligible),
+    .advance(grant),
+    .grant  (select)
+  );
+
+  // a store that loses the cross-bank store slot holds this bank for the cycle
+  assign store_request = |(select & head_store);
+  assign grant = |select && (!store_request || store_win);
+
+  // credits
+  assign queue_credits_next = queue_credits + QUEUE_COUNT_BITS'(req_credit) - QUEUE_COUNT_BITS'(grant);
+  assign store_credits_next = store_credits + STORE_COUNT_BITS'(store_release) - STORE_COUNT_BITS'(grant && store_request);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_credits <= QUEUE_COUNT_BITS'(IQ_DEPTH);
+      queue_open <= 1'b1;
+      store_credits <= STORE_COUNT_BITS'(STORE_DEPTH);
+      store_open <= 1'b1;
+    end else begin
+      queue_credits <= queue_credits_next;
+      queue_open <= queue_credits_next != '0;
+      store_credits <= store_credits_next;
+      store_open <= store_credits_next != '0;
+    end
+  end
+
+  assign stores_idle = store_credits == STORE_COUNT_BITS'(STORE_DEPTH);
+
+endmodule
