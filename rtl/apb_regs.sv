@@ -1,6 +1,7 @@
 module apb_regs (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
+  input  logic        apb_rst_pin_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -36,6 +37,8 @@ module apb_regs (
   localparam int SNAPSHOT_BITS = 1 + 8 + 4 * 32;
 
   logic                     ctrl_enable;
+  logic                     enable_core;
+  logic                     apb_running;
   logic                     invalidate_pending;
   logic                     invalidate_write;
   logic                     sample;
@@ -119,22 +122,39 @@ module apb_regs (
     end
   end
 
+  // the apb registers are unknown until their own reset has passed its synchronizer, so the core side ignores the
+  // apb domain while the reset pin reads low
+  sync_2ff u_apb_reset_sync (
+    .clk(clk),
+    .d  (apb_rst_pin_n),
+    .q  (apb_running)
+  );
+
   // enable crosses as a level
   sync_2ff u_enable_sync (
     .clk(clk),
     .d  (ctrl_enable),
-    .q  (enable)
+    .q  (enable_core)
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b1;
+    end else begin
+      enable <= enable_core || !apb_running;
+    end
+  end
+
   regs_invalidate u_invalidate (
-    .apb_clk  (apb_clk),
-    .apb_rst_n(apb_rst_n),
-    .write    (invalidate_write),
-    .pending  (invalidate_pending),
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (inv_start),
-    .done     (inv_done)
+    .apb_clk    (apb_clk),
+    .apb_rst_n  (apb_rst_n),
+    .write      (invalidate_write),
+    .pending    (invalidate_pending),
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .apb_running(apb_running),
+    .start      (inv_start),
+    .done       (inv_done)
   );
 
   // event counters
@@ -184,13 +204,14 @@ module apb_regs (
   regs_snapshot #(
     .WIDTH(SNAPSHOT_BITS)
   ) u_snapshot (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .source   (live),
-    .apb_clk  (apb_clk),
-    .apb_rst_n(apb_rst_n),
-    .held     (seen)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .apb_running(apb_running),
+    .source     (live),
+    .apb_clk    (apb_clk),
+    .apb_rst_n  (apb_rst_n),
+    .held       (seen)
   );
 
   assign {seen_busy, seen_occupancy, seen_hits, seen_misses, seen_writethroughs, seen_shootdowns} = seen;

@@ -1,8 +1,6 @@
 module hub_allocator
   import l1_pkg::*;
-#(
-  parameter int STORE_DEPTH = 2
-) (
+(
   input  logic       clk,
   input  logic       rst_n,
 

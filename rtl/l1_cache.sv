@@ -99,8 +99,6 @@ module l1_cache
   output logic [11:0]            scan_out
 );
 
-  localparam int STORE_DEPTH = 2;
-
   logic                        rst_sync_n;
   logic                        rst_core_n;
   logic                        apb_rst_core_n;
@@ -331,9 +329,7 @@ module l1_cache
       assign candidate[bank][lane] = head_valid[lane] && head_va[lane][8:7] == 2'(bank);
     end
 
-    hub_allocator #(
-      .STORE_DEPTH(STORE_DEPTH)
-    ) u_allocator (
+    hub_allocator u_allocator (
       .clk          (clk),
       .rst_n        (rst_core_n),
       .candidate    (candidate[bank]),
@@ -398,9 +394,7 @@ module l1_cache
     .store_mask (store_mask)
   );
 
-  l2_request_port #(
-    .STORE_DEPTH(STORE_DEPTH)
-  ) u_l2_request (
+  l2_request_port u_l2_request (
     .clk          (clk),
     .rst_n        (rst_core_n),
     .scan_en      (scan_en),
@@ -490,6 +484,7 @@ module l1_cache
   apb_regs u_apb (
     .apb_clk      (apb_clk),
     .apb_rst_n    (apb_rst_core_n),
+    .apb_rst_pin_n(apb_rst_n),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
     .apb_pwrite   (apb_pwrite),

@@ -9,6 +9,9 @@ package l1_pkg;
   parameter int FQ_DEPTH = 2;
   parameter int L2Q_DEPTH = 2;
 
+  // store data queue of each bank, in the l2 region of the top
+  parameter int STORE_DEPTH = 2;
+
   // address fields
   parameter int VA_BITS = 47;
   parameter int TAG_BITS = 33;

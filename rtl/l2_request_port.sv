@@ -1,8 +1,6 @@
 module l2_request_port
   import l1_pkg::*;
-#(
-  parameter int STORE_DEPTH = 2
-) (
+(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,

@@ -6,6 +6,7 @@ module regs_invalidate (
 
   input  logic clk,
   input  logic rst_n,
+  input  logic apb_running,
   output logic start,
   input  logic done
 );
@@ -13,6 +14,7 @@ module regs_invalidate (
   logic request;
   logic again;
   logic acknowledge_apb;
+  logic request_synced;
   logic request_core;
   logic busy;
   logic withdrawn;
@@ -52,8 +54,10 @@ module regs_invalidate (
   sync_2ff u_request_sync (
     .clk(clk),
     .d  (request),
-    .q  (request_core)
+    .q  (request_synced)
   );
+
+  assign request_core = request_synced && apb_running;
 
   // a request that drops while busy was withdrawn by an apb reset, so its completion is not acknowledged
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module regs_snapshot #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             apb_running,
   input  logic [WIDTH-1:0] source,
 
   input  logic             apb_clk,
@@ -12,6 +13,7 @@ module regs_snapshot #(
 );
 
   logic             request;
+  logic             request_synced;
   logic             request_core;
   logic             acknowledge;
   logic             acknowledge_apb;
@@ -24,13 +26,17 @@ module regs_snapshot #(
   sync_2ff u_request_sync (
     .clk(clk),
     .d  (request),
-    .q  (request_core)
+    .q  (request_synced)
   );
+
+  // the acknowledge ignores the apb side while its reset pin is low, but the copy still freezes on the request,
+  // because the apb side can capture for a few cycles before its own reset arrives
+  assign request_core = request_synced && apb_running;
 
   // the copy follows the source except while a request is up, which covers every apb_clk edge that can capture it
   clock_gate u_frozen_gate (
     .clk        (clk),
-    .enable     (!request_core),
+    .enable     (!request_synced),
     .test_enable(scan_en),
     .gclk       (frozen_clk)
   );
