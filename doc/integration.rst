@@ -126,8 +126,9 @@ After ``rst_n`` is released, each bank writes all its tags invalid before
 the core ports open. The cycle-level behaviour of each reset at the ports is
 given in :doc:`the interface specification <interface>`, section Resets.
 
-With ``test_mode`` high the reset synchronizers are bypassed and the pins
-drive the resets directly, so that a scan test can control reset.
+The reset pins feed only their synchronizers, whose flops are in the scan
+chains, so a scan test controls reset through the chains. With ``test_mode``
+high the distribution register behind each synchronizer is bypassed.
 
 Core reset
 ~~~~~~~~~~

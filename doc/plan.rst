@@ -797,8 +797,10 @@ enter and leave reset on the same ``clk`` edge, and no credit pulse can cross
 a boundary between a reset and a live partition. ``apb_rst_n`` is handled
 the same way in the ``apb_clk`` domain.
 
-In ``test_mode`` the synchronizer and the registers behind it are bypassed,
-so the reset pin drives the reset directly and scan capture can control it.
+The raw reset pins feed nothing but their synchronizers. In ``test_mode`` the
+distribution register behind each synchronizer is bypassed, in the top and in
+every partition alike, and scan controls the resets through the
+synchronizers' own flops, which sit in the chains.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

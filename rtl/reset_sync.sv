@@ -15,14 +15,15 @@ module reset_sync (
     .q  (rst_meta_n)
   );
 
-  // in test mode the pin drives reset straight, so scan capture controls it
-  assign rst_sync_n = test_mode ? rst_in_n : rst_meta_n;
+  // the raw pin feeds only the synchronizer, and scan reaches the reset through its flops
+  assign rst_sync_n = rst_meta_n;
 
   // the partitions register rst_sync_n once more, so both sides leave reset on one edge
   always_ff @(posedge clk) begin
     rst_q <= rst_sync_n;
   end
 
-  assign rst_local_n = test_mode ? rst_in_n : rst_q;
+  // in test mode the extra stage is bypassed, as it is in the partitions
+  assign rst_local_n = test_mode ? rst_sync_n : rst_q;
 
 endmodule
