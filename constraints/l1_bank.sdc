@@ -1,0 +1,117 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "no mode $mode"
+}
+
+# clock
+set shift_period 10000
+if {$mode eq "shift"} {
+    set clk_period $shift_period
+} else {
+    set clk_period 943
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAM Liberty is typical only, so its delays carry twice the usual derate
+set srams [get_lib_cells {*/fakeram_32x46 */fakeram_256x128}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
+# test controls
+if {$mode eq "shift"} {
+    # shift mode holds the scan enable and the reset bypass on for the whole mode
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # test_mode is tied low in use, so the partition takes the reset from its own rst_q register
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# drivers and loads
+# the timing views for the top are written with TIMING_VIEW set and no drivers,
+# because a driver on the clock port would be counted into every arc of the view
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# budgets, derived from the paths of the top
+set request_in 720
+set return_out 565
+set credit_in 270
+set register_out 665
+set fill_in 450
+set l2_credit_in 400
+set shootdown_in 400
+set control_in 400
+set test_in 680
+set test_out 680
+if {$mode eq "shift"} {
+    foreach budget {request_in return_out credit_in register_out fill_in l2_credit_in shootdown_in control_in test_in test_out} {
+        set $budget [expr {0.5 * $shift_period}]
+    }
+}
+
+# requests from the hub
+set inputs [get_ports {req_valid req_store req_tag* req_set* req_sector* req_offset* req_ctx* req_lane* req_id*}]
+set_input_delay {*}$core -max $request_in $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max $register_out [get_ports req_credit]
+set_output_delay {*}$core -min 0 [get_ports req_credit]
+
+# returns to u_resp
+set outputs [get_ports {ret_valid ret_lane* ret_id* ret_offset* ret_data*}]
+set_output_delay {*}$core -max $return_out $outputs
+set_output_delay {*}$core -min 0 $outputs
+set_input_delay {*}$core -max $credit_in [get_ports ret_credit]
+set_input_delay {*}$core -min 0 [get_ports ret_credit]
+
+# fill beats from the L2 region
+set inputs [get_ports {fill_valid fill_index* fill_sector* fill_data*}]
+set_input_delay {*}$core -max $fill_in $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max $register_out [get_ports fill_credit]
+set_output_delay {*}$core -min 0 [get_ports fill_credit]
+
+# line requests and write-through tokens to the L2 region
+set outputs [get_ports {l2_valid l2_write l2_tag* l2_set* l2_sector* l2_ctx* l2_index*}]
+set_output_delay {*}$core -max $register_out $outputs
+set_output_delay {*}$core -min 0 $outputs
+set_input_delay {*}$core -max $l2_credit_in [get_ports l2_credit]
+set_input_delay {*}$core -min 0 [get_ports l2_credit]
+
+# shootdown
+set inputs [get_ports {sd_valid sd_all sd_start* sd_end* sd_ctx* sd_mask*}]
+set_input_delay {*}$core -max $shootdown_in $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max $register_out [get_ports sd_done]
+set_output_delay {*}$core -min 0 [get_ports sd_done]
+
+# control, status and events
+set inputs [get_ports {enable rst_n}]
+set_input_delay {*}$core -max $control_in $inputs
+set_input_delay {*}$core -min 0 $inputs
+set outputs [get_ports {init_done olt_count* ev_hit ev_miss}]
+set_output_delay {*}$core -max $register_out $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# scan
+set inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -max $test_in $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max $test_out [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,78 @@
+include = "signoff/l1_bank.limits.toml"
+design = "designs/l1_bank.json"
+
+[files]
+synth = "build/l1_bank/synth/netlist.v"
+def = "build/l1_bank/final/l1_bank.def"
+gds = "build/l1_bank/final/l1_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l1_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l1_bank.sdc"]
+
+# port budgets from the paths of the top (Budgets and constraints, section Partition budgets)
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.720]
+output_ns = [0.0, 0.665]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.665]
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.665]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after the first global placement"
+
+[power]
+workload = "test=workload,seed=1"

@@ -1,0 +1,73 @@
+include = "signoff/l1_resp.limits.toml"
+design = "designs/l1_resp.json"
+
+[files]
+synth = "build/l1_resp/synth/netlist.v"
+def = "build/l1_resp/final/l1_resp.def"
+gds = "build/l1_resp/final/l1_resp.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l1_resp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l1_resp.sdc"]
+
+# port budgets from the paths of the top (Budgets and constraints, section Partition budgets)
+[[timing.port]]
+name = "ret*"
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.665]
+
+[[timing.port]]
+name = "resp*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.575]
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.680]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# the rest of the bench's RTL holds the banks and their SRAMs
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after the first global placement"
+
+[power]
+workload = "test=workload,seed=1"
