@@ -1,0 +1,902 @@
+  function automatic line_t new_line(bit [7:0] ctx, int bank = -1, int set = -1);
+    line_t line;
+    line.ctx = ctx;
+    line.va = make_va(33'(rng.next()), set < 0 ? rng.below(32) : set, bank < 0 ? rng.below(4) : bank, 0, 0);
+    return line;
+  endfunction
+
+  function automatic line_t page_line(bit [7:0] ctx, bit [34:0] page);
+    line_t line;
+    line.ctx = ctx;
+    line.va = page_va(page, rng.below(4), rng.below(8), 0, 0);
+    return line;
+  endfunction
+
+  function automatic bit [46:0] in_line(line_t line, int sector = -1);
+    return {line.va[46:7], 2'(sector < 0 ? rng.below(4) : sector), 5'(rng.below(32))};
+  endfunction
+
+  function automatic void default_l2();
+    l2.min_delay = 2;
+    l2.max_delay = 16;
+    l2.ready_percent = 100;
+    l2.gap_percent = 0;
+    l2.hold_requests = 0;
+    l2.hold_beats = 0;
+  endfunction
+
+  // sustained hits, all four lanes on four different banks every cycle
+  task automatic test_workload();
+    line_t lines [4][$];
+    bit [7:0] contexts [8];
+    longint start_cycle;
+    longint window_start;
+    longint window_end;
+    longint first_count;
+    real    start_ns;
+    real    bytes_per_cycle;
+    for (int i = 0; i < 8; i++) begin
+      contexts[i] = 8'(16 + i * 29);
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 32; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          line_t line;
+          bit [32:0] tag = 33'(rng.next());
+          tag[1:0] = 2'(w);
+          line.ctx = contexts[rng.below(8)];
+          line.va = make_va(tag, s, b, 0, 0);
+          lines[b].push_back(line);
+        end
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      lines[b].shuffle();
+    end
+
+    // start from an empty cache so that every set holds only its own four lines
+    set_control(1, 1);
+    wait_invalidate();
+
+    // warm-up: every line once, every lane on a different bank each step
+    l2.min_delay = 4;
+    l2.max_delay = 24;
+    for (int i = 0; i < 128; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        line_t line = lines[(k + i) % 4][i];
+        push_load(k, line.ctx, in_line(line));
+      end
+    end
+    wait_idle();
+    wait_cycles(24);
+
+    // steady state
+    start_cycle = cycle;
+    for (int t = 0; t < 3000; t++) begin
+      for (int k = 0; k < 4; k++) begin
+        line_t line = lines[(k + t) % 4][rng.below(128)];
+        push_load(k, line.ctx, in_line(line));
+      end
+    end
+    window_start = start_cycle + 32;
+    window_end = start_cycle + 3000;
+    wait_until(window_start);
+    first_count = responses_taken;
+    start_ns = $realtime;
+    wait_until(window_end);
+    bytes_per_cycle = 32.0 * real'(responses_taken - first_count) / real'(window_end - window_start);
+    $display("FIGURE hit_bytes_per_cycle %0.2f", bytes_per_cycle);
+    $display("FIGURE steady_start_ns %0.1f", start_ns);
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
+    if (bytes_per_cycle < 127.0) begin
+      model.error($sformatf("hit throughput %0.2f bytes a cycle, below one sector a bank a cycle", bytes_per_cycle));
+    end
+    wait_idle();
+    default_l2();
+  endtask
+
+  // every excluded hit is flagged under its own condition
+  task automatic test_latency();
+    line_t lines[$];
+    bit [7:0] ctx = 8'h5A;
+    int previous;
+    for (int b = 0; b < 4; b++) begin
+      lines.push_back(new_line(ctx, b));
+    end
+    fill_lines(lines);
+
+    // two lanes on one bank in one cycle
+    previous = model.excluded_conflict;
+    for (int i = 0; i < 4; i++) begin
+      push_load(0, ctx, in_line(lines[1]));
+      push_load(1, ctx, in_line(lines[1]));
+    end
+    wait_idle();
+    wait_cycles(20);
+    if (model.excluded_conflict == previous) begin
+      model.error("bank conflict not flagged");
+    end
+
+    // a store among hits
+    previous = model.excluded_bubble;
+    push_store(3, ctx, in_line(lines[3]));
+    for (int k = 0; k < 3; k++) begin
+      push_load(k, ctx, in_line(lines[k]));
+      push_load(k, ctx, in_line(lines[(k + 1) % 3]));
+    end
+    wait_idle();
+    wait_cycles(20);
+    if (model.excluded_bubble == previous) begin
+      model.error("tag-port bubble not flagged");
+    end
+    fill_lines(lines);
+
+    // a response ready low among hits
+    previous = model.excluded_ready;
+    for (int i = 0; i < 6; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        push_load(k, ctx, in_line(lines[(k + i) % 4]));
+      end
+    end
+    wait_cycles(4);
+    resp_hold[2] = 1;
+    wait_cycles(5);
+    resp_hold[2] = 0;
+    wait_idle();
+    wait_cycles(20);
+    if (model.excluded_ready == previous) begin
+      model.error("response ready low not flagged");
+    end
+
+    // a shootdown among hits
+    previous = model.excluded_sweep;
+    for (int i = 0; i < 6; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        push_load(k, ctx, in_line(lines[(k + i) % 4]));
+      end
+    end
+    wait_cycles(3);
+    push_shootdown(8'hFF, 35'h1, 35'h1);
+    wait_idle();
+    wait_cycles(20);
+    if (model.excluded_sweep == previous) begin
+      model.error("sweep not flagged");
+    end
+
+    // hits that qualify again afterwards
+    previous = model.qualified;
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        push_load(k, ctx, in_line(lines[(k + i) % 4]));
+      end
+    end
+    wait_idle();
+    if (model.qualified - previous != 32) begin
+      model.error($sformatf("%0d of 32 quiet hits qualified", model.qualified - previous));
+    end
+  endtask
+
+  task automatic test_shootdown();
+    bit [7:0] ctx_a = 8'h31;
+    bit [7:0] ctx_b = 8'h32;
+    bit [34:0] base = {26'(rng.next()), 9'd0};
+    line_t near[$];
+    line_t fresh[$];
+    line_t wide[$];
+    bit [34:0] wide_base;
+    bit [34:0] wrap_base;
+
+    // pages on both sides of a granule edge, two contexts
+    for (int p = 506; p < 518; p++) begin
+      near.push_back(page_line(ctx_a, base + 35'(p)));
+      near.push_back(page_line(ctx_b, base + 35'(p)));
+    end
+    fill_lines(near);
+
+    // a range across the granule edge
+    push_shootdown(ctx_a, base + 35'd510, base + 35'd513);
+    wait_idle();
+    load_lines(near);
+
+    // start after end removes nothing
+    push_shootdown(ctx_b, base + 35'd515, base + 35'd508);
+    wait_idle();
+    load_lines(near);
+
+    // a range of the other context only
+    push_shootdown(ctx_b, base + 35'd506, base + 35'd511);
+    wait_idle();
+    load_lines(near);
+
+    // misses in flight, beats held back
+    for (int p = 600; p < 604; p++) begin
+      fresh.push_back(page_line(ctx_a, base + 35'(p)));
+      fresh.push_back(page_line(ctx_a, base + 35'(p)));
+    end
+    l2.hold_beats = 1;
+    foreach (fresh[i]) begin
+      push_load(i % 4, ctx_a, in_line(fresh[i]));
+      push_load((i + 1) % 4, ctx_a, in_line(fresh[i]));
+    end
+    wait_cycles(40);
+    push_shootdown(ctx_a, base + 35'd600, base + 35'd603);
+    wait_cycles(200);
+    if (!model.sd_busy) begin
+      model.error("shootdown acknowledged while fills in its range were held back");
+    end
+    l2.hold_beats = 0;
+    wait_idle();
+    load_lines(fresh);
+    load_lines(fresh);
+
+    // stores held in the L2 queue when the shootdown arrives
+    fill_lines(fresh);
+    l2.hold_requests = 1;
+    foreach (fresh[i]) begin
+      push_store(i % 4, ctx_a, in_line(fresh[i]));
+    end
+    push_store(1, ctx_a, in_line(near[0]));
+    push_store(2, ctx_b, in_line(near[1]));
+    wait_cycles(30);
+    push_shootdown(ctx_a, base + 35'd600, base + 35'd601);
+    wait_cycles(150);
+    if (!model.sd_busy) begin
+      model.error("shootdown acknowledged with a store still held in the L2 queue");
+    end
+    l2.hold_requests = 0;
+    wait_idle();
+    load_lines(fresh);
+    load_lines(near);
+
+    // one or two stores past their banks and held at the L2 port
+    for (int i = 1; i <= 2; i++) begin
+      fill_lines(fresh);
+      l2.hold_requests = 1;
+      push_store(0, ctx_a, in_line(fresh[0]));
+      if (i == 2) begin
+        push_store(3, ctx_b, in_line(near[5]));
+      end
+      wait_cycles(30);
+      push_shootdown(ctx_b, base + 35'd900, base + 35'd901);
+      wait_cycles(150);
+      if (!model.sd_busy) begin
+        model.error("shootdown acknowledged with a store held at the L2 port");
+      end
+      l2.hold_requests = 0;
+      wait_idle();
+    end
+
+    // a range that spans more than 16 granules sets every region
+    wide_base = {26'(rng.next()), 9'd0};
+    for (int g = 0; g < 18; g++) begin
+      wide.push_back(page_line(ctx_a, wide_base + 35'(g * 512 + rng.below(512))));
+      wide.push_back(page_line(ctx_a, wide_base + 35'(g * 512 + 60)));
+      wide.push_back(page_line(ctx_a, wide_base + 35'(g * 512 + 140)));
+    end
+    fill_lines(wide);
+    push_shootdown(ctx_a, wide_base + 35'd100, wide_base + 35'(16 * 512 + 100));
+    wait_idle();
+    load_lines(wide);
+
+    // 15 and 14 granules, with the region mask wrapping past 15
+    wrap_base = {26'(rng.next()), 9'd0};
+    wrap_base[12:9] = 4'd9;
+    wide.delete();
+    for (int g = -1; g < 17; g++) begin
+      wide.push_back(page_line(ctx_a, wrap_base + 35'(g * 512 + 3)));
+      wide.push_back(page_line(ctx_a, wrap_base + 35'(g * 512 + 300)));
+    end
+    fill_lines(wide);
+    push_shootdown(ctx_a, wrap_base + 35'd7, wrap_base + 35'(15 * 512 + 5));
+    wait_idle();
+    load_lines(wide);
+    fill_lines(wide);
+    push_shootdown(ctx_a, wrap_base + 35'd7, wrap_base + 35'(14 * 512 + 5));
+    wait_idle();
+    load_lines(wide);
+
+    // everything of one context
+    push_shootdown(ctx_a, 35'h0, {35{1'b1}});
+    wait_idle();
+    load_lines(near);
+
+    // shootdowns mixed with random traffic
+    build_pool(48, 3, 8, 20);
+    store_percent = 25;
+    shootdown_percent = 8;
+    traffic_percent = 40;
+    l2.max_delay = 40;
+    random_traffic(4000);
+    shootdown_percent = 0;
+    wait_idle();
+    default_l2();
+  endtask
+
+  task automatic test_races();
+    bit [7:0] ctx = 8'h77;
+    line_t lines[$];
+    longint start;
+
+    // loads of one missing line from several lanes, in one cycle and on consecutive edges
+    for (int i = 0; i < 8; i++) begin
+      line_t line = new_line(ctx);
+      start = cycle + 2;
+      if (i % 2 == 0) begin
+        for (int k = 0; k < 4; k++) begin
+          push_load(k, ctx, in_line(line), start);
+        end
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          push_load(k, ctx, in_line(line), start + k);
+        end
+      end
+      wait_idle();
+    end
+
+    // a store hit followed at once by a load of the same lane
+    lines.delete();
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(new_line(ctx));
+    end
+    fill_lines(lines);
+    foreach (lines[i]) begin
+      bit [46:0] va = in_line(lines[i]);
+      push_store(i % 4, ctx, va);
+      push_load(i % 4, ctx, va);
+      push_load((i + 1) % 4, ctx, va);
+    end
+    wait_idle();
+
+    // stores during fills
+    l2.min_delay = 30;
+    l2.max_delay = 70;
+    for (int i = 0; i < 6; i++) begin
+      line_t line = new_line(ctx);
+      bit [46:0] va = in_line(line);
+      push_load(0, ctx, va);
+      wait_cycles(6 + rng.below(20));
+      push_store(1, ctx, va);
+      push_load(1, ctx, va);
+      push_load(2, ctx, in_line(line));
+      push_store(0, ctx, in_line(line));
+      push_load(0, ctx, va);
+      push_load(3, ctx, va);
+    end
+    wait_idle();
+
+    // four loads waiting on one sector, one of them after a store hit
+    lines.delete();
+    for (int i = 0; i < 4; i++) begin
+      lines.push_back(new_line(ctx));
+    end
+    l2.min_delay = 2;
+    l2.max_delay = 16;
+    fill_lines(lines);
+    l2.min_delay = 25;
+    l2.max_delay = 40;
+    foreach (lines[i]) begin
+      bit [46:0] va = in_line(lines[i], 1);
+      start = cycle + 2;
+      push_store(0, ctx, va, start);
+      push_load(0, ctx, va, start);
+      push_load(1, ctx, va, start + 1);
+      push_load(2, ctx, va, start + 1);
+      push_load(3, ctx, va, start + 2);
+      wait_idle();
+    end
+    begin
+      line_t line = new_line(ctx);
+      bit [46:0] va = in_line(line, 2);
+      for (int i = 0; i < 4; i++) begin
+        push_load(1, ctx, {va[46:5], 5'(rng.below(32))});
+      end
+      wait_idle();
+    end
+
+    // a fill beat lined up with a lookup of its sector
+    for (int d = -12; d <= 12; d++) begin
+      line_t line = new_line(ctx);
+      l2.use_fixed_delay = 1;
+      l2.fixed_delay[0] = 14;
+      l2.fixed_delay[1] = 30;
+      l2.fixed_delay[2] = 22;
+      l2.fixed_delay[3] = 26;
+      start = cycle + 1;
+      push_load(0, ctx, in_line(line, 0), start);
+      push_load(1, ctx, in_line(line, 2), start + 28 + d);
+      push_load(2, ctx, in_line(line, 2), start + 29 + d);
+      push_load(3, ctx, in_line(line, 3), start + 32 + d);
+      push_load(1, ctx, in_line(line, 1), start + 36 + d);
+      wait_idle();
+    end
+    l2.use_fixed_delay = 0;
+
+    // stores of different lanes to one bank in one cycle
+    default_l2();
+    for (int i = 0; i < 16; i++) begin
+      int bank = rng.below(4);
+      line_t same[$];
+      start = cycle + 2;
+      for (int k = 0; k < 4; k++) begin
+        line_t line = new_line(ctx, bank);
+        same.push_back(line);
+        if (k < 2 || i % 2 == 0) begin
+          push_store(k, ctx, in_line(line), start);
+        end
+      end
+      wait_idle();
+      load_lines(same);
+    end
+
+    // stores behind a store that waits for L2 queue space keep their order
+    for (int i = 0; i < 4; i++) begin
+      int bank = rng.below(4);
+      line_t x = new_line(ctx, bank);
+      line_t y = new_line(ctx, bank);
+      bit [46:0] va = in_line(x, 0);
+      line_t pair[$];
+      pair.push_back(x);
+      pair.push_back(y);
+      fill_lines(pair);
+      l2.hold_requests = 1;
+      push_store(0, ctx, va);
+      push_store(0, ctx, in_line(y));
+      push_store(0, ctx, va);
+      push_load(0, ctx, va);
+      push_store(0, ctx, va);
+      push_store(1, ctx, in_line(x));
+      push_store(2, ctx, in_line(y));
+      push_load(0, ctx, va);
+      push_store(3, ctx, va);
+      wait_cycles(40);
+      l2.hold_requests = 0;
+      wait_idle();
+      load_lines(pair);
+    end
+
+    // few lines, many stores racing fills
+    build_pool(12, 2, 2, 1);
+    store_percent = 40;
+    traffic_percent = 60;
+    l2.min_delay = 5;
+    l2.max_delay = 60;
+    random_traffic(3000);
+    wait_idle();
+    default_l2();
+  endtask
+
+  task automatic test_backpressure();
+    build_pool(64, 4, 16, 8);
+    store_percent = 25;
+    shootdown_percent = 3;
+    traffic_percent = 70;
+    resp_ready_percent = 60;
+    l2.ready_percent = 60;
+    l2.gap_percent = 40;
+    l2.max_delay = 50;
+    fork
+      random_traffic(8000);
+      begin
+        for (int i = 0; i < 8; i++) begin
+          int lane = rng.below(4);
+          wait_cycles(250 + rng.below(200));
+          resp_hold[lane] = 1;
+          wait_cycles(150);
+          resp_hold[lane] = 0;
+          l2.hold_requests = 1;
+          wait_cycles(100);
+          l2.hold_requests = 0;
+          l2.hold_beats = 1;
+          wait_cycles(100);
+          l2.hold_beats = 0;
+        end
+      end
+    join
+    shootdown_percent = 0;
+    resp_ready_percent = 100;
+    wait_idle();
+    default_l2();
+  endtask
+
+  task automatic test_apb();
+    bit [7:0] ctx = 8'h91;
+    line_t resident[$];
+    line_t waiting[$];
+    line_t line;
+    longint previous;
+    bit error_flag;
+    bit [31:0] status;
+    line_t single[$];
+    bit [11:0] unmapped [6] = '{12'h00C, 12'h020, 12'h100, 12'hFFC, 12'h001, 12'h006};
+    bit [11:0] read_only [8] = '{12'h000, 12'h008, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h00C, 12'h800};
+
+    // map, access and errors
+    wait_apb_cycles(40);
+    expect_read(12'h000, 32'h4C31_0001, 0);
+    expect_read(12'h004, 32'h0000_0001, 0);
+    expect_read(12'h008, 32'h0, 0);
+    foreach (unmapped[i]) begin
+      expect_read(unmapped[i], 32'h0, 1);
+    end
+    foreach (read_only[i]) begin
+      apb_write(read_only[i], 32'hFFFF_FFFF, error_flag);
+      if (!error_flag) begin
+        model.error($sformatf("write to %03h gave no pslverr", read_only[i]));
+      end
+    end
+    expect_read(12'h000, 32'h4C31_0001, 0);
+    apb_write(12'h004, 32'hFFFF_FFF9, error_flag);
+    if (error_flag) begin
+      model.error("CTRL write gave pslverr");
+    end
+    expect_read(12'h004, 32'h0000_0001, 0);
+    check_counters();
+
+    // enable at 0: misses fill nothing, hits and store invalidation as usual
+    for (int i = 0; i < 4; i++) begin
+      resident.push_back(new_line(ctx, i));
+    end
+    fill_lines(resident);
+    set_control(0, 0);
+    expect_read(12'h004, 32'h0000_0000, 0);
+    wait_cycles(12);
+    line = new_line(ctx);
+    single.push_back(line);
+    previous = model.line_requests;
+    load_lines(single);
+    load_lines(single);
+    if (model.line_requests - previous != 2) begin
+      model.error($sformatf("enable 0: %0d line requests for two loads of a new line", model.line_requests - previous));
+    end
+    previous = model.line_requests;
+    load_lines(resident);
+    if (model.line_requests - previous != 0) begin
+      model.error("enable 0: a resident line missed");
+    end
+    push_store(0, ctx, in_line(resident[0]));
+    wait_idle();
+    previous = model.line_requests;
+    single.delete();
+    single.push_back(resident[0]);
+    load_lines(single);
+    if (model.line_requests - previous != 1) begin
+      model.error("enable 0: a load after a store hit did not miss");
+    end
+    set_control(1, 0);
+    wait_cycles(12);
+
+    // STATUS counts loads waiting for L2
+    l2.hold_beats = 1;
+    for (int i = 0; i < 4; i++) begin
+      waiting.push_back(new_line(ctx, i));
+    end
+    foreach (waiting[i]) begin
+      push_load(i, ctx, in_line(waiting[i]));
+    end
+    push_load(0, ctx, in_line(waiting[1]));
+    push_load(2, ctx, in_line(waiting[3]));
+    wait_cycles(40);
+    wait_apb_cycles(30);
+    apb_read(12'h008, status, error_flag);
+    if (status[15:8] != 8'd6 || status[0] != 0) begin
+      model.error($sformatf("STATUS %08h with six loads waiting for L2, expected 00000600", status));
+    end
+
+    // a shootdown held by a fill in its range shows as busy
+    push_shootdown(ctx, waiting[0].va[46:12], waiting[0].va[46:12]);
+    wait_cycles(40);
+    wait_apb_cycles(30);
+    apb_read(12'h008, status, error_flag);
+    if (status[0] != 1) begin
+      model.error($sformatf("STATUS %08h during a shootdown", status));
+    end
+    l2.hold_beats = 0;
+    wait_idle();
+
+    // invalidate-all with a fill in flight
+    resident.delete();
+    for (int i = 0; i < 8; i++) begin
+      resident.push_back(new_line(ctx));
+    end
+    fill_lines(resident);
+    line = new_line(ctx);
+    l2.hold_beats = 1;
+    push_load(1, ctx, in_line(line));
+    wait_cycles(20);
+    set_control(1, 1);
+    wait_apb_cycles(15);
+    l2.hold_beats = 0;
+    wait_invalidate();
+    wait_idle();
+    resident.push_back(line);
+    previous = model.line_requests;
+    load_lines(resident);
+    if (model.line_requests - previous != 9) begin
+      model.error($sformatf("%0d of 9 lines missed after invalidate-all", model.line_requests - previous));
+    end
+
+    // invalidate-all and enable changes during traffic
+    build_pool(48, 3, 8, 4);
+    fork
+      random_traffic(3000);
+      begin
+        for (int i = 0; i < 4; i++) begin
+          wait_cycles(300 + rng.below(200));
+          set_control(1, 1);
+          wait_invalidate();
+          set_control(i % 2, 0);
+        end
+        set_control(1, 0);
+      end
+    join
+    wait_idle();
+    check_counters();
+  endtask
+
+  // all lines oversubscribed: replacement, four ways in flight, a full outstanding-load table
+  task automatic test_replacement();
+    bit [7:0] ctx = 8'h44;
+    line_t lines[$];
+    build_pool(96, 2, 2, 2);
+    store_percent = 15;
+    traffic_percent = 80;
+    l2.min_delay = 20;
+    l2.max_delay = 120;
+    random_traffic(3000);
+    wait_idle();
+    default_l2();
+
+    // 32 lines of one bank and their secondaries, with every beat held back
+    for (int s = 0; s < 8; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        lines.push_back(new_line(ctx, 2, s));
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      lines.push_back(new_line(ctx, 2, 8 + s));
+    end
+    l2.hold_beats = 1;
+    foreach (lines[i]) begin
+      push_load(i % 4, ctx, in_line(lines[i]));
+      push_load((i + 1) % 4, ctx, in_line(lines[i]));
+    end
+    wait_cycles(300);
+    l2.hold_beats = 0;
+    wait_idle();
+    load_lines(lines);
+
+    // write-throughs waiting for L2 queue space
+    l2.hold_requests = 1;
+    foreach (lines[i]) begin
+      if (i < 12) begin
+        push_store(i % 4, ctx, in_line(lines[i]));
+        push_load(i % 4, ctx, in_line(lines[i + 12]));
+      end
+    end
+    wait_cycles(100);
+    l2.hold_requests = 0;
+    wait_idle();
+    load_lines(lines);
+  endtask
+
+  task automatic test_random();
+    build_pool(64, 4, 12, 6);
+    store_percent = 25;
+    shootdown_percent = 3;
+    traffic_percent = 60;
+    resp_ready_percent = 85;
+    l2.ready_percent = 85;
+    l2.gap_percent = 15;
+    l2.max_delay = 30;
+    fork
+      random_traffic(12000);
+      begin
+        wait_cycles(2000);
+        set_control(0, 0);
+        wait_cycles(1000);
+        set_control(1, 1);
+        wait_invalidate();
+        wait_cycles(1500);
+        set_control(1, 0);
+      end
+    join
+    shootdown_percent = 0;
+    resp_ready_percent = 100;
+    wait_idle();
+    default_l2();
+  endtask
+
+  // requests on every lane and a shootdown stand ready across a reset
+  function automatic void offer_across_reset();
+    for (int k = 0; k < 4; k++) begin
+      line_t line = pool[rng.below(pool.size())];
+      push_load(k, line.ctx, in_line(line));
+    end
+    random_shootdown();
+  endfunction
+
+  task automatic test_reset_core();
+    bit [31:0] value;
+    bit error_flag;
+    bit [7:0] ctx = 8'h6C;
+    bit [34:0] base = {26'(rng.next()), 9'd0};
+    line_t lines[$];
+    line_t missing;
+
+    // a line in every set and bank, remapped by a reset that cuts short a shootdown of their pages
+    for (int set = 0; set < 32; set++) begin
+      for (int b = 0; b < 4; b++) begin
+        line_t line;
+        line.ctx = ctx;
+        line.va = page_va(base + 35'(set >> 3), b, set & 7, 0, 0);
+        lines.push_back(line);
+      end
+    end
+    fill_lines(lines);
+    missing.ctx = ctx;
+    missing.va = page_va(base + 35'd4, 0, 1, 0, 0);
+    l2.hold_beats = 1;
+    push_load(0, ctx, in_line(missing));
+    wait_cycles(20);
+    push_shootdown(ctx, base, base + 35'd4);
+    wait_cycles(40);
+    if (!model.sd_busy) begin
+      model.error("shootdown acknowledged while a fill in its range was held back");
+    end
+    for (int i = 0; i < 32; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        int set = k < 2 ? 31 - i : i;
+        push_load(k, ctx, in_line(lines[set * 4 + k]));
+      end
+    end
+    core_reset(8);
+    l2.hold_beats = 0;
+    wait_idle();
+
+    build_pool(48, 3, 8, 4);
+    store_percent = 30;
+    shootdown_percent = 4;
+    traffic_percent = 60;
+    resp_ready_percent = 80;
+    l2.max_delay = 40;
+
+    // mid-traffic, at random points
+    traffic_on = 1;
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(150 + rng.below(300));
+      offer_across_reset();
+      core_reset(8);
+      wait_core_ready();
+    end
+    traffic_on = 0;
+    wait_idle();
+    check_counters();
+
+    // in each cycle of a CTRL write, its invalidate-all crossing to the core and the answer crossing back
+    traffic_percent = 15;
+    traffic_on = 1;
+    for (int k = 0; k < 140; k++) begin
+      fork
+        set_control(1, 1);
+        begin
+          wait_cycles(k);
+          offer_across_reset();
+          core_reset(8);
+        end
+      join
+      apb_read(12'h010, value, error_flag);
+      wait_core_ready();
+      wait_invalidate();
+    end
+    traffic_on = 0;
+    resp_ready_percent = 100;
+    wait_idle();
+    check_counters();
+    default_l2();
+  endtask
+
+  task automatic test_reset_apb();
+    bit [31:0] value;
+    bit error_flag;
+    build_pool(48, 3, 8, 4);
+    store_percent = 25;
+    shootdown_percent = 3;
+    traffic_percent = 40;
+    traffic_on = 1;
+
+    // in each cycle of a CTRL write and of its crossing into the core
+    for (int k = 0; k < 16; k++) begin
+      fork
+        set_control(1, 1);
+        begin
+          wait_apb_cycles(k);
+          apb_reset(4);
+          expect_read(12'h000, 32'h4C31_0001, 0);
+        end
+      join
+      apb_read(12'h004, value, error_flag);
+      if (value[0] != 1) begin
+        model.error($sformatf("CTRL %08h after an APB reset", value));
+      end
+      set_control(1, 1);
+      wait_invalidate();
+    end
+
+    // enable at 0 returns to 1 with an APB reset
+    set_control(0, 0);
+    wait_cycles(50);
+    apb_reset(4);
+    expect_read(12'h004, 32'h0000_0001, 0);
+
+    // a counter read cut by an APB reset
+    for (int k = 0; k < 6; k++) begin
+      fork
+        apb_read(12'h010, value, error_flag);
+        begin
+          wait_apb_cycles(k % 3);
+          apb_reset(4);
+        end
+      join
+    end
+    traffic_on = 0;
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic test_reset_both();
+    bit [31:0] value;
+    bit error_flag;
+    build_pool(48, 3, 8, 4);
+    store_percent = 25;
+    shootdown_percent = 3;
+    traffic_percent = 50;
+    traffic_on = 1;
+    for (int k = 0; k < 28; k++) begin
+      wait_cycles(100 + rng.below(200));
+      fork
+        set_control(1, 1);
+        begin
+          wait_cycles(k * 5);
+          offer_across_reset();
+          fork
+            core_reset(8);
+            begin
+              #((k % 6) * 1ns);
+              apb_reset(4);
+              expect_read(12'h000, 32'h4C31_0001, 0);
+            end
+          join
+        end
+      join
+      wait_core_ready();
+      apb_read(12'h004, value, error_flag);
+      if (value[1]) begin
+        wait_invalidate();
+      end
+      set_control(1, 1);
+      wait_invalidate();
+    end
+    traffic_on = 0;
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic run_test(string name);
+    latency_probe();
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "shootdown": test_shootdown();
+      "races": test_races();
+      "backpressure": test_backpressure();
+      "apb": test_apb();
+      "replacement": test_replacement();
+      "random": test_random();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      default: model.error($sformatf("no test named %s", name));
+    endcase
+    wait_idle();
+    check_counters();
+  endtask
