@@ -1,0 +1,131 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+RUNS := runs
+THREADS := 4
+export THREADS
+export BUILD_DIR := $(BUILD)
+
+PARTITIONS := l1_bank l1_resp
+TOP := l1_cache
+LEVELS := $(PARTITIONS) $(TOP)
+
+# ASAP7, slow corner (SS, 0.63 V, 100 C)
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLAVOURS := RVT LVT SLVT
+slow_libs = $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+    AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz OA_$(1)_SS_nldm_211120.lib.gz \
+    SEQ_$(1)_SS_nldm_220123.lib SIMPLE_$(1)_SS_nldm_211120.lib.gz)
+MEMORIES := fakeram_256x128 fakeram_32x46
+
+# RVT comes first, so flops and clock buffers are RVT
+export SLOW_LIBS := $(foreach flavour,$(FLAVOURS),$(call slow_libs,$(flavour)))
+export MACRO_LIBS := $(foreach memory,$(MEMORIES),$(LIB_DIR)/$(memory).lib)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+
+# Every flop must have a scan twin: DFFHQNx1 to x3 become SDFHx1 to x3 after
+# the floorplan. Scan flops come only from that swap, and clock gates only
+# from the clock_gate wrapper.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
+    DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL
+
+RTL_FILES := rtl/l1_pkg.sv $(filter-out rtl/l1_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES
+export SDC_HELPER_DIR := /opt/signoff
+
+# SDC_l1_bank=FILE and the like point a level at other constraints
+sdc = $(or $(SDC_$(1)),constraints/$(1).sdc)
+blackboxes = $(if $(filter $(TOP),$(1)),$(PARTITIONS))
+block_lefs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef))
+block_libs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_slow.lib))
+level_env = LEVEL=$(1) SDC_FILE=$(call sdc,$(1)) BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))"
+
+.PHONY: all synth floorplan place abstract pictures ci-flow clean-build
+all: place pictures
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/netlist.v)
+floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan/floorplan.odb)
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/placed.odb)
+abstract: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
+pictures: $(foreach level,$(LEVELS),$(RUNS)/$(level).png)
+
+FLOW_COMMON := flow/setup.tcl flow/scan.tcl flow/pins.tcl
+
+define level_targets
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/netlist.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan/floorplan.odb
+global-place-$(1): $(BUILD)/$(1)/place/global_place.odb
+place-$(1): $(BUILD)/$(1)/place/placed.odb
+
+# synthesis
+$(BUILD)/$(1)/synth/netlist.v: $(RTL_FILES) $(call sdc,$(1)) $(TOOLS_DIR)synth.tcl
+	@mkdir -p $$(@D)
+	$(call level_env,$(1)) SYNTH_DIR=$$(@D) SYNTH_NETLIST=$$@ BLACKBOXES="$(call blackboxes,$(1))" \
+	    $(SYNTHESIZE) 2>&1 | tee $$(@D)/synth.log > /dev/null
+
+# floorplan, power grid and scan flops
+$(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/synth/netlist.v $(call block_lefs,$(1)) \
+        $(FLOW_COMMON) flow/$(1).tcl flow/floorplan.tcl flow/pdn.tcl
+	@mkdir -p $$(@D)
+	$(call level_env,$(1)) STAGE_DIR=$$(@D) NETLIST=$$< \
+	    $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $$(@D)/floorplan.log > /dev/null
+	$(LOG_CHECK) $$(@D)/floorplan.log
+
+# global placement with the scan chains stitched
+$(BUILD)/$(1)/place/global_place.odb: $(BUILD)/$(1)/floorplan/floorplan.odb \
+        $(FLOW_COMMON) flow/$(1).tcl flow/global_place.tcl flow/checks.tcl
+	@mkdir -p $$(@D)
+	$(call level_env,$(1)) STAGE_DIR=$$(@D) FLOORPLAN_DB=$$< \
+	    $(LAYOUT) flow/global_place.tcl 2>&1 | tee $$(@D)/global_place.log > /dev/null
+
+# repair and detailed placement
+$(BUILD)/$(1)/place/placed.odb: $(BUILD)/$(1)/place/global_place.odb \
+        $(FLOW_COMMON) flow/$(1).tcl flow/detail_place.tcl
+	$(call level_env,$(1)) STAGE_DIR=$$(@D) GLOBAL_PLACE_DB=$$< \
+	    $(LAYOUT) flow/detail_place.tcl 2>&1 | tee $$(@D)/detail_place.log > /dev/null
+
+# layout picture, drawn by OpenROAD from the DEF
+$(RUNS)/$(1).png: $(BUILD)/$(1)/place/placed.odb flow/picture.tcl
+	$(call level_env,$(1)) DEF=$(BUILD)/$(1)/place/placed.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(BUILD)/$(1)/place/picture.log > /dev/null
+	convert $$@ -colors 32 PNG8:$$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+# views of a placed partition for the top
+define partition_targets
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/place/placed.odb $(FLOW_COMMON) flow/$(1).tcl flow/abstract.tcl
+	@mkdir -p $$(@D)
+	$(call level_env,$(1)) STAGE_DIR=$$(@D) PLACED_DB=$$< \
+	    $(LAYOUT) flow/abstract.tcl 2>&1 | tee $$(@D)/abstract.log > /dev/null
+$(BUILD)/$(1)/abstract/$(1)_slow.lib: $(BUILD)/$(1)/abstract/$(1).lef ;
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call partition_targets,$(level))))
+
+# u_resp takes its width and return pins from the bank
+$(BUILD)/l1_resp/floorplan/floorplan.odb: $(BUILD)/l1_bank/floorplan/floorplan.odb
+
+# CI: the bank through global placement, flow checks, equivalence with the RTL
+ci-flow:
+	$(MAKE) -B FLOW_STRICT=1 $(BUILD)/l1_bank/place/global_place.odb
+	$(LOG_CHECK) $(BUILD)/l1_bank/floorplan/floorplan.log $(BUILD)/l1_bank/place/global_place.log
+	$(call level_env,l1_bank) EQUIV_DIR=$$(realpath $(BUILD))/l1_bank/equivalence \
+	    NETLIST=$(BUILD)/l1_bank/place/global_place_functional.v STAGES_DIR=$(BUILD)/l1_bank/synth/stages \
+	    $(EQUIVALENCE)
+
+# model:  (reserved for the protocol models)
+
+# sim:  (reserved for the testbench runs)
+
+# signoff:  (reserved for the sign-off runs)
+
+clean-build:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

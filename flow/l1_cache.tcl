@@ -1,0 +1,137 @@
+set block_margin 1.08
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M7
+set macro_halo 1.0
+set place_density 0.62
+set sync_first_stage *.meta*
+
+# Channels between the partitions and the die edge stay under 10 um even after
+# place_macro moves a partition by up to a track pitch to put its pins on tracks.
+set channel 9.8
+
+proc partition_size {pattern} {
+    set names [instances_of $pattern]
+    if {[llength $names] == 0} {
+        error "no instance of $pattern"
+    }
+    macro_size [lindex $names 0]
+}
+
+# Two bank rows with u_resp between them, the hub on the west and vc and
+# ec beside the banks; every region of the top is a channel.
+proc block_outline {area} {
+    global channel block_margin
+    lassign [partition_size l1_bank] bank_width bank_height
+    set resp_height [lindex [partition_size l1_resp] 1]
+    set width [expr {3 * $channel + 2 * $bank_width - 2 * $block_margin}]
+    set height [expr {4 * $channel + 2 * $bank_height + $resp_height - 2 * $block_margin}]
+    list $width $height
+}
+
+proc block_macros {x0 y0 x1 y1} {
+    global channel site_width row_height block_margin
+    lassign [partition_size l1_bank] bank_width bank_height
+    set resp_height [lindex [partition_size l1_resp] 1]
+
+    set west [expr {$x0 + [snap_down [expr {$channel - $block_margin}] $site_width]}]
+    set east [expr {$west + [snap_down [expr {$bank_width + $channel}] $site_width]}]
+    set south [expr {$y0 + [snap_down [expr {$channel - $block_margin}] $row_height]}]
+    set middle [expr {$south + [snap_down [expr {$bank_height + $channel}] $row_height]}]
+    set north [expr {$middle + [snap_down [expr {$resp_height + $channel}] $row_height]}]
+
+    # banks 2 and 3 are mirrored so that their returns face u_resp too
+    place_macro -macro_name u_bank0 -location [list $west $north] -orientation R0
+    place_macro -macro_name u_bank1 -location [list $east $north] -orientation R0
+    place_macro -macro_name u_resp -location [list $west $middle] -orientation R0
+    place_macro -macro_name u_bank2 -location [list $west $south] -orientation MX
+    place_macro -macro_name u_bank3 -location [list $east $south] -orientation MX
+}
+
+# The shootdown handshake registers sit under their pins in the south channel.
+# The range registers stay free, since they drive all four banks.
+proc block_regions {x0 y0 x1 y1} {
+    global channel block_margin
+    set band [expr {$channel - $block_margin - 1.0}]
+    lassign [shootdown_pin_span [expr {$x1 + $block_margin}]] from to
+    fence shootdown_handshake [list $from $y0 $to [expr {$y0 + $band}]] \
+        {u_sd.sd_ready* u_sd.sd_ack* u_sd.state*}
+}
+
+proc lane_ports {pattern} {
+    set buses {}
+    foreach lane {0 1 2 3} {
+        lappend buses [ports_of [string map [list @ $lane] $pattern]]
+    }
+    interleave $buses
+}
+
+proc block_pins {width height} {
+    set middle [expr {$height / 2}]
+
+    # West: clock and reset in the middle, responses around them opposite
+    # u_resp, and the requests over about 150 um around those, every bus
+    # with the four lanes interleaved bit by bit.
+    set responses [concat [lane_ports resp@_valid] [lane_ports resp@_ready] [lane_ports resp@_id*] \
+        [lane_ports resp@_data*]]
+    set requests [concat [lane_ports req@_valid] [lane_ports req@_ready] [lane_ports req@_store] \
+        [lane_ports req@_id*] [lane_ports req@_ctx*] [lane_ports req@_va*] [lane_ports req@_mask*] \
+        [lane_ports req@_data*]]
+    set half [expr {[llength $responses] / 2}]
+    place_edge_pins [lrange $responses 0 [expr {$half - 1}]] west [expr {$middle - 36}] [expr {$middle - 1}] {M4 M6}
+    place_edge_pins [ports_of clk] west [expr {$middle - 0.5}] $middle {M4}
+    place_edge_pins [ports_of rst_n] west $middle [expr {$middle + 0.5}] {M4}
+    place_edge_pins [lrange $responses $half end] west [expr {$middle + 1}] [expr {$middle + 36}] {M4 M6}
+    set half [expr {[llength $requests] / 2}]
+    place_edge_pins [lreverse [lrange $requests 0 [expr {$half - 1}]]] west [expr {$middle - 110}] [expr {$middle - 37}] {M4 M6}
+    place_edge_pins [lrange $requests $half end] west [expr {$middle + 37}] [expr {$middle + 110}] {M4 M6}
+
+    # north: L2 at the east end, over the L2 region
+    set l2 [concat [ports_of l2fill_*] [ports_of l2req_*]]
+    place_edge_pins $l2 north [expr {$width - 62}] [expr {$width - 2}] {M5 M7}
+
+    # south: test, then APB with its clock and reset, then shootdown
+    set south [concat [ports_of scan_in*] [ports_of scan_out*] [ports_of scan_en] [ports_of test_mode] \
+        [ports_of apb_clk] [ports_of apb_rst_n] [ports_of apb_*]]
+    place_edge_pins [unique $south] south 20.0 [lindex [shootdown_pin_span $width] 0] {M5}
+    place_edge_pins [ports_of sd_*] south {*}[shootdown_pin_span $width] {M5}
+
+    check_pins_placed
+}
+
+proc shootdown_pin_span {width} {
+    list [expr {$width - 110.0}] [expr {$width - 20.0}]
+}
+
+proc unique {names} {
+    set seen {}
+    set kept {}
+    foreach name $names {
+        if {![dict exists $seen $name]} {
+            dict set seen $name 1
+            lappend kept $name
+        }
+    }
+    return $kept
+}
+
+# one chain for each clock, so that no chain crosses between clocks
+proc block_scan_chains {} {
+    global sync_first_stage
+    set chains {}
+    foreach {clock scan_in scan_out} {clk scan_in[10] scan_out[10] apb_clk scan_in[11] scan_out[11]} {
+        set domain {}
+        foreach cell [all_registers -clock $clock -cells] {
+            dict set domain [[sta::sta_to_db_inst $cell] getName] 1
+        }
+        set flops {}
+        foreach inst [scan_flops] {
+            if {[dict exists $domain [$inst getName]]} {
+                lappend flops $inst
+            }
+        }
+        set units [order_by_location [scan_units $flops $sync_first_stage] 10.0]
+        lappend chains [list $scan_in $scan_out [concat {*}$units]]
+    }
+    return $chains
+}

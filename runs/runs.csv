@@ -1,0 +1,16 @@
+run,level,stage reached,WNS (ps),TNS (ps),logic WNS (ps),hold (ps),overflow,DRC count,area (um2),utilization,cells,record
+p1,l1_bank,placed,-163.3,-110597.1,-116.0,-5.4,0.099,not routed,9512,58%,19429,placement_repair.rst
+s1,l1_bank,placed,-188.6,-179542.3,-119.0,-5.3,0.099,not routed,9470,58%,18697,placement_repair.rst
+s2,l1_bank,placed,-143.2,-155312.5,-130.3,-5.6,0.099,not routed,9442,57%,18304,placement_repair.rst
+s3,l1_bank,placed,-173.2,-143981.3,-122.5,-5.8,0.100,not routed,9438,57%,18179,placement_repair.rst
+p2,l1_bank,placed,-101.9,-142143.0,-101.9,-5.4,0.099,not routed,9534,58%,19733,placement_repair.rst
+p3,l1_resp,placed,-110.0,-335259.7,-103.8,-5.5,0.098,not routed,4994,58%,25897,resp_regions.rst
+p4,l1_resp,placed,-128.6,-405951.3,-42.7,-5.9,0.098,not routed,4979,58%,26037,resp_regions.rst
+p5,l1_cache,placed,-345.0,-277919.8,-125.1,-6.2,0.099,not routed,81978,24%,26272,first_placement.rst
+p6,l1_bank,placed,-101.9,-142143.0,-101.9,-5.4,0.099,not routed,9534,58%,19733,first_placement.rst
+p7,l1_resp,placed,-128.6,-405951.3,-42.7,-5.9,0.098,not routed,4979,58%,26037,first_placement.rst
+p8,l1_cache,placed,-225.5,-268759.8,-117.7,-6.3,0.099,not routed,not recorded,24%,25477,top_regions.rst
+p9,l1_cache,placed,-2113.9,-5786077.6,not measured,-6.2,not recorded,not routed,not recorded,25%,27391,top_regions.rst
+p10,l1_cache,placed,-218.6,-271161.2,-85.7,-6.3,0.099,not routed,81941,24%,25391,top_regions.rst
+c1,l1_bank,global placement,-119.4,-116314.7,-119.4,-5.3,0.099,not routed,9510,58%,19400,ci_flow.rst
+p11,l1_cache,placed,-336.6,-294155.2,-63.6,-6.9,0.093,not routed,82029,24%,26093,top_regions.rst
