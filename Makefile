@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/checks_tools.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -121,11 +122,37 @@ ci-flow:
 	    NETLIST=$(BUILD)/l1_bank/place/global_place_functional.v STAGES_DIR=$(BUILD)/l1_bank/synth/stages \
 	    $(EQUIVALENCE)
 
-# model:  (reserved for the protocol models)
+# protocol models, outside CI
+include model/model.mk
 
-# sim:  (reserved for the testbench runs)
+# every run of the testbench in the four-state simulator
+SIM_DIR := $(BUILD)/sim
+.PHONY: sim
+sim:
+	@mkdir -p $(SIM_DIR)
+	scripts/bench_files.sh > $(SIM_DIR)/files.f
+	@failed=0; index=0; \
+	while read -r plusargs; do \
+	    index=$$((index + 1)); \
+	    if $(call simulate_rtl,$(SIM_DIR)/files.f,l1_cache_tb) $$plusargs +period_ns=0.943 \
+	        > $(SIM_DIR)/run$$index.log 2>&1 && grep '^BENCH ' $(SIM_DIR)/run$$index.log | tail -n 1 | grep -q 'BENCH PASS'; \
+	    then echo "PASS $$plusargs"; else echo "FAIL $$plusargs ($(SIM_DIR)/run$$index.log)"; failed=1; fi; \
+	done < <(scripts/bench_runs.sh); \
+	test $$failed -eq 0
 
-# signoff:  (reserved for the sign-off runs)
+# sign-off of every level from a clean build, then the project's own checks
+SIGNOFF_LEVELS := $(PARTITIONS) $(TOP)
+.PHONY: signoff
+signoff: $(foreach level,$(PARTITIONS),gds-$(level) views-$(level)) gds-$(TOP)
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml || failed=1; \
+	done; \
+	$(MAKE) -f scripts/checks.mk checks || failed=1; \
+	test $$failed -eq 0
+
+include flow/backend.mk
+include scripts/ci.mk
 
 clean-build:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -14,3 +14,7 @@ p9,l1_cache,placed,-2113.9,-5786077.6,not measured,-6.2,not recorded,not routed,
 p10,l1_cache,placed,-218.6,-271161.2,-85.7,-6.3,0.099,not routed,81941,24%,25391,top_regions.rst
 c1,l1_bank,global placement,-119.4,-116314.7,-119.4,-5.3,0.099,not routed,9510,58%,19400,ci_flow.rst
 p11,l1_cache,placed,-336.6,-294155.2,-63.6,-6.9,0.093,not routed,82029,24%,26093,top_regions.rst
+b1,l1_bank,final (routed and filled),-81.4,-588.5,-0.9,4.7,1,439,3871,60%,23166,bank_first_route.rst
+b2,l1_bank,final (routed and filled),-70.8,-1318.3,-44.1,8.6,1,439,3749,59%,21872,bank_first_route.rst
+b3,l1_resp,global route (stopped on overflow),-107.6,-4177.5,-66.9,6.8,63274,not routed,5446,63%,32141,resp_global_route.rst
+b4,l1_bank,final (routed and filled),-75.1,-565.6,-0.4,3.9,1,439,3802,59%,22929,bank_first_route.rst

@@ -1,0 +1,71 @@
+include $(TOOLS_DIR)backend_tools.mk
+
+# the fast and typical corners take the slow corner's files, flavour by flavour
+export FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+
+# the router gives up after this long, with its violations left
+ROUTE_SECONDS ?= 3600
+
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/checks.tcl
+VIEW_CORNERS := slow fast typical
+view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+
+define backend_targets
+.PHONY: clock-$(1) global-route-$(1) route-$(1) final-$(1) gds-$(1) views-$(1)
+clock-$(1): $(BUILD)/$(1)/clock/clock.odb
+global-route-$(1): $(BUILD)/$(1)/route/global_route.odb
+route-$(1): $(BUILD)/$(1)/route/route.odb
+final-$(1): $(BUILD)/$(1)/final/$(1).odb
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+
+# clock tree and repair at both corners
+$(BUILD)/$(1)/clock/clock.odb: $(BUILD)/$(1)/place/placed.odb $(BACKEND_COMMON) $(call sdc,$(1)) flow/$(1).tcl flow/clock.tcl
+	@mkdir -p $$(@D)
+	$(call level_env,$(1)) FLOW_STAGE=clock STAGE_DIR=$$(@D) INPUT_DB=$$< \
+	    $(LAYOUT) flow/clock.tcl 2>&1 | tee $$(@D)/clock.log > /dev/null
+	$(LOG_CHECK) $$(@D)/clock.log
+
+# global routing and repair; overflow stops the run here
+$(BUILD)/$(1)/route/global_route.odb: $(BUILD)/$(1)/clock/clock.odb $(BACKEND_COMMON) $(call sdc,$(1)) flow/$(1).tcl flow/global_route.tcl
+	@mkdir -p $$(@D)
+	$(call level_env,$(1)) FLOW_STAGE=global_route STAGE_DIR=$$(@D) INPUT_DB=$$< \
+	    $(LAYOUT) flow/global_route.tcl 2>&1 | tee $$(@D)/global_route.log > /dev/null
+
+# detailed routing
+$(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/global_route.odb $(BACKEND_COMMON) $(call sdc,$(1)) flow/$(1).tcl flow/detail_route.tcl
+	$(call level_env,$(1)) FLOW_STAGE=route STAGE_DIR=$$(@D) INPUT_DB=$$< ROUTE_SECONDS=$(ROUTE_SECONDS) \
+	    $(LAYOUT) flow/detail_route.tcl 2>&1 | tee $$(@D)/detail_route.log > /dev/null
+
+# fill, final database and DEF, parasitics
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/route/route.odb $(BACKEND_COMMON) $(call sdc,$(1)) flow/$(1).tcl flow/finish.tcl
+	@mkdir -p $$(@D)
+	$(call level_env,$(1)) FLOW_STAGE=final STAGE_DIR=$$(@D) INPUT_DB=$$< \
+	    $(LAYOUT) flow/finish.tcl 2>&1 | tee $$(@D)/finish.log > /dev/null
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/final/$(1).odb ;
+
+# the kit's cell layouts merged into the DEF; the SRAMs stay black boxes
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py
+	$(STREAM) flow/gds.py -rd design=$(1) -rd def_file=$$< -rd out=$$@ \
+	    -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd cells="$(CELL_GDS)" -rd blackboxes="$(MEMORIES)" \
+	    2>&1 | tee $$(@D)/gds.log > /dev/null
+
+# views for the top, one corner a session, from constraints without drivers
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib ;
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_target,$(1),$(corner))))
+endef
+
+define view_target
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef $(call sdc,$(1)) flow/views.tcl
+	@mkdir -p $$(@D)
+	$(call level_env,$(1)) FLOW_STAGE=views STAGE_DIR=$$(@D) INPUT_DB=$$< SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	    CORNER=$(2) CORNER_LIBS="$(call view_libs,$(2))" TIMING_VIEW=1 \
+	    $(LAYOUT) flow/views.tcl 2>&1 | tee $$(@D)/$(2).log > /dev/null
+	$(LOG_CHECK) $$(@D)/$(2).log
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call backend_targets,$(level))))

@@ -1,0 +1,189 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+read_db $::env(INPUT_DB)
+read_constraints
+define_corners_slow_fast
+set_clock_wires
+
+# The SRAMs leave the clock net while the tree is built. Left on it, the
+# builder gives them a macro tree of their own, clocked well ahead of the
+# registers, and hold repair then pays for the gap.
+set block [ord::get_db_block]
+set root [[$block findBTerm clk] getNet]
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        if {[$pin getNet] ne $root} {
+            error "[$inst getName] is not clocked from the clk port"
+        }
+        lappend memory_pins $pin
+        $pin disconnect
+    }
+}
+
+# tree
+set period [get_property [get_clocks clk] period]
+clock_tree_synthesis -max_skew [expr {0.05 * $period}]
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc distance {inst x y} {
+    lassign [$inst getLocation] ix iy
+    expr {abs($ix - $x) + abs($iy - $y)}
+}
+
+proc place_at {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc new_cell {master name input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+
+# leaf cells of the free-running part of the tree, reached from the root
+# through buffers and inverters alone, never through a clock gate
+set leaves {}
+set nets [list $root]
+while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![tree_cell $inst]} {
+            continue
+        }
+        set next [output_net $inst]
+        if {$next eq "NULL"} {
+            continue
+        }
+        lappend nets $next
+        foreach load [$next getITerms] {
+            if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+    }
+}
+if {[llength $leaves] == 0 && [llength $memory_pins] > 0} {
+    error "no leaf of the tree drives a register from the root net [$root getName]"
+}
+
+# mean late arrival at the register clock pins, slow corner
+estimate_parasitics -placement
+set sum 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+}
+set register_arrival [expr {$sum / $count}]
+puts "clock: mean register arrival [format %.1f $register_arrival]"
+
+# Each SRAM is hung on the tree through two strong buffers, one on a tree
+# net and one at its clock pin. The data macros have their clock pins 60 to
+# 85 um from the nearest free-running leaf, and the pin loads 25 fF, so no
+# leaf can take it. The tree net is picked among the ancestors of the
+# nearest leaf, from the leaf upward, as the one that brings the SRAM
+# closest to the mean register arrival.
+set index 0
+foreach pin $memory_pins {
+    lassign [pin_center $pin] x y
+    set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves {list [distance $leaf $x $y] $leaf}]] 0 1]
+    regexp {_ASAP7_75t_[A-Z]+$} [[$nearest getMaster] getName] flavour
+    set master [[ord::get_db] findMaster BUFx12f$flavour]
+    set memory [[$pin getInst] getName]
+
+    set far [new_cell $master memory_clock_feed$index [[$nearest findITerm A] getNet]]
+    set near [new_cell $master memory_clock$index [[$far findITerm Y] getNet]]
+    $pin connect [[$near findITerm Y] getNet]
+    place_at $near $x $y
+
+    set best ""
+    set net [[$nearest findITerm A] getNet]
+    while {$net ne "NULL"} {
+        [$far findITerm A] disconnect
+        [$far findITerm A] connect $net
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getInst] eq $far} continue
+            list [distance [$iterm getInst] $x $y] [$iterm getInst]
+        }]
+        set anchor [lindex [lsort -real -index 0 $loads] 0 1]
+        place_at $far {*}[$anchor getLocation]
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $memory/clk] arrival_max_rise]
+        puts "clock: $memory from [$net getName] at [format %.1f $arrival]"
+        set gap [expr {abs($arrival - $register_arrival)}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $net $anchor]
+        }
+        if {$arrival < $register_arrival} {
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![tree_cell $driver]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    lassign $best gap net anchor
+    [$far findITerm A] disconnect
+    [$far findITerm A] connect $net
+    place_at $far {*}[$anchor getLocation]
+    puts "clock: $memory fed from [$net getName]"
+    incr index
+}
+global_connect
+
+# Port budgets count from the mean clock arrival, which exists only now, so
+# the constraints are read again before repair.
+set ::clock_tree_built 1
+read_constraints
+set_clock_wires
+set_propagated_clock [all_clocks]
+
+# Every input that switches must meet a buffer before any logic, and
+# placement left some on gates and registers. Repairs keep these buffers.
+buffer_ports -inputs
+
+# Repair at both corners. Hold is repaired to 10 ps beyond the SDC's own
+# uncertainty, because flat timing across the hierarchy reads hold inside a
+# partition a few ps worse than the partition alone.
+set hold_margin 10
+estimate_parasitics -placement
+repair_design
+repair_corners $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage clock
+report_stage clock
+report_corners clock
+report_cts -out_file $stage_dir/clock.cts.rpt
+flow_checks clock 1
+hook clock

@@ -1,0 +1,145 @@
+# The slow libraries come from setup.tcl. The fast ones are read beside
+# them, and each scene then names its own set, so that repair sees setup
+# and hold at both corners in one session. The SRAMs have a typical view
+# only, which serves both.
+foreach lib $::env(FAST_LIBS) {
+    read_liberty $lib
+}
+
+proc corner_libraries {tag} {
+    set names {}
+    foreach lib [get_libs *] {
+        set name [get_name $lib]
+        if {[string match *_${tag}_* $name] || ![string match asap7sc7p5t_* $name]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+proc define_corners_slow_fast {} {
+    define_scene slow -liberty [corner_libraries SS]
+    define_scene fast -liberty [corner_libraries FF]
+}
+
+# clock wires are routed on M5, whose resistance is well under the
+# platform's default for clock nets
+proc set_clock_wires {} {
+    set_wire_rc -clock -layer M5
+}
+
+proc tree_cell {inst} {
+    string match {[BI][UN][FV]*} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] eq "SIGNAL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# the scan enable tree, from the port through buffers and inverters
+proc scan_enable_tree {} {
+    set cells {}
+    set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && [tree_cell $inst]} {
+                lappend cells [$inst getName]
+                lappend nets [output_net $inst]
+            }
+        }
+    }
+    list $cells [lmap net $nets {$net getName}]
+}
+
+# Setup is repaired with the scan enable held at 0, as in mode func at
+# sign-off, and its tree kept as it is: held without the tree kept, the
+# repair takes the tree apart. Hold is repaired with the enable free, so
+# that the shift paths get their hold buffers too, and with the delay cells
+# (HB*xp67), which the flow bars elsewhere as weak drivers. Without them
+# hold repair in the response partition reached its buffer cap short of
+# the margin.
+proc repair_corners {hold_margin} {
+    lassign [scan_enable_tree] cells nets
+    puts "repair: scan enable tree of [llength $cells] cells"
+    set enable [get_ports scan_en]
+    set_dont_touch [get_cells $cells]
+    set_dont_touch [get_nets $nets]
+    set_case_analysis 0 $enable
+    repair_timing -setup -setup_margin 0
+    unset_case_analysis $enable
+    unset_dont_touch [get_cells $cells]
+    unset_dont_touch [get_nets $nets]
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $delay_cells
+}
+
+# Figures by corner, for the table of runs. Setup is read with the scan
+# enable held at 0, as in mode func at sign-off, and hold with it free, so
+# that the shift paths count too. The stage reports of setup.tcl leave it
+# free for both.
+proc report_corners {name} {
+    set prefix $::stage_dir/$name
+    set enable [get_ports scan_en]
+
+    set_case_analysis 0 $enable
+    set figures {}
+    foreach scene {slow fast} {
+        dict set figures $scene [format "setup_wns_ps=%.1f setup_tns_ps=%.1f" \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene]]
+    }
+    report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $prefix.setup_slow.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap input fanout} -digits 1 >> $prefix.setup_slow.rpt
+    set file [open $prefix.clock.rpt w]
+    foreach scene {slow fast} {
+        puts $file "scene $scene"
+        foreach command [list \
+            [list report_clock_latency -scenes $scene -digits 1] \
+            [list report_clock_skew -setup -scenes $scene -digits 1] \
+            [list report_clock_skew -hold -scenes $scene -digits 1]] {
+            with_output_to_variable text $command
+            puts $file $text
+        }
+    }
+    close $file
+    unset_case_analysis $enable
+
+    # cells and their area leave out fillers, taps and the SRAMs, which
+    # count only in the utilization
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    set used 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set type [$master getType]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {$type eq "CORE_SPACER"} {
+            continue
+        }
+        set used [expr {$used + $area}]
+        if {$type ne "BLOCK" && $type ne "CORE_WELLTAP"} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+    set file [open $prefix.corners w]
+    puts $file [format "cells=%d cell_area_um2=%.1f utilization_pct=%.1f" $cells $cell_area [expr {100 * $used / $core_area}]]
+    foreach scene {slow fast} {
+        puts $file [format "%-4s %s hold_wns_ps=%.1f hold_tns_ps=%.1f" $scene [dict get $figures $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+    close $file
+    report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $prefix.hold_fast.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap input fanout} -digits 1 >> $prefix.hold_fast.rpt
+}
