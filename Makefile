@@ -46,7 +46,7 @@ sdc = $(or $(SDC_$(1)),constraints/$(1).sdc)
 blackboxes = $(if $(filter $(TOP),$(1)),$(PARTITIONS))
 block_lefs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef))
 block_libs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_slow.lib))
-level_env = LEVEL=$(1) SDC_FILE=$(call sdc,$(1)) BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))"
+level_env = FLOW_STAGE=layout LEVEL=$(1) SDC_FILE=$(call sdc,$(1)) BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))"
 
 .PHONY: all synth floorplan place abstract pictures ci-flow clean-build
 all: place pictures

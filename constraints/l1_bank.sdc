@@ -6,6 +6,11 @@ if {$mode ni {func shift}} {
     error "no mode $mode"
 }
 
+# The flow exports FLOW_STAGE and reads mode func with scan_en left free, so
+# that it builds the scan enable tree and repairs hold on the shift paths.
+# Sign-off always names its mode, and that wins.
+set flow [expr {[info exists ::env(FLOW_STAGE)] && ![info exists ::env(SIGNOFF_MODE)]}]
+
 # clock
 set shift_period 10000
 if {$mode eq "shift"} {
@@ -30,12 +35,16 @@ set_timing_derate -late -cell_delay 1.10 $srams
 
 # test controls
 if {$mode eq "shift"} {
-    # shift mode holds the scan enable and the reset bypass on for the whole mode
+    # shift is the mode in which the tester holds both test controls high
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # test_mode is tied low in use, so the partition takes the reset from its own rst_q register
     set_case_analysis 0 [get_ports test_mode]
+    if {!$flow} {
+        # scan_en is low in use, so its tree and the scan shift have no function in func
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # drivers and loads
@@ -58,10 +67,8 @@ set fill_in 450
 set l2_credit_in 400
 set shootdown_in 400
 set control_in 400
-set test_in 680
-set test_out 680
 if {$mode eq "shift"} {
-    foreach budget {request_in return_out credit_in register_out fill_in l2_credit_in shootdown_in control_in test_in test_out} {
+    foreach budget {request_in return_out credit_in register_out fill_in l2_credit_in shootdown_in control_in} {
         set $budget [expr {0.5 * $shift_period}]
     }
 }
@@ -110,8 +117,33 @@ set_output_delay {*}$core -max $register_out $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # scan
-set inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -max $test_in $inputs
-set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max $test_out [get_ports scan_out*]
+# The scan ports run straight to the south pins of the top, which keeps half the
+# period. Beyond that the top takes up to 550 ps of channel wire for a chain end
+# and 750 ps for its scan enable tree, which also reaches its own flops.
+set chain_budget [expr {0.5 * $clk_period + 550}]
+set control_budget [expr {0.5 * $clk_period + 750}]
+set_input_delay {*}$core -max $control_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $chain_budget [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $chain_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# The chains are stitched after the first global placement, and until then the
+# scan ports connect to nothing. Sign-off of such a netlist gets none of the
+# exceptions below, which would match no path there.
+set stitched [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]] > 0}]
+if {$mode eq "func" && ($stitched || ![info exists ::env(SIGNOFF_MODE)])} {
+    # Half the period at the top and its wire leave less than a cycle, and the
+    # chain ends are taken only while scan_en is high, so func gives them two
+    # cycles and shift times them.
+    set_multicycle_path 2 -setup -from [get_ports scan_in*]
+    set_multicycle_path 1 -hold -from [get_ports scan_in*]
+    set_multicycle_path 2 -setup -to [get_ports scan_out*]
+    set_multicycle_path 1 -hold -to [get_ports scan_out*]
+}
+if {$flow} {
+    # the flow gives the scan enable tree the same two cycles
+    set_multicycle_path 2 -setup -from [get_ports scan_en]
+    set_multicycle_path 1 -hold -from [get_ports scan_en]
+}

@@ -6,6 +6,11 @@ if {$mode ni {func shift}} {
     error "no mode $mode"
 }
 
+# The flow exports FLOW_STAGE and reads mode func with scan_en left free, so
+# that it builds the scan enable tree and repairs hold on the shift paths.
+# Sign-off always names its mode, and that wins.
+set flow [expr {[info exists ::env(FLOW_STAGE)] && ![info exists ::env(SIGNOFF_MODE)]}]
+
 # clocks
 set core_period 943
 set shift_period 10000
@@ -28,12 +33,16 @@ set_timing_derate -late -net_delay 1.05
 
 # test controls
 if {$mode eq "shift"} {
-    # shift mode holds the scan enable and the reset bypass on for the whole mode
+    # shift is the mode in which the tester holds both test controls high
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # test_mode is tied low in use, so both resets pass through their synchronizers
+    # test_mode is tied low in use, so the resets pass their distribution registers
     set_case_analysis 0 [get_ports test_mode]
+    if {!$flow} {
+        # scan_en is low in use, so its tree and the scan shift have no function in func
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # drivers and loads
@@ -95,16 +104,32 @@ set_output_delay {*}$core -max $shootdown_out $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # scan chains 0 to 10 and the test controls
-set inputs [get_ports {scan_en test_mode}]
+set controls [get_ports {scan_en test_mode}]
+set inputs {}
 set outputs {}
 for {set chain 0} {$chain < 11} {incr chain} {
     lappend inputs [get_ports scan_in\[$chain\]]
     lappend outputs [get_ports scan_out\[$chain\]]
 }
-set_input_delay {*}$core -max $test_budget $inputs
-set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core -max $test_budget [concat $controls $inputs]
+set_input_delay {*}$core -min 0 [concat $controls $inputs]
 set_output_delay {*}$core -max $test_budget $outputs
 set_output_delay {*}$core -min 0 $outputs
+if {$mode eq "func"} {
+    # The chains reach the far partitions over up to 455 um of channel, which with
+    # half the period outside leaves less than a cycle. Their values are taken only
+    # while scan_en is high, so func gives them two cycles and shift times them.
+    set_multicycle_path 2 -setup -from $inputs
+    set_multicycle_path 1 -hold -from $inputs
+    set_multicycle_path 2 -setup -to $outputs
+    set_multicycle_path 1 -hold -to $outputs
+}
+if {$flow} {
+    # the flow gives the scan enable tree the same two cycles, into apb_clk flops too
+    set_multicycle_path 2 -setup -from [get_ports scan_en]
+    set_multicycle_path 1 -hold -from [get_ports scan_en]
+    set_max_delay [expr {2 * $core_period}] -from [get_ports scan_en] -to [get_clocks apb_clk]
+}
 
 # budgets on apb_clk
 set apb_budget [expr {0.5 * $apb_period}]
@@ -124,16 +149,13 @@ set_output_delay {*}$apb -max $apb_budget [get_ports {scan_out[11]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[11]}]
 
 # resets
-if {$mode eq "shift"} {
-    set_input_delay {*}$core -max $test_budget [get_ports rst_n]
-    set_input_delay {*}$core -min 0 [get_ports rst_n]
-    set_input_delay {*}$apb -max $apb_budget [get_ports apb_rst_n]
-    set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
-} else {
-    # both resets are asserted asynchronously and released through sync_2ff, so only the wire to the first stage is bounded
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
-    set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
-}
+# Both resets are asserted asynchronously and leave through sync_2ff, in every
+# mode, so only the wire to each first stage is bounded and it has no hold check.
+# The input delay of 0 on the pin's own clock gives the bound a start.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports apb_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # crossings between clk and apb_clk
 # every crossing goes through a sync_2ff handshake, so data needs only a bound of one core period and no hold check

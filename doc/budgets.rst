@@ -72,7 +72,8 @@ insertion delay does not eat into it. Every port is driven by a
 
 The hold side of every budget is 0 ps. In mode ``shift`` every port takes half
 of the 10 ns shift period, on ``clk`` or on ``apb_clk`` as above. The resets
-have no budget in ``func``, because they are asynchronous (see Exceptions).
+have no budget, because they are asynchronous in both modes (see Exceptions).
+In ``func`` the scan ports are timed over two cycles (see Scan paths).
 
 Partition budgets
 -----------------
@@ -80,7 +81,8 @@ Partition budgets
 Each partition is closed alone against budgets on its own ports. They come
 from the paths of the top: every transfer across a partition edge runs from
 a register on one side to a register on the other within one ``clk`` cycle,
-which leaves 915 ps after the 28 ps setup uncertainty. A partition's input
+which leaves 915 ps after the 28 ps setup uncertainty. The scan ports are
+the one exception and are derived under Scan paths. A partition's input
 delay is the part of that path that lies outside the partition, and its
 output delay the part after its pin. Both are counted from the mean clock
 arrival, since the top balances the partitions' insertion delay against its
@@ -108,6 +110,12 @@ floorplan. They use these figures at the slow corner:
    * - crossing of one 10 um channel
      - 20 ps
      - estimate
+   * - top scan pin to a partition's east edge (chain end)
+     - 550 ps
+     - placement (up to 550 ps over 455 um)
+   * - top scan enable tree to a partition pin
+     - 750 ps
+     - placement (up to 727 ps)
    * - hub allocator and request crossbar, from the lane buffer register
      - 593 ps
      - synthesis estimate, without the channel wire
@@ -193,18 +201,25 @@ Bank (``l1_bank``):
      - 370 ps
      - 400 ps
      - 515 ps
-   * - ``scan_en``, ``test_mode``, ``scan_in``
+   * - ``scan_in``
      - in
-     - port budget of the top (471.5 ps) and 200 um from the south edge
-     - 672 ps
-     - 680 ps
-     - 235 ps
+     - port budget of the top (471.5 ps), then its port buffer and up to
+       455 um of channel to ``u_bank1`` (550 ps)
+     - 1,021.5 ps
+     - 1,021.5 ps
+     - 836.5 ps over two cycles
    * - ``scan_out``
      - out
-     - 200 um to the south edge and the top's port budget
-     - 672 ps
-     - 680 ps
-     - 235 ps
+     - the same path back to the top's ``scan_out``
+     - 1,021.5 ps
+     - 1,021.5 ps
+     - 836.5 ps over two cycles
+   * - ``scan_en``, ``test_mode``
+     - in
+     - port budget of the top and its scan enable tree (750 ps)
+     - 1,221.5 ps
+     - 1,221.5 ps
+     - 636.5 ps over two cycles
 
 Response partition (``u_resp``, ``l1_resp``):
 
@@ -249,12 +264,18 @@ Response partition (``u_resp``, ``l1_resp``):
      - 370 ps
      - 400 ps
      - 515 ps
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - both
+     - as for the bank, up to 420 um of channel
+     - 1,021.5 ps
+     - 1,021.5 ps
+     - 836.5 ps over two cycles
+   * - ``scan_en``, ``test_mode``
+     - in
      - as for the bank
-     - 672 ps
-     - 680 ps
-     - 235 ps
+     - 1,221.5 ps
+     - 1,221.5 ps
+     - 636.5 ps over two cycles
 
 The response ports are budgeted from the ECO column, because the ECO may move
 no partition pin and at most 3% of a partition's cells. The base revision
@@ -274,6 +295,48 @@ constraints to these budgets. Sign-off of the top uses the partitions' timing
 views, not the budgets, and flat timing across the hierarchy checks that the
 parts add up.
 
+Scan paths
+----------
+
+The scan ports of a partition are wired straight to pins on the south edge of
+the top, with no register between, so a chain end runs from a flop inside the
+partition to the tester or back. The top keeps half the period outside its
+pins (471.5 ps in ``func``), as the specification requires. From those pins
+the wire runs along the south channel and up vc or ec to the partition's east
+edge, 455 um to ``u_bank1`` and 420 um to ``u_resp``. At placement the top
+took up to 550 ps from its pin to a partition pin for a chain end, port
+buffer included, and up to 727 ps for ``scan_en``, whose tree also reaches
+the 7,400 flops of the top. The same figures serve every partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - partition ports
+     - ``func``
+     - ``shift``
+   * - ``scan_in``, ``scan_out``
+     - 471.5 + 550 = 1,021.5 ps
+     - 5,000 + 550 = 5,550 ps
+   * - ``scan_en``, ``test_mode``
+     - 471.5 + 750 = 1,221.5 ps
+     - 5,000 + 750 = 5,750 ps
+
+Both exceed the 915 ps of a cycle, so in ``func`` no single-cycle budget can
+add up: the top's half period and its wire alone take more than the cycle.
+Mode ``func`` therefore times the scan ports over two cycles (1,858 ps after
+uncertainty). That leaves a partition 836.5 ps between a scan port and its
+first or last flop, and 636.5 ps for its own scan enable tree.
+
+Two cycles are safe because ``scan_en`` is low in functional operation. A
+scan flop then loads its D input, so no value that enters at ``scan_in`` is
+ever taken, and ``scan_out`` shows a functional flop that the shader core must
+not read (see :doc:`the integration notes <integration>`). The timer still
+checks the SI input of every scan flop with ``scan_en`` at 0, because the
+library gives that check no condition on SE. The paths from flop to flop along
+a chain keep their single cycle, and mode ``shift`` times every scan path in
+one 10 ns cycle.
+
 Constraint files
 ----------------
 
@@ -281,10 +344,14 @@ One SDC stands for each level: ``constraints/l1_cache.sdc``,
 ``constraints/l1_bank.sdc`` and ``constraints/l1_resp.sdc``, in ps and fF.
 Each file holds both modes. It reads the mode from the variable
 ``SIGNOFF_MODE`` (``func`` or ``shift``), which sign-off sets, and takes
-``func`` when it is not set, as in the flow. Each file is arranged by clock
-and then by interface: clocks and uncertainty, derates, case analysis,
-drivers and loads, then the port delays of each interface on ``clk``, then
-those on ``apb_clk``, then resets and crossings.
+``func`` when it is not set. The flow must export ``FLOW_STAGE`` (any value)
+to every step that reads the constraints. With ``FLOW_STAGE`` set and
+``SIGNOFF_MODE`` unset, the files read as ``func`` with ``scan_en`` left free,
+so that the flow builds and times the scan enable tree and repairs hold on
+the paths that shift uses. Each file is arranged by clock and then by
+interface: clocks and uncertainty, derates, case analysis, drivers and
+loads, then the port delays of each interface on ``clk``, then those on
+``apb_clk``, then resets and crossings.
 
 .. list-table::
    :header-rows: 1
@@ -306,20 +373,28 @@ those on ``apb_clk``, then resets and crossings.
      - 0
      - 1
    * - ``scan_en``
-     - free
+     - 0 (free in the flow)
      - 1
+   * - scan ports
+     - two cycles
+     - one cycle
    * - resets
      - asynchronous, bounded
-     - timed inputs at half the period
+     - asynchronous, bounded
 
 Derates are 5% early and late on every cell and net, and 10% on the two SRAM
 macros, whose Liberty is typical only, so every figure on an SRAM path is an
 estimate.
 
-In ``func`` the scan enable is left free rather than held at 0. The shift
-paths then get their hold checks and repair at the functional corners as
-well, and the scan enable's own buffer tree is timed at the functional
-period.
+In the flow, paths from ``scan_en`` get the two cycles of the scan ports,
+into the ``apb_clk`` flops of the top too. In sign-off they are never timed,
+because ``scan_en`` is held in both modes.
+
+The chains are stitched after the first global placement, and until then a
+partition's scan ports connect to nothing. When sign-off reads such a
+netlist, the partition files leave their scan exceptions out, since these
+would match no path. The flow always gets them, because it stitches the
+chains after reading the constraints.
 
 The partitions' SDCs drive every input, the clock too, because sign-off asks
 for a driver on each port. A partition's timing views for the top must be
@@ -346,14 +421,31 @@ Exceptions
    * - ``test_mode`` at 0 (every level)
      - ``func``
      - the reset distribution registers are bypassed only in test
+   * - ``scan_en`` at 0 (every level)
+     - ``func``, not in the flow
+     - ``scan_en`` is low in functional operation, so the scan enable tree
+       and the clock gates' test enables have no function there
    * - ``scan_en`` and ``test_mode`` at 1 (every level)
      - ``shift``
      - the mode is defined by them
-   * - ``set_max_delay 943 -ignore_clock_latency`` and
-       ``set_false_path -hold`` from ``rst_n`` and ``apb_rst_n`` (top)
+   * - ``set_multicycle_path 2 -setup`` and ``1 -hold`` from ``scan_in``
+       and to ``scan_out`` on ``clk`` (every level)
      - ``func``
-     - both resets are asserted asynchronously and enter their domain through
-       ``sync_2ff``, so only the wire to the first stage is bounded
+     - the top's half period and its wire take more than a cycle, and no
+       scan value is taken while ``scan_en`` is low (see Scan paths)
+   * - ``set_multicycle_path 2 -setup`` and ``1 -hold`` from ``scan_en``
+       (every level), ``set_max_delay 1886`` from ``scan_en`` to ``apb_clk``
+       (top)
+     - the flow only
+     - the scan enable tree is built to the same two cycles as the scan
+       ports, and its paths into the ``apb_clk`` flops would otherwise take
+       the one-period bound of the crossings
+   * - input delay 0, ``set_max_delay 943 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``rst_n`` and ``apb_rst_n`` (top)
+     - both
+     - both resets are asserted asynchronously and enter each domain through
+       ``sync_2ff``, so only the wire to each first stage is bounded. The
+       input delay, on the pin's own clock, gives that bound a start
    * - ``set_max_delay 943 -ignore_clock_latency`` and
        ``set_false_path -hold`` between ``clk`` and ``apb_clk``, both ways (top)
      - both
@@ -372,9 +464,13 @@ sign-off configuration:
    * - from
      - scheme
      - into
-   * - ``rst_n``, ``apb_rst_n``
-     - reset (``func``), other (``shift``)
-     - ``u_core_reset.u_sync``, ``u_apb_reset.u_sync``
+   * - ``rst_n``
+     - reset
+     - ``u_core_reset.u_sync``
+   * - ``apb_rst_n``
+     - reset
+     - ``u_apb_reset.u_sync`` on ``apb_clk``, ``u_apb.u_apb_reset_sync`` on
+       ``clk``
    * - ``u_apb.ctrl_enable``
      - synchronizer
      - ``u_apb.u_enable_sync``
@@ -386,6 +482,8 @@ sign-off configuration:
      - qualified
      - ``held``, loaded under the synchronized acknowledge
 
-In ``shift`` the reset pins still reach only their synchronizers, whose
-flops shift with the chains, so the tester drives them as inputs timed on
-their own clock, and their crossing entry is not checked there.
+The raw reset pins reach nothing but their synchronizers in every mode, since
+no test bypass goes around them. ``u_apb.u_apb_reset_sync`` tells the core
+side that the APB domain is in reset, so that it ignores the APB registers
+until their own reset has passed. Sign-off searches the crossings in ``func``
+only, because ``shift`` only shifts the chains.

@@ -33,16 +33,28 @@ modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.665]
 
+# scan ports: half the period at the top, then its channel wire or its scan enable tree
 [[timing.port]]
-name = "scan*"
+name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 0.680]
-output_ns = [0.0, 0.680]
+input_ns = [0.0, 1.2215]
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 0.680]
+input_ns = [0.0, 1.2215]
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 1.0215]
+output_ns = [0.0, 1.0215]
+
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 5.55]
+output_ns = [0.0, 5.55]
 
 [[timing.port]]
 name = "*"

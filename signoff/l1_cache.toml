@@ -46,17 +46,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after the first global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "CTRL holds only bits 1:0 and every other register is read-only, so the APB write data above bit 1 is never read"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously and released through sync_2ff in their own domain; apb_rst_n also reaches a sync_2ff in the clk domain, which tells the core side that the APB domain is in reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "in shift the tester holds both resets, and the synchronizer flops shift with the chains"
+reason = "Both resets are asserted asynchronously and reach nothing but sync_2ff chains, in every mode, since no test bypass goes around them. rst_n enters u_core_reset, and apb_rst_n enters u_apb_reset on apb_clk and u_apb.u_apb_reset_sync on clk, which tells the core side that the APB domain is in reset."
 
 [[crossing]]
 scheme = "synchroniser"
