@@ -18,3 +18,6 @@ b1,l1_bank,final (routed and filled),-81.4,-588.5,-0.9,4.7,1,439,3871,60%,23166,
 b2,l1_bank,final (routed and filled),-70.8,-1318.3,-44.1,8.6,1,439,3749,59%,21872,bank_first_route.rst
 b3,l1_resp,global route (stopped on overflow),-107.6,-4177.5,-66.9,6.8,63274,not routed,5446,63%,32141,resp_global_route.rst
 b4,l1_bank,final (routed and filled),-75.1,-565.6,-0.4,3.9,1,439,3802,59%,22929,bank_first_route.rst
+c1,l1_bank,placed,+25.2,0.0,+25.2,not judged,not routed,not routed,,,,scan_constraints.rst
+c1,l1_resp,placed,-30.8,-338.0,-30.8,not judged,not routed,not routed,,,,scan_constraints.rst
+c1,l1_cache,placed,+29.2,0.0,+29.2,not judged,not routed,not routed,,,,scan_constraints.rst
