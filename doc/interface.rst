@@ -258,8 +258,11 @@ hold:
 
 The initiator may change the mapping of the range in L2 once it sees
 ``sd_ack``. Loads accepted before the shootdown may still be answered after
-``sd_ack`` with data of the old mapping. Loads accepted after ``sd_ack``
-return data of the new mapping.
+``sd_ack`` with data of the old mapping. After ``sd_ack`` the cache holds no
+line of the range, so a later load of the range is answered with what L2
+returns for its line request. The new mapping must therefore be in place in
+L2 before any lane offers a request to the range after ``sd_ack``, and a
+load accepted after ``sd_ack`` then returns data of the new mapping.
 
 APB registers
 -------------

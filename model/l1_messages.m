@@ -118,8 +118,6 @@ var
   memory_q: array [sector_t] of value_t;
   l2_order: order_t;
   beat: array [index_t] of array [sector_t] of beat_t;
-  read_count: 0..OLT_ENTRIES;
-  read_order: array [0..OLT_ENTRIES-1] of index_t;
 
   spec: array [line_t] of array [sector_t] of value_t;
 
@@ -386,7 +384,7 @@ ruleset l: lane_t do
 endruleset;
 
 -- L2 takes requests in order, applies a write-through when it takes it,
--- and returns the beats of each line in request order, sectors in either order
+-- and returns the beats of its line requests in any order
 
 rule "L2 takes a request"
   l2q_count > 0
@@ -429,8 +427,6 @@ begin
       beat[e.index][s].pending := true;
       beat[e.index][s].value := l2_value(e.line, s);
     endfor;
-    read_order[read_count] := e.index;
-    read_count := read_count + 1;
   endif;
 end;
 
@@ -438,7 +434,7 @@ end;
 -- so the model answers every waiting load of the sector as the beat arrives
 ruleset i: index_t; s: sector_t do
   rule "bank takes a fill beat"
-    beat[i][s].pending & read_order[0] = i
+    beat[i][s].pending
   ==>
   var
     w: way_t;
@@ -473,15 +469,6 @@ ruleset i: index_t; s: sector_t do
 
     beat[i][s].pending := false;
     undefine beat[i][s].value;
-    if forall t: sector_t do !beat[i][t].pending endforall then
-      for k: 0..OLT_ENTRIES-1 do
-        if k + 1 < read_count then
-          read_order[k] := read_order[k + 1];
-        endif;
-      endfor;
-      read_count := read_count - 1;
-      undefine read_order[read_count];
-    endif;
   end;
 endruleset;
 
@@ -557,9 +544,8 @@ begin
   top_state := TOP_WAIT_STORES;
 end;
 
--- the initiator remaps in the step that delivers sd_ack, because a request
--- to the range accepted between the acknowledge and the remap is a race in
--- software
+-- the initiator remaps in the step that delivers sd_ack, so no request of
+-- the range can reach L2 between the acknowledge and the remap
 rule "top acknowledges"
   top_state = TOP_WAIT_STORES &
   (DONE_WAITS_FOR_STORES -> (l2q_count = 0 & sdq_count = 0))
@@ -604,8 +590,6 @@ begin
       undefine beat[k][s].value;
     endfor;
   endfor;
-  read_count := 0;
-  undefine read_order;
   l2q_count := 0;
   undefine l2q;
   sdq_count := 0;
