@@ -53,7 +53,7 @@ module bank_olt
   output logic [ID_BITS-1:0]    waiter_id,
   output logic [4:0]            waiter_offset,
 
-  // shootdown, compared in one cycle and applied in the next
+  // shootdown, compared over two cycles and applied in the second
   input  logic                  mark,
   input  logic                  mark_apply,
   input  logic                  mark_all,
@@ -64,6 +64,8 @@ module bank_olt
 );
 
   localparam int N = OLT_ENTRIES;
+  // the upper part shares its cycle with the apply logic, so the lower part is the wider
+  localparam int LOWER_BITS = 21;
 
   typedef struct packed {
     logic                  primary;
@@ -102,7 +104,14 @@ module bank_olt
   logic [N-1:0]          waiter;
   logic [N-1:0]          waiter_first;
   logic [N-1:0]          mark_hit;
-  logic [N-1:0]          mark_hit_q;
+  logic [N-1:0]          ctx_match;
+  logic [N-1:0]          below_start;
+  logic [N-1:0]          above_end;
+  logic [N-1:0]          in_range;
+  logic [N-1:0]          ctx_match_q;
+  logic [N-1:0]          below_start_q;
+  logic [N-1:0]          above_end_q;
+  logic                  mark_clk;
   logic [N-1:0]          retire;
 
   // the free entry is picked a cycle ahead, so an entry that retires now is offered a cycle later
@@ -183,8 +192,16 @@ module bank_olt
     assign head_here[i] = head_index == INDEX_BITS'(i);
     assign wait_here[i] = wait_line == INDEX_BITS'(i);
     assign waiter[i] = wait_valid && valid[i] && waiting[i] && entry[i].line == wait_line && entry[i].sector == wait_sector;
-    assign mark_hit[i] = valid[i] && primary[i]
-                         && (mark_all || (entry[i].ctx == mark_ctx && page >= mark_start && page <= mark_end));
+
+    // The lower bits of the page are compared at mark, and each registered
+    // result joins the upper bits at apply as their least bit. The whole 35-bit
+    // compare missed timing in one cycle after placement.
+    assign ctx_match[i] = entry[i].ctx == mark_ctx;
+    assign below_start[i] = page[LOWER_BITS-1:0] < mark_start[LOWER_BITS-1:0];
+    assign above_end[i] = page[LOWER_BITS-1:0] > mark_end[LOWER_BITS-1:0];
+    assign in_range[i] = {page[PAGE_BITS-1:LOWER_BITS], !below_start_q[i]} >= {mark_start[PAGE_BITS-1:LOWER_BITS], 1'b1}
+                         && {page[PAGE_BITS-1:LOWER_BITS], above_end_q[i]} <= {mark_end[PAGE_BITS-1:LOWER_BITS], 1'b0};
+    assign mark_hit[i] = valid[i] && primary[i] && (mark_all || (ctx_match_q[i] && in_range[i]));
   end
 
   // primaries of the set under compare are found a cycle early, which is safe because an entry that changes
@@ -210,10 +227,18 @@ module bank_olt
 
   assign line_primary = link_q[line_way];
 
-  always_ff @(posedge clk) begin
-    if (mark) begin
-      mark_hit_q <= mark_hit;
-    end
+  // no entry is allocated between mark and apply, because requests wait for the shootdown
+  clock_gate u_mark_gate (
+    .clk        (clk),
+    .enable     (mark),
+    .test_enable(scan_en),
+    .gclk       (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
+    ctx_match_q <= ctx_match;
+    below_start_q <= below_start;
+    above_end_q <= above_end;
   end
 
   // head of the fill queue
@@ -283,10 +308,10 @@ module bank_olt
         if (answer && waiter_first[i]) begin
           waiting[i] <= 1'b0;
         end
-        if ((line_revoke && line_match[i]) || (mark_apply && mark_hit_q[i])) begin
+        if ((line_revoke && line_match[i]) || (mark_apply && mark_hit[i])) begin
           install[i] <= 1'b0;
         end
-        if (mark_apply && mark_hit_q[i]) begin
+        if (mark_apply && mark_hit[i]) begin
           marked[i] <= 1'b1;
         end
         if (fill_arrive && head_here[i]) begin

@@ -5,40 +5,41 @@ module hub_store_register
   input  logic                        rst_n,
   input  logic                        scan_en,
 
-  input  logic [3:0]                  lane_select,
   input  logic [3:0]                  bank_select,
-  input  logic [3:0][SECTOR_BITS-1:0] head_data,
-  input  logic [3:0][MASK_BITS-1:0]   head_mask,
+  input  logic [3:0][SECTOR_BITS-1:0] popped_data,
+  input  logic [3:0][MASK_BITS-1:0]   popped_mask,
 
   output logic [3:0]                  store_push,
   output logic [SECTOR_BITS-1:0]      store_data,
   output logic [MASK_BITS-1:0]        store_mask
 );
 
+  logic [3:0]             bank_q;
   logic [SECTOR_BITS-1:0] data_next;
   logic [MASK_BITS-1:0]   mask_next;
   logic                   data_clk;
 
-  always_comb begin
-    data_next = '0;
-    mask_next = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      data_next |= {SECTOR_BITS{lane_select[lane]}} & head_data[lane];
-      mask_next |= {MASK_BITS{lane_select[lane]}} & head_mask[lane];
+  // The grant is registered first and the data taken from the lane buffers a
+  // cycle later, where only the lane that popped a store drives it, because
+  // the grant logic and a select fanned out to 288 bits missed timing in one
+  // cycle. Data and push reach the store data queue two edges after the grant,
+  // well ahead of the write-through token.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_q <= '0;
+      store_push <= '0;
+    end else begin
+      bank_q <= bank_select;
+      store_push <= bank_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      store_push <= '0;
-    end else begin
-      store_push <= bank_select;
-    end
-  end
+  assign data_next = popped_data[0] | popped_data[1] | popped_data[2] | popped_data[3];
+  assign mask_next = popped_mask[0] | popped_mask[1] | popped_mask[2] | popped_mask[3];
 
   clock_gate u_data_gate (
     .clk        (clk),
-    .enable     (|lane_select),
+    .enable     (|bank_q),
     .test_enable(scan_en),
     .gclk       (data_clk)
   );

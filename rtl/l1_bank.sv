@@ -66,6 +66,7 @@ module l1_bank
   localparam int RET_COUNT_BITS = $clog2(RET_DEPTH + 1);
   localparam int L2_QUEUE_DEPTH = 4;
   localparam int REGION_LSB = 7;
+  localparam int LOWER_BITS = PAGE_BITS / 2;
 
   typedef enum logic [1:0] {
     OP_REQUEST,
@@ -144,8 +145,17 @@ module l1_bank
   logic [1:0]             dec_victim_way;
   logic [3:0]             dec_swept;
   logic [15:0]            dec_survivors;
+  logic [3:0]             dec_way_valid;
+  logic [3:0]             dec_ctx_match;
+  logic [3:0]             dec_start_upper;
+  logic [3:0]             dec_start_lower;
+  logic [3:0]             dec_end_upper;
+  logic [3:0]             dec_end_lower;
+  logic [3:0]             dec_region [4];
+  logic [15:0]            dec_way_regions [4];
   logic                   dec_clk;
   logic                   lookup_clk;
+  logic                   sweep_clk;
   logic                   dec_request_op;
   logic                   dec_sweep;
   logic                   dec_answer;
@@ -176,8 +186,11 @@ module l1_bank
   logic [3:0]                way_match;
   logic [3:0]                way_hit;
   logic [3:0]                way_in_flight;
-  logic [3:0]                way_swept;
-  logic [15:0]               way_regions [4];
+  logic [3:0]                way_ctx_match;
+  logic [3:0]                way_start_upper;
+  logic [3:0]                way_start_lower;
+  logic [3:0]                way_end_upper;
+  logic [3:0]                way_end_lower;
 
   // data pairs
   logic [1:0]   data_ce;
@@ -446,9 +459,15 @@ module l1_bank
     assign way_match[w] = way_valid[w] && way_entry[w].tag == cmp_request.tag && way_entry[w].ctx == cmp_request.ctx;
     assign way_hit[w] = way_match[w] && way_entry[w].sector_valid[cmp_request.sector];
     assign way_in_flight[w] = way_valid[w] && way_entry[w].sector_valid != 4'b1111;
-    assign way_swept[w] = way_valid[w]
-                          && (range_all || (way_entry[w].ctx == range_ctx && page >= range_start && page <= range_end));
-    assign way_regions[w] = (way_valid[w] && !way_swept[w]) ? 16'b1 << way_entry[w].tag[REGION_LSB +: 4] : 16'b0;
+
+    // shootdown range, each bound met in the upper half alone or with equal upper halves in the lower half
+    assign way_ctx_match[w] = way_entry[w].ctx == range_ctx;
+    assign way_start_upper[w] = page[PAGE_BITS-1:LOWER_BITS] > range_start[PAGE_BITS-1:LOWER_BITS];
+    assign way_start_lower[w] = page[PAGE_BITS-1:LOWER_BITS] == range_start[PAGE_BITS-1:LOWER_BITS]
+                                && page[LOWER_BITS-1:0] >= range_start[LOWER_BITS-1:0];
+    assign way_end_upper[w] = page[PAGE_BITS-1:LOWER_BITS] < range_end[PAGE_BITS-1:LOWER_BITS];
+    assign way_end_lower[w] = page[PAGE_BITS-1:LOWER_BITS] == range_end[PAGE_BITS-1:LOWER_BITS]
+                              && page[LOWER_BITS-1:0] <= range_end[LOWER_BITS-1:0];
   end
 
   // a load reads the pair of its hit way, a fill writes its pair from the fill buffer
@@ -499,9 +518,38 @@ module l1_bank
     dec_hit <= way_hit;
     dec_victim_found <= victim_found;
     dec_victim_way <= victim_way;
-    dec_swept <= way_swept;
-    dec_survivors <= way_regions[0] | way_regions[1] | way_regions[2] | way_regions[3];
   end
+
+  // The sweep registers its range compare in halves between the tag read and
+  // the write-back and combines them in the decision stage, because the whole
+  // compare after the tag macros missed timing after placement.
+  clock_gate u_sweep_gate (
+    .clk        (clk),
+    .enable     (cmp_valid && cmp_kind == OP_SWEEP),
+    .test_enable(scan_en),
+    .gclk       (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
+    dec_way_valid <= way_valid;
+    dec_ctx_match <= way_ctx_match;
+    dec_start_upper <= way_start_upper;
+    dec_start_lower <= way_start_lower;
+    dec_end_upper <= way_end_upper;
+    dec_end_lower <= way_end_lower;
+    for (int way = 0; way < 4; way++) begin
+      dec_region[way] <= way_entry[way].tag[REGION_LSB +: 4];
+    end
+  end
+
+  assign dec_swept = dec_way_valid
+                     & ({4{range_all}} | (dec_ctx_match & (dec_start_upper | dec_start_lower) & (dec_end_upper | dec_end_lower)));
+
+  for (genvar w = 0; w < 4; w++) begin : g_survivor
+    assign dec_way_regions[w] = (dec_way_valid[w] && !dec_swept[w]) ? 16'b1 << dec_region[w] : 16'b0;
+  end
+
+  assign dec_survivors = dec_way_regions[0] | dec_way_regions[1] | dec_way_regions[2] | dec_way_regions[3];
 
   // decision
   assign dec_request_op = dec_valid && dec_kind == OP_REQUEST;

@@ -111,11 +111,10 @@ module l1_cache
   logic [3:0]                  head_store;
   logic [3:0][VA_BITS-1:0]     head_va;
   logic [3:0][CTX_BITS-1:0]    head_ctx;
-  logic [3:0][SECTOR_BITS-1:0] head_data;
-  logic [3:0][MASK_BITS-1:0]   head_mask;
   logic [3:0][ID_BITS-1:0]     head_id;
+  logic [3:0][SECTOR_BITS-1:0] popped_data;
+  logic [3:0][MASK_BITS-1:0]   popped_mask;
   logic [3:0]                  lane_pop;
-  logic [3:0]                  store_lane;
 
   logic [3:0][3:0]             candidate;
   logic [3:0][3:0]             lane_select;
@@ -232,95 +231,95 @@ module l1_cache
 
   // lane buffers
   hub_lane_buffer u_lane0 (
-    .clk       (clk),
-    .rst_n     (rst_core_n),
-    .scan_en   (scan_en),
-    .port_open (lanes_open),
-    .in_valid  (req0_valid),
-    .in_ready  (req0_ready),
-    .in_store  (req0_store),
-    .in_va     (req0_va),
-    .in_ctx    (req0_ctx),
-    .in_data   (req0_data),
-    .in_mask   (req0_mask),
-    .in_id     (req0_id),
-    .pop       (lane_pop[0]),
-    .head_valid(head_valid[0]),
-    .head_store(head_store[0]),
-    .head_va   (head_va[0]),
-    .head_ctx  (head_ctx[0]),
-    .head_data (head_data[0]),
-    .head_mask (head_mask[0]),
-    .head_id   (head_id[0])
+    .clk        (clk),
+    .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
+    .port_open  (lanes_open),
+    .in_valid   (req0_valid),
+    .in_ready   (req0_ready),
+    .in_store   (req0_store),
+    .in_va      (req0_va),
+    .in_ctx     (req0_ctx),
+    .in_data    (req0_data),
+    .in_mask    (req0_mask),
+    .in_id      (req0_id),
+    .pop        (lane_pop[0]),
+    .head_valid (head_valid[0]),
+    .head_store (head_store[0]),
+    .head_va    (head_va[0]),
+    .head_ctx   (head_ctx[0]),
+    .head_id    (head_id[0]),
+    .popped_data(popped_data[0]),
+    .popped_mask(popped_mask[0])
   );
 
   hub_lane_buffer u_lane1 (
-    .clk       (clk),
-    .rst_n     (rst_core_n),
-    .scan_en   (scan_en),
-    .port_open (lanes_open),
-    .in_valid  (req1_valid),
-    .in_ready  (req1_ready),
-    .in_store  (req1_store),
-    .in_va     (req1_va),
-    .in_ctx    (req1_ctx),
-    .in_data   (req1_data),
-    .in_mask   (req1_mask),
-    .in_id     (req1_id),
-    .pop       (lane_pop[1]),
-    .head_valid(head_valid[1]),
-    .head_store(head_store[1]),
-    .head_va   (head_va[1]),
-    .head_ctx  (head_ctx[1]),
-    .head_data (head_data[1]),
-    .head_mask (head_mask[1]),
-    .head_id   (head_id[1])
+    .clk        (clk),
+    .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
+    .port_open  (lanes_open),
+    .in_valid   (req1_valid),
+    .in_ready   (req1_ready),
+    .in_store   (req1_store),
+    .in_va      (req1_va),
+    .in_ctx     (req1_ctx),
+    .in_data    (req1_data),
+    .in_mask    (req1_mask),
+    .in_id      (req1_id),
+    .pop        (lane_pop[1]),
+    .head_valid (head_valid[1]),
+    .head_store (head_store[1]),
+    .head_va    (head_va[1]),
+    .head_ctx   (head_ctx[1]),
+    .head_id    (head_id[1]),
+    .popped_data(popped_data[1]),
+    .popped_mask(popped_mask[1])
   );
 
   hub_lane_buffer u_lane2 (
-    .clk       (clk),
-    .rst_n     (rst_core_n),
-    .scan_en   (scan_en),
-    .port_open (lanes_open),
-    .in_valid  (req2_valid),
-    .in_ready  (req2_ready),
-    .in_store  (req2_store),
-    .in_va     (req2_va),
-    .in_ctx    (req2_ctx),
-    .in_data   (req2_data),
-    .in_mask   (req2_mask),
-    .in_id     (req2_id),
-    .pop       (lane_pop[2]),
-    .head_valid(head_valid[2]),
-    .head_store(head_store[2]),
-    .head_va   (head_va[2]),
-    .head_ctx  (head_ctx[2]),
-    .head_data (head_data[2]),
-    .head_mask (head_mask[2]),
-    .head_id   (head_id[2])
+    .clk        (clk),
+    .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
+    .port_open  (lanes_open),
+    .in_valid   (req2_valid),
+    .in_ready   (req2_ready),
+    .in_store   (req2_store),
+    .in_va      (req2_va),
+    .in_ctx     (req2_ctx),
+    .in_data    (req2_data),
+    .in_mask    (req2_mask),
+    .in_id      (req2_id),
+    .pop        (lane_pop[2]),
+    .head_valid (head_valid[2]),
+    .head_store (head_store[2]),
+    .head_va    (head_va[2]),
+    .head_ctx   (head_ctx[2]),
+    .head_id    (head_id[2]),
+    .popped_data(popped_data[2]),
+    .popped_mask(popped_mask[2])
   );
 
   hub_lane_buffer u_lane3 (
-    .clk       (clk),
-    .rst_n     (rst_core_n),
-    .scan_en   (scan_en),
-    .port_open (lanes_open),
-    .in_valid  (req3_valid),
-    .in_ready  (req3_ready),
-    .in_store  (req3_store),
-    .in_va     (req3_va),
-    .in_ctx    (req3_ctx),
-    .in_data   (req3_data),
-    .in_mask   (req3_mask),
-    .in_id     (req3_id),
-    .pop       (lane_pop[3]),
-    .head_valid(head_valid[3]),
-    .head_store(head_store[3]),
-    .head_va   (head_va[3]),
-    .head_ctx  (head_ctx[3]),
-    .head_data (head_data[3]),
-    .head_mask (head_mask[3]),
-    .head_id   (head_id[3])
+    .clk        (clk),
+    .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
+    .port_open  (lanes_open),
+    .in_valid   (req3_valid),
+    .in_ready   (req3_ready),
+    .in_store   (req3_store),
+    .in_va      (req3_va),
+    .in_ctx     (req3_ctx),
+    .in_data    (req3_data),
+    .in_mask    (req3_mask),
+    .in_id      (req3_id),
+    .pop        (lane_pop[3]),
+    .head_valid (head_valid[3]),
+    .head_store (head_store[3]),
+    .head_va    (head_va[3]),
+    .head_ctx   (head_ctx[3]),
+    .head_id    (head_id[3]),
+    .popped_data(popped_data[3]),
+    .popped_mask(popped_mask[3])
   );
 
   // allocator and request crossbar of each bank
@@ -378,17 +377,14 @@ module l1_cache
     end
   end
 
-  assign store_lane = lane_pop & head_store;
-
-  // store data, registered at grant and queued per bank in the l2 region
+  // store data, taken a cycle after grant and queued per bank in the l2 region
   hub_store_register u_store_register (
     .clk        (clk),
     .rst_n      (rst_core_n),
     .scan_en    (scan_en),
-    .lane_select(store_lane),
     .bank_select(bank_req_valid & store_request),
-    .head_data  (head_data),
-    .head_mask  (head_mask),
+    .popped_data(popped_data),
+    .popped_mask(popped_mask),
     .store_push (store_push),
     .store_data (store_data),
     .store_mask (store_mask)

@@ -10,6 +10,9 @@ module regs_counter #(
 
   logic                 counter_clk;
   logic [STEP_BITS-1:0] step_q;
+  logic                 low_carry;
+  logic [15:0]          low_sum;
+  logic [15:0]          high_plus_one;
 
   // events come from pulses summed across the top, so they are registered before the add
   always_ff @(posedge clk) begin
@@ -27,11 +30,17 @@ module regs_counter #(
     .gclk       (counter_clk)
   );
 
+  // The upper half is incremented beside the lower sum and picked by its
+  // carry, because synthesis built the whole add as one ripple chain that
+  // missed timing after placement.
+  assign {low_carry, low_sum} = {1'b0, count[15:0]} + 17'(step_q);
+  assign high_plus_one = count[31:16] + 1'b1;
+
   always_ff @(posedge counter_clk) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + 32'(step_q);
+      count <= {low_carry ? high_plus_one : count[31:16], low_sum};
     end
   end
 

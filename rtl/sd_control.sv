@@ -30,7 +30,7 @@ module sd_control
   output logic [15:0]          bank_sd_mask
 );
 
-  localparam int GRANULE_BITS = PAGE_BITS - 9;
+  localparam int PAGE_LOW_BITS = PAGE_BITS / 2;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -38,26 +38,55 @@ module sd_control
     SWEEP
   } state_t;
 
-  state_t                  state;
-  state_t                  state_next;
-  logic                    accept;
-  logic                    start_all;
-  logic                    finish;
-  logic                    inv_pending;
-  logic                    inv_pending_next;
-  logic [3:0]              done_seen;
-  logic                    range_clk;
-  logic                    range_empty;
-  logic                    range_wide;
-  logic [GRANULE_BITS-1:0] granule_span;
-  logic [3:0]              region_offset;
-  logic [15:0]             region_bits;
-  logic [15:0]             mask_next;
+  state_t                    state;
+  state_t                    state_next;
+  logic                      accept;
+  logic                      start_all;
+  logic                      finish;
+  logic                      inv_pending;
+  logic                      inv_pending_next;
+  logic [3:0]                done_seen;
+  logic                      range_clk;
+  logic [PAGE_BITS-1:0]      mask_start;
+  logic [PAGE_BITS-1:0]      mask_end;
+  logic                      mask_clk;
+  logic                      copy_ready;
+  logic                      lanes_empty_q;
+  logic                      stores_drained_q;
+  logic                      end_low_reaches;
+  logic [3:0]                span_nibble;
+  logic                      nibble_borrow;
+  logic                      upper_equal;
+  logic                      upper_next;
+  logic                      end_low_reaches_q;
+  logic [3:0]                span_nibble_q;
+  logic                      nibble_borrow_q;
+  logic                      upper_equal_q;
+  logic                      upper_next_q;
+  logic                      range_empty;
+  logic                      range_wide;
+  logic                      mask_ready;
+  logic [3:0]                region_offset;
+  logic [15:0]               region_bits;
+  logic [15:0]               mask_next;
+
+  // Lane and store status come from across the die, so they are registered
+  // here to keep them out of the logic behind sd_valid. While the controller
+  // waits no request is taken, so once either is true it stays true.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lanes_empty_q <= 1'b0;
+      stores_drained_q <= 1'b0;
+    end else begin
+      lanes_empty_q <= lanes_empty;
+      stores_drained_q <= stores_drained;
+    end
+  end
 
   // invalidate all waits for an idle controller and never overlaps a port shootdown
   assign accept = sd_valid && sd_ready;
   assign start_all = state == IDLE && inv_pending && port_open;
-  assign finish = state == SWEEP && &done_seen && stores_drained;
+  assign finish = state == SWEEP && &done_seen && stores_drained_q;
   assign inv_pending_next = (inv_pending && !start_all) || inv_start;
 
   always_comb begin
@@ -69,7 +98,7 @@ module sd_control
         end
       end
       DRAIN: begin
-        if (lanes_empty) begin
+        if (lanes_empty_q && mask_ready) begin
           state_next = SWEEP;
         end
       end
@@ -84,8 +113,11 @@ module sd_control
     endcase
   end
 
-  // request ports close from the cycle after acceptance until sd_ack
-  assign hold_requests = state_next != IDLE;
+  // The request ports close from the cycle after acceptance and reopen in the
+  // cycle after sd_ack. The hold is formed from sd_valid and local registers
+  // alone, because it crosses the die to the lane buffers within the cycle of
+  // sd_valid.
+  assign hold_requests = accept || start_all || state != IDLE;
   assign busy = state != IDLE;
 
   always_ff @(posedge clk) begin
@@ -105,12 +137,14 @@ module sd_control
       sd_ack <= finish && !bank_sd_all;
       inv_pending <= inv_pending_next;
       inv_done <= finish && bank_sd_all;
-      bank_sd_valid <= state == DRAIN && lanes_empty;
+      bank_sd_valid <= state == DRAIN && lanes_empty_q && mask_ready;
       if (accept || start_all) begin
         bank_sd_all <= !sd_ready;
       end
-      if (state == DRAIN) begin
+      if (state == DRAIN && mask_ready) begin
         bank_sd_mask <= mask_next;
+      end
+      if (state == DRAIN) begin
         done_seen <= '0;
       end else begin
         done_seen <= done_seen | bank_done;
@@ -132,15 +166,62 @@ module sd_control
     bank_sd_ctx <= sd_ready ? sd_ctx : '0;
   end
 
-  // region mask over VA[24:21], all ones once the range spans 16 granules
+  // The mask works from its own copy of the range, taken in the first drain
+  // cycle, because the copy for the banks is placed toward them and too far
+  // from the mask logic. The copy is not loaded from the pins, to keep their
+  // load down.
+  clock_gate u_mask_gate (
+    .clk        (clk),
+    .enable     (state == DRAIN && !copy_ready),
+    .test_enable(scan_en),
+    .gclk       (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    mask_start <= bank_sd_start;
+    mask_end <= bank_sd_end;
+  end
+
+  // Region mask over VA[24:21], all ones once the range spans 16 granules.
+  // The second drain cycle registers the low granule nibble of the span with
+  // its borrow, whether the upper granule bits of the end equal those of the
+  // start or exceed them by one, and the lower half of the range test. The
+  // third forms the mask, because in one cycle it missed timing after
+  // placement. The drain therefore lasts at least three cycles.
+  assign end_low_reaches = mask_end[PAGE_LOW_BITS-1:0] >= mask_start[PAGE_LOW_BITS-1:0];
+  assign {nibble_borrow, span_nibble} = {1'b0, mask_end[12:9]} - {1'b0, mask_start[12:9]};
+  assign upper_equal = mask_end[PAGE_BITS-1:13] == mask_start[PAGE_BITS-1:13];
+  assign upper_next = mask_end[PAGE_BITS-1:13] == mask_start[PAGE_BITS-1:13] + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_ready <= 1'b0;
+      mask_ready <= 1'b0;
+    end else begin
+      copy_ready <= state == DRAIN;
+      mask_ready <= state == DRAIN && copy_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DRAIN) begin
+      end_low_reaches_q <= end_low_reaches;
+      span_nibble_q <= span_nibble;
+      nibble_borrow_q <= nibble_borrow;
+      upper_equal_q <= upper_equal;
+      upper_next_q <= upper_next;
+    end
+  end
+
+  assign range_empty = {mask_end[PAGE_BITS-1:PAGE_LOW_BITS], end_low_reaches_q}
+                       < {mask_start[PAGE_BITS-1:PAGE_LOW_BITS], 1'b1};
+  assign range_wide = !(nibble_borrow_q ? upper_next_q : upper_equal_q) || &span_nibble_q;
+
   always_comb begin
-    range_empty = bank_sd_end < bank_sd_start;
-    granule_span = bank_sd_end[PAGE_BITS-1:9] - bank_sd_start[PAGE_BITS-1:9];
-    range_wide = granule_span >= GRANULE_BITS'(15);
     region_bits = '0;
     for (int region = 0; region < 16; region++) begin
-      region_offset = 4'(region) - bank_sd_start[12:9];
-      region_bits[region] = region_offset <= granule_span[3:0];
+      region_offset = 4'(region) - mask_start[12:9];
+      region_bits[region] = region_offset <= span_nibble_q;
     end
     if (range_empty) begin
       mask_next = '0;
