@@ -28,6 +28,7 @@ module bank_input_queue #(
   logic [PTR_BITS-1:0] issue_q;
   logic [PTR_BITS-1:0] commit_q;
   logic [WIDTH-1:0]    slot [DEPTH];
+  logic                full;
 
   // pointers
   always_ff @(posedge clk) begin
@@ -50,14 +51,17 @@ module bank_input_queue #(
     end
   end
 
-  // entries
+  assign full = tail_q == {~commit_q[PTR_BITS-1], commit_q[SLOT_BITS-1:0]};
+
+  // the free slot at the tail loads every cycle, whether a request arrives or not, because the
+  // request valid comes late from the hub and the clock gate's enable is due before the flops' clock
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     logic             slot_clk;
     logic [WIDTH-1:0] stored;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (push && tail_q[SLOT_BITS-1:0] == SLOT_BITS'(i)),
+      .enable     (!full && tail_q[SLOT_BITS-1:0] == SLOT_BITS'(i)),
       .test_enable(scan_en),
       .gclk       (slot_clk)
     );
