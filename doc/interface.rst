@@ -299,8 +299,9 @@ bit 1 reads 1 until it is done. Every line that the cache held, or had a fill
 in flight for, when the write completed is then gone, and the next load of it
 misses. Waiting loads are still answered from their fills. Requests may be
 held off while the invalidate-all runs. It gives no ``sd_ack`` and is not
-counted in ``SHOOTDOWNS``. Writing 0 to bit 1, or 1 while it reads 1, has no
-further effect.
+counted in ``SHOOTDOWNS``. Writing 0 to bit 1 has no effect. Writing 1 while
+bit 1 reads 1 runs one more invalidate-all after the one in progress, so that
+every line held when the last write completed is gone when bit 1 reads 0.
 
 ``STATUS`` and the counters live in the core domain and are cleared by
 ``rst_n``. Every load that is answered counts once in ``HITS`` or ``MISSES``,
@@ -334,7 +335,10 @@ release edge 64, unless an invalidate-all requested before the reset is
 started again and holds them off until it is done. ``apb_pready`` is high
 again by release edge 6. From release edge 5 on, no ready or valid output of
 the domain, ``sd_ack`` or ``apb_pslverr`` is unknown in a four-state
-simulation, whatever state the other domain is in.
+simulation, whatever state the other domain is in, provided that each
+domain has been reset once since power-up. At power-up both resets must
+therefore be asserted, and neither may be released before the other has
+been asserted.
 
 A core reset drops every request in flight. Loads are not answered, and a
 store whose write-through was not taken at ``l2req`` before the reset is

@@ -1,5 +1,5 @@
 CI_LEVELS := l1_bank l1_resp l1_cache
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_JOBS := 3
 CI_DIR = $(BUILD)/ci
 SIGNOFF ?= signoff

@@ -88,3 +88,8 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 
 [power]
 workload = "test=workload,seed=1"
+
+[[coverage.exclude]]
+module = "l1_bank"
+text = ["assign rst_int_n = test_mode ? rst_n : rst_q;"]
+reason = "test_mode is held at 0 in functional operation (interface specification, section Ports) and is 1 only in scan test. The arm bypasses the reset register for scan capture, which the functional testbench does not model."

@@ -198,6 +198,8 @@ module l1_cache_tb;
   shootdown_initiator::range_t sd_current;
 
   // reset tracking, in edges of each clock
+  bit  core_started;
+  bit  apb_started;
   int  core_low_edges;
   int  core_release_edges;
   int  apb_low_edges;
@@ -262,6 +264,7 @@ module l1_cache_tb;
     model.now = cycle;
 
     if (!rst_n) begin
+      core_started = 1;
       core_low_edges++;
       core_release_edges = 0;
       if (core_low_edges == 1) begin
@@ -278,7 +281,7 @@ module l1_cache_tb;
           end
         end
       end
-    end else begin
+    end else if (core_started) begin
       if (core_low_edges > 0) begin
         core_release_edges = 0;
         ready_check_off = 0;
@@ -320,7 +323,7 @@ module l1_cache_tb;
     end
 
     // hold rules of the cache outputs
-    if (rst_n && !lost && !in_window) begin
+    if (core_started && rst_n && !lost && !in_window) begin
       l2req_payload = {l2req_write, l2req_va, l2req_ctx, l2req_mask, l2req_tag[7:0], l2req_data[15:0]};
       if (prev_l2req_stall && (!l2req_valid || l2req_payload != prev_l2req_payload)) begin
         model.error("l2req dropped or changed before l2req_ready");
@@ -340,7 +343,7 @@ module l1_cache_tb;
       prev_resp_id[k] = resp_id[k];
     end
 
-    if (rst_n) begin
+    if (core_started && rst_n) begin
       if (sd_ack) begin
         model.sd_acknowledged();
         last_progress = cycle;
@@ -364,7 +367,7 @@ module l1_cache_tb;
 
     for (int k = 0; k < 4; k++) begin
       if (resp_valid[k] && resp_ready[k]) begin
-        if (rst_n && !lost) begin
+        if (core_started && rst_n && !lost) begin
           model.response(k, int'(resp_id[k]), resp_data[k]);
           id_busy[k][resp_id[k]] = 0;
           responses_taken++;
@@ -505,12 +508,13 @@ module l1_cache_tb;
   // APB clock edge
   always @(posedge apb_clk) begin : apb_edge
     if (!apb_rst_n) begin
+      apb_started = 1;
       apb_low_edges++;
       apb_release_edges = 0;
       if (apb_low_edges == 1) begin
         apb_resets++;
       end
-    end else begin
+    end else if (apb_started) begin
       if (apb_low_edges > 0) begin
         apb_release_edges = 0;
       end
@@ -935,6 +939,7 @@ module l1_cache_tb;
   end
 
   initial begin : run
+    bit free_start;
     seed = 1;
     test_name = "random";
     void'($value$plusargs("seed=%d", seed));
@@ -951,6 +956,8 @@ module l1_cache_tb;
     resp_ready_percent = 100;
     fill_presenting = 0;
     sd_presenting = 0;
+    core_started = 0;
+    apb_started = 0;
     core_low_edges = 0;
     core_release_edges = 0;
     apb_low_edges = 0;
@@ -1002,13 +1009,25 @@ module l1_cache_tb;
     apb_pwrite = 0;
     apb_paddr = 0;
     apb_pwdata = 0;
-    rst_n = 0;
-    apb_rst_n = 0;
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
     // power-up reset, each at its minimum length
+    // in the reset runs both pins start high, so the design runs from its power-up state and nothing is judged
+    // until each domain's first reset
+    // the core pin falls after the apb pin, because the core reads an apb domain that was never reset as unknown
+    free_start = test_name.len() > 6 && test_name.substr(0, 5) == "reset_";
+    rst_n = free_start;
+    apb_rst_n = free_start;
     fork
       begin
+        if (free_start) begin
+          while (apb_rst_n) begin
+            @(negedge clk);
+          end
+          repeat (rng.below(30)) @(negedge clk);
+          #((10 + rng.below(300)) * 1ps);
+          rst_n = 0;
+        end
         while (core_low_edges < 8) begin
           @(negedge clk);
         end
@@ -1016,6 +1035,11 @@ module l1_cache_tb;
         rst_n = 1;
       end
       begin
+        if (free_start) begin
+          repeat (1 + rng.below(4)) @(negedge apb_clk);
+          #((10 + rng.below(4000)) * 1ps);
+          apb_rst_n = 0;
+        end
         while (apb_low_edges < 4) begin
           @(negedge apb_clk);
         end

@@ -176,6 +176,100 @@
     end
   endtask
 
+  // misses in flight in every outstanding-load entry of one bank, each page one bit outside a bound of the range or
+  // on it, and then the same range over the lines once resident
+  task automatic shootdown_bounds();
+    bit [7:0] ctx = 8'h36;
+    for (int r = 0; r < 34; r++) begin
+      int bank = rng.below(4);
+      int step = r / 2;
+      bit below = r % 2 == 0;
+      bit [34:0] used = 0;
+      bit [34:0] first;
+      bit [34:0] last;
+      line_t lines[$];
+      int waited = 0;
+
+      // an empty cache, so that every set holds only this round's lines
+      set_control(1, 1);
+      wait_invalidate();
+      wait_idle();
+
+      // entry i takes bit (i + 15 * step) mod 17 of the lower half, so 17 steps give every entry every bit
+      for (int i = 0; i < 32; i++) begin
+        used[(i + 15 * step) % 17] = 1;
+      end
+      if (below) begin
+        first = 35'(rng.next()) | used;
+        last = first + 35'(rng.below(3));
+      end else begin
+        last = 35'(rng.next()) & ~used;
+        first = last - 35'(rng.below(3));
+      end
+      l2.hold_beats = 1;
+      for (int i = 0; i < 32; i++) begin
+        int j = (i + 15 * step) % 17;
+        bit [34:0] page;
+        line_t line;
+        if (i == r % 32) begin
+          page = below ? first : last;
+        end else begin
+          page = below ? first & ~(35'd1 << j) : last | (35'd1 << j);
+        end
+        line.ctx = ctx;
+        line.va = page_va(page, bank, i % 8, 0, 0);
+        lines.push_back(line);
+        push_load(0, ctx, in_line(line));
+      end
+      while (model.lines_owed < 32 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (model.lines_owed < 32) begin
+        model.error($sformatf("%0d of 32 misses of bank %0d reached L2 with the beats held", model.lines_owed, bank));
+      end
+      push_shootdown(ctx, first, last);
+      wait_cycles(60);
+      if (!model.sd_busy) begin
+        model.error("shootdown acknowledged while a miss in its range was held back");
+      end
+      l2.hold_beats = 0;
+      wait_idle();
+      load_lines(lines);
+
+      push_shootdown(ctx, first, last);
+      wait_idle();
+      load_lines(lines);
+    end
+  endtask
+
+  // one set at a time, a line in each bank whose region no other set has used since the cache was emptied, then a
+  // shootdown of its page, so that the sweep reaches the set only through its own summary
+  task automatic shootdown_summaries();
+    bit [7:0] ctx = 8'h37;
+    for (int set = 0; set < 32; set++) begin
+      bit [34:0] page = 35'(rng.next());
+      line_t lines[$];
+      if (set % 16 == 0) begin
+        set_control(1, 1);
+        wait_invalidate();
+        wait_idle();
+      end
+      page[12:9] = 4'(set);
+      page[1:0] = 2'(set >> 3);
+      for (int b = 0; b < 4; b++) begin
+        line_t line;
+        line.ctx = ctx;
+        line.va = page_va(page, b, set & 7, 0, 0);
+        lines.push_back(line);
+      end
+      fill_lines(lines);
+      push_shootdown(ctx, page, page);
+      wait_idle();
+      load_lines(lines);
+    end
+  endtask
+
   task automatic test_shootdown();
     bit [7:0] ctx_a = 8'h31;
     bit [7:0] ctx_b = 8'h32;
@@ -299,6 +393,9 @@
     push_shootdown(ctx_a, 35'h0, {35{1'b1}});
     wait_idle();
     load_lines(near);
+
+    shootdown_bounds();
+    shootdown_summaries();
 
     // shootdowns mixed with random traffic
     build_pool(48, 3, 8, 20);
@@ -613,6 +710,22 @@
     load_lines(resident);
     if (model.line_requests - previous != 9) begin
       model.error($sformatf("%0d of 9 lines missed after invalidate-all", model.line_requests - previous));
+    end
+
+    // a second write of 1 while bit 1 still reads 1
+    resident.delete();
+    for (int i = 0; i < 8; i++) begin
+      resident.push_back(new_line(ctx));
+    end
+    fill_lines(resident);
+    set_control(1, 1);
+    set_control(1, 1);
+    wait_invalidate();
+    wait_idle();
+    previous = model.line_requests;
+    load_lines(resident);
+    if (model.line_requests - previous != 8) begin
+      model.error($sformatf("%0d of 8 lines missed after two invalidate-all writes", model.line_requests - previous));
     end
 
     // invalidate-all and enable changes during traffic
