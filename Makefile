@@ -44,8 +44,13 @@ export SDC_HELPER_DIR := /opt/signoff
 # SDC_l1_bank=FILE and the like point a level at other constraints
 sdc = $(or $(SDC_$(1)),constraints/$(1).sdc)
 blackboxes = $(if $(filter $(TOP),$(1)),$(PARTITIONS))
-block_lefs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef))
-block_libs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_slow.lib))
+# BLOCK_VIEWS=routed makes the top read a partition's routed views from
+# VIEWS_BUILD where they exist, and its placed abstract otherwise
+BLOCK_VIEWS ?= abstract
+VIEWS_BUILD ?= $(BUILD)
+block_dir = $(if $(and $(filter routed,$(BLOCK_VIEWS)),$(wildcard $(VIEWS_BUILD)/$(1)/views/$(1).lef)),$(VIEWS_BUILD)/$(1)/views,$(BUILD)/$(1)/abstract)
+block_lefs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(call block_dir,$(p))/$(p).lef))
+block_libs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(call block_dir,$(p))/$(p)_slow.lib))
 level_env = FLOW_STAGE=layout LEVEL=$(1) SDC_FILE=$(call sdc,$(1)) BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))"
 
 .PHONY: all synth floorplan place abstract pictures ci-flow clean-build

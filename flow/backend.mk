@@ -68,4 +68,14 @@ $(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/fi
 	$(LOG_CHECK) $$(@D)/$(2).log
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call backend_targets,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call backend_targets,$(level))))
+
+# track demand against tracks at cuts across every top channel, read from
+# the global route, or from a route of the clock tree database that accepts
+# overflow where the flow stopped on it
+.PHONY: channels-$(TOP)
+channels-$(TOP): $(BUILD)/$(TOP)/clock/clock.odb flow/channels.tcl
+	@mkdir -p $(BUILD)/$(TOP)/channels
+	$(call level_env,$(TOP)) STAGE_DIR=$(BUILD)/$(TOP)/channels \
+	    INPUT_DB=$(or $(wildcard $(BUILD)/$(TOP)/route/global_route.odb),$<) \
+	    $(LAYOUT) flow/channels.tcl 2>&1 | tee $(BUILD)/$(TOP)/channels/channels.log > /dev/null

@@ -32,12 +32,14 @@ proc block_macros {x0 y0 x1 y1} {
             error "expected four data macros, found [llength $data]"
         }
         lassign [macro_size [lindex $data 0]] width height
-        set channel [expr {($x1 - $x0 - 4 * $width - $west_logic - $east_logic) / 2}]
+        # the two middle macros abut back to back, and their M4 pins break the spacing rule unless two sites apart
+        set gap [expr {2 * $site_width}]
+        set channel [expr {($x1 - $x0 - 4 * $width - $west_logic - $east_logic - $gap) / 2}]
         if {$channel < 8.0} {
             error "outline too narrow for the data macros: channel $channel um"
         }
         set y [expr {$y0 + [snap_down [expr {$y1 - $y0 - $height}] $row_height]}]
-        set offsets [list 0 [expr {$width + $channel}] [expr {2 * $width + $channel}] [expr {3 * $width + 2 * $channel}]]
+        set offsets [list 0 [expr {$width + $channel}] [expr {2 * $width + $channel + $gap}] [expr {3 * $width + 2 * $channel + $gap}]]
         set data [lmap i {0 2 1 3} {lindex $data $i}]
         foreach name $data offset $offsets orient {MY R0 MY R0} {
             set x [expr {$x0 + [snap [expr {$west_logic + $offset}] $site_width]}]

@@ -48,14 +48,30 @@ proc block_macros {x0 y0 x1 y1} {
     place_macro -macro_name u_bank3 -location [list $east $south] -orientation MX
 }
 
+proc instance_box {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}
+}
+
 # The shootdown handshake registers sit under their pins in the south channel.
 # The range registers stay free, since they drive all four banks.
 proc block_regions {x0 y0 x1 y1} {
-    global channel block_margin
+    global channel block_margin macro_halo
     set band [expr {$channel - $block_margin - 1.0}]
     lassign [shootdown_pin_span [expr {$x1 + $block_margin}]] from to
     fence shootdown_handshake [list $from $y0 $to [expr {$y0 + $band}]] \
         {u_sd.sd_ready* u_sd.sd_ack* u_sd.state*}
+
+    # The fill register and the L2 request queues of banks 0 and 2 sit in
+    # ec beside u_resp, so that the fill bus and those requests reach vc
+    # through the channels above and below u_resp. The north channel has no
+    # tracks to spare above u_bank1 once the store data runs there, and a
+    # fill register under the L2 pins sends half its bus along it.
+    lassign [instance_box u_bank1] - bank_bottom bank_east
+    lassign [instance_box u_bank3] - - - bank_top
+    fence fill_and_requests [list [expr {$bank_east + $macro_halo}] $bank_top $x1 $bank_bottom] \
+        {u_fill.* u_l2_request.g_bank?0?.u_request_queue.* u_l2_request.g_bank?2?.u_request_queue.*}
 }
 
 proc lane_ports {pattern} {
@@ -86,8 +102,8 @@ proc block_pins {width height} {
     place_edge_pins [lreverse [lrange $requests 0 [expr {$half - 1}]]] west [expr {$middle - 110}] [expr {$middle - 37}] {M4 M6}
     place_edge_pins [lrange $requests $half end] west [expr {$middle + 37}] [expr {$middle + 110}] {M4 M6}
 
-    # north: L2 at the east end, over the L2 region
-    set l2 [concat [ports_of l2fill_*] [ports_of l2req_*]]
+    # north: L2 at the east end, fill pins last, next to the fill register in ec
+    set l2 [concat [ports_of l2req_*] [ports_of l2fill_*]]
     place_edge_pins $l2 north [expr {$width - 62}] [expr {$width - 2}] {M5 M7}
 
     # south: test, then APB with its clock and reset, then shootdown

@@ -21,3 +21,17 @@ b4,l1_bank,final (routed and filled),-75.1,-565.6,-0.4,3.9,1,439,3802,59%,22929,
 c1,l1_bank,placed,+25.2,0.0,+25.2,not judged,not routed,not routed,,,,scan_constraints.rst
 c1,l1_resp,placed,-30.8,-338.0,-30.8,not judged,not routed,not routed,,,,scan_constraints.rst
 c1,l1_cache,placed,+29.2,0.0,+29.2,not judged,not routed,not routed,,,,scan_constraints.rst
+g1,l1_cache,global route (stopped on overflow),-72.3,-337.8,not measured,-17.7,68316,not routed,4968,27%,31681,top_channels.rst
+g2,l1_cache,global route (overflow accepted),-38.7,-234.6,not measured,-32.0,48050,not routed,4934,27%,31331,top_channels.rst
+g3,l1_cache,global route (overflow accepted),-75.8,-436.7,not measured,+3.9,67234,not routed,4870,27%,31083,top_channels.rst
+g4,l1_cache,global route (overflow accepted),-105.9,-458.9,not measured,-55.8,96804,not routed,4983,27%,31608,top_channels.rst
+g5,l1_cache,global route (overflow accepted),-219.1,-2096.8,not measured,-6.6,102122,not routed,5005,27%,32121,top_channels.rst
+g6,l1_cache,global route (stopped on overflow),-335.5,-57983.7,not measured,-54.3,67277,not routed,4870,27%,31083,top_channels.rst
+r0,l1_resp,global route (stopped on overflow),-757.0,-538485.8,-25.9,1.6,62035,not routed,5304,61%,30729,resp_fence.rst
+r1,l1_resp,floorplan (global placement stopped on regions),not reached,not reached,not reached,not reached,not reached,not routed,not reached,not reached,not reached,resp_fence.rst
+r2,l1_resp,global route,-933.7,-1006931.9,-104.3,9.1,18780,not routed,5563,64%,33280,resp_fence.rst
+r3,l1_resp,global placement (trial route),-126.0,-2468.8,-126.0,-3.4,30799,not routed,4925,57%,25761,resp_lane_bands.rst
+r4,l1_resp,global route,-202.2,-17669.0,-146.0,9.6,13228,not routed,5801,67%,36342,resp_route.rst
+r5,l1_resp,global placement (trial route),-103.5,-7794.7,-103.5,-5.1,13297,not routed,4978,58%,25892,resp_route.rst
+r6,l1_resp,global route,-202.2,-17669.0,-146.0,9.6,13228,not routed,5801,67%,36342,resp_route.rst
+r7,l1_resp,final (routed and filled),-144.6,-6247.1,-87.4,3.3,17051,0,5779,67%,36969,resp_route.rst
