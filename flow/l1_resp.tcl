@@ -5,6 +5,9 @@ set clock_layers M4-M6
 set supply_pin_layer M6
 set macro_halo 2.0
 set place_density 0.66
+set output_reach 45.0
+set output_pitch 9.0
+set output_column 4.0
 set sync_first_stage *.meta*
 
 # The partition spans both bank columns and the channel between them, so the
@@ -20,12 +23,29 @@ proc block_outline {area} {
     list $width [expr {$area / $utilization / $width}]
 }
 
-# The output registers of the lanes sit at the west end beside the response
-# pins, and each skid buffer's credit register beside its bank's credit pin,
-# which has the shortest budget of the partition.
+# The output registers and their port buffers stand in narrow columns at the
+# west end, with the rotators and repair buffers in the gaps. The placer keeps
+# every cell outside a group out of its region, so a solid region here sent
+# each response bit east to its buffer and back. Each credit register sits
+# beside its pin, which has the shortest budget of the partition.
 proc block_regions {x0 y0 x1 y1} {
-    global bank_width bank_channel response_corner
-    fence lane_outputs [list $x0 $y0 [expr {$x0 + $response_corner + 10.0}] $y1] {g_lane?*?.u_lane.resp_*}
+    global bank_width bank_channel output_reach output_pitch output_column
+
+    set boxes {}
+    for {set left $x0} {$left < $x0 + $output_reach} {set left [expr {$left + $output_pitch}]} {
+        lappend boxes $left $y0 [expr {$left + $output_column}] $y1
+    }
+    set drivers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match resp* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers [$iterm getInst]
+                }
+            }
+        }
+    }
+    fence_cells lane_outputs $boxes [concat [fan_in_cone $drivers] [cells_named g_lane?*?.u_lane.resp_*]]
 
     set from [lindex [return_pin_span $bank_width] 0]
     set shift [expr {$bank_width + $bank_channel}]
@@ -35,6 +55,60 @@ proc block_regions {x0 y0 x1 y1} {
                                   : [list $left $y0 [expr {$left + 8.0}] [expr {$y0 + 6.0}]]}]
         fence credit$bank $box [list g_bank?${bank}?.u_skid.credit*]
     }
+}
+
+proc cells_named {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [string map [list "\\" ""] [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# the cells that drive the given ones, back to registers and ports
+proc fan_in_cone {cells} {
+    set cone [dict create]
+    set frontier $cells
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach inst $frontier {
+            if {[dict exists $cone $inst] || [[$inst getMaster] isSequential]} {
+                continue
+            }
+            dict set cone $inst 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        lappend next [$driver getInst]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    dict keys $cone
+}
+
+proc fence_cells {name boxes cells} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    foreach {left bottom right top} $boxes {
+        odb::dbBox_create $region {*}[lmap value [list $left $bottom $right $top] {expr {round($value * $dbu)}}]
+    }
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    foreach inst $cells {
+        $group addInst $inst
+        set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+    puts [format "fence %s: %d cells, %.0f um2 in %d boxes" $name [llength $cells] $area [expr {[llength $boxes] / 4}]]
 }
 
 proc bank_returns {bank} {
