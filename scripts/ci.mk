@@ -7,7 +7,7 @@ SIGNOFF_OPTIONS :=
 FLOORPLAN_CHECK ?= openroad -no_init -exit scripts/check_floorplan.tcl
 
 CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) ci-layout ci-synthesis \
-    $(addprefix ci-early-,$(CI_LEVELS)) ci-floorplan ci-floorplan-bad
+    $(addprefix ci-early-,$(CI_LEVELS)) ci-floorplan ci-floorplan-bad ci-checks-selftest
 
 # a step writes its output to its own log, shows the end of it if it fails, and marks a pass
 ci_run = { $(1); } > $(CI_DIR)/$@.log 2>&1 || { tail -n 40 $(CI_DIR)/$@.log; exit 1; }
@@ -57,6 +57,11 @@ ci-floorplan: ci-layout
 
 ci-floorplan-bad:
 	@$(call ci_run,$(MAKE) check-floorplan-bad)
+	@$(ci_pass)
+
+# each of the project's own checks fails on its bad input
+ci-checks-selftest:
+	@$(call ci_run,$(MAKE) -f scripts/checks.mk BUILD=$(BUILD) checks-selftest)
 	@$(ci_pass)
 
 # floorplan and scan targets on a placed DEF (placed.def unless DEF names another)
