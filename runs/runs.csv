@@ -18,9 +18,9 @@ b1,l1_bank,final (routed and filled),-81.4,-588.5,-0.9,4.7,1,439,3871,60%,23166,
 b2,l1_bank,final (routed and filled),-70.8,-1318.3,-44.1,8.6,1,439,3749,59%,21872,bank_first_route.rst
 b3,l1_resp,global route (stopped on overflow),-107.6,-4177.5,-66.9,6.8,63274,not routed,5446,63%,32141,resp_global_route.rst
 b4,l1_bank,final (routed and filled),-75.1,-565.6,-0.4,3.9,1,439,3802,59%,22929,bank_first_route.rst
-c1,l1_bank,placed,+25.2,0.0,+25.2,not judged,not routed,not routed,,,,scan_constraints.rst
-c1,l1_resp,placed,-30.8,-338.0,-30.8,not judged,not routed,not routed,,,,scan_constraints.rst
-c1,l1_cache,placed,+29.2,0.0,+29.2,not judged,not routed,not routed,,,,scan_constraints.rst
+k1,l1_bank,placed,+25.2,0.0,+25.2,not judged,not routed,not routed,,,,scan_constraints.rst
+k1,l1_resp,placed,-30.8,-338.0,-30.8,not judged,not routed,not routed,,,,scan_constraints.rst
+k1,l1_cache,placed,+29.2,0.0,+29.2,not judged,not routed,not routed,,,,scan_constraints.rst
 g1,l1_cache,global route (stopped on overflow),-72.3,-337.8,not measured,-17.7,68316,not routed,4968,27%,31681,top_channels.rst
 g2,l1_cache,global route (overflow accepted),-38.7,-234.6,not measured,-32.0,48050,not routed,4934,27%,31331,top_channels.rst
 g3,l1_cache,global route (overflow accepted),-75.8,-436.7,not measured,+3.9,67234,not routed,4870,27%,31083,top_channels.rst
@@ -35,3 +35,4 @@ r4,l1_resp,global route,-202.2,-17669.0,-146.0,9.6,13228,not routed,5801,67%,363
 r5,l1_resp,global placement (trial route),-103.5,-7794.7,-103.5,-5.1,13297,not routed,4978,58%,25892,resp_route.rst
 r6,l1_resp,global route,-202.2,-17669.0,-146.0,9.6,13228,not routed,5801,67%,36342,resp_route.rst
 r7,l1_resp,final (routed and filled),-144.6,-6247.1,-87.4,3.3,17051,0,5779,67%,36969,resp_route.rst
+b5,l1_bank,final (routed and filled),+1.9,0.0,+1.9,-32.9,1,0,3784,59%,22474,bank_signoff_b5.rst
