@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second review of the plan followed. Each finding below held for the plan as
-reviewed, and the design was changed as stated. R1 to R12 come from the
-first review and S1 to S4 from the second. The rules that the fixes
-introduced are specified in :doc:`the design plan <plan>` and
+reviewed, and the design was changed as stated unless the row says that it
+is open. R1 to R12 come from the first review and S1 to S4 from the second.
+M1 is a counterexample that the pipeline model found in the fill rule as
+first written. The rules that the fixes introduced are specified in :doc:`the design plan <plan>` and
 :doc:`the interface specification <interface>`, and the models that check
 ordering and replay are described with
 :doc:`the protocol models <protocol_models>`.
@@ -30,7 +31,8 @@ ordering and replay are described with
      - A tag write takes the port at the edge after its decision. The slot
        that would read the tags at that edge stays empty, and a request one
        cycle behind to the same set is replayed.
-     - test ``races``, pipeline model (planned)
+     - test ``races``, ``make model`` (``l1_bank_pipeline``), variant
+       ``no_tag_write_replay``
    * - R2
      - A load reads its sector as invalid just before that sector's beat
        is written and the beat looks for waiters before the load's entry
@@ -42,7 +44,7 @@ ordering and replay are described with
        so the request decides first and is answered from the fill buffer.
        The primary entry keeps a mask of arrived sectors for the tag write.
      - test ``races`` (a beat lined up with a lookup of its sector),
-       pipeline model (planned)
+       ``make model`` (``l1_bank_pipeline``)
    * - R3
      - Two loads of one lane wait on sector 0. The return register carries
        one id a cycle, so the second load needs the beat after it has gone,
@@ -52,7 +54,7 @@ ordering and replay are described with
        its sector has been answered, one a slot. Beats and hits take
        separate slots, so they do not share the pair or the return register.
      - test ``races`` (four loads waiting on one sector, one after a store
-       hit)
+       hit), variant ``beat_leaves_early``
    * - R4
      - Lanes 0 and 1 store to lines X and Y of one bank in one cycle. The
        data is queued in acceptance order but the bank grants lane 1 first,
@@ -70,7 +72,7 @@ ordering and replay are described with
      - serious
      - Two-entry lane buffers, with ready registered as "at most one entry
        full".
-     - ``FIGURE hit_bytes_per_cycle`` of test ``workload``
+     - ``FIGURE hit_bytes_per_cycle`` of test ``workload`` (128.00)
    * - R6
      - The tag macros keep their contents through a core reset. After
        power-up the first lookup reads unknown valid bits. After a reset in
@@ -80,8 +82,7 @@ ordering and replay are described with
      - serious
      - After ``rst_n`` each bank writes all ways invalid (32 cycles), and
        the core ports stay closed until all banks have finished.
-     - tests ``reset_core`` and ``reset_both``, four-state reset
-       simulation (planned)
+     - tests ``reset_core`` and ``reset_both``, check ``check-reset-x``
    * - R7
      - L2 holds a line request tagged {0, 0} when ``rst_n`` pulses. The
        first miss after the reset reuses that tag and receives the old
@@ -97,8 +98,9 @@ ordering and replay are described with
      - serious
      - The top has one chain for each clock domain, and mode ``shift``
        times both clocks at 10 ns, asynchronous to each other.
-     - scan shift simulation through all chains, sign-off in mode
-       ``shift`` (planned)
+     - check ``check-scan-shift`` (all 12 chains of the placed netlists),
+       sign-off in mode ``shift`` of ``l1_bank`` (run b4). Mode ``shift``
+       is not yet signed off at the other levels.
    * - R9
      - A hit accepted as a full sweep starts returns near E72, and one held
        by ``respK_ready`` later still, so the latency figure could not meet
@@ -107,7 +109,7 @@ ordering and replay are described with
      - The figure counts only loads that hit with no bank conflict, no
        sweep, no tag-port bubble and the response ready held high. Other
        hits are flagged and counted apart.
-     - ``FIGURE hit_latency_cycles`` in every run, test ``latency`` for
+     - ``FIGURE hit_latency_cycles`` in every run (8), test ``latency`` for
        the excluded cases
    * - R10
      - The regions did not add up to the outline (326 um in the left column
@@ -118,8 +120,8 @@ ordering and replay are described with
      - ``u_resp`` spans both bank columns, and each top region is a
        channel of at most 10 um. The L2 logic sits at the north-east end,
        and shootdown and APB sit in a south channel.
-     - floorplan run and the CI check of channel widths and utilization
-       (planned)
+     - runs p5 and p11 (channels 9.6 to 9.95 um), ``make ci-floorplan``
+       on the bank in CI
    * - R11
      - ``u_resp`` sized to 54% from a plain netlist gains about six points
        once its roughly 4,300 flops become SDFHx1 (0.073 um2 more each),
@@ -127,8 +129,9 @@ ordering and replay are described with
      - serious
      - Outlines are sized from a netlist with scan flops mapped, and the
        flop count behind each figure is recorded.
-     - outline derivation at RTL freeze and the placed utilization check
-       (planned)
+     - the floorplan scripts size every outline from the scan-mapped
+       area, with the flops recorded (runs p5 to p7). The outline
+       derivation at RTL freeze is still to be done.
    * - R12
      - Four lanes of 352 pins stacked in 77 um put 548 merged-bus wires
        across each lane boundary against about 600 vertical tracks, and
@@ -139,8 +142,9 @@ ordering and replay are described with
        4:1 multiplexer sits beside its four lane flops, and the buffers
        spread over about 150 um of the west edge. Port paths are held to
        the ECO budgets by timing.
-     - placement and global route of the top, port timing at the ECO
-       budgets (planned)
+     - placement (p5 to p11) and global route (g1 to g6) of the top. The
+       hub beside ``u_resp`` is over its M7 tracks in every run, so the
+       row is open. Port timing at the ECO budgets is not run.
    * - S1
      - Bank 0 is granted store S1 to set 5, then store S2 to set 9. S1 is
        replayed for a tag write in set 5 while S2 goes on, so S2's token
@@ -150,16 +154,19 @@ ordering and replay are described with
      - serious
      - A replay squashes all younger requests in flight and rewinds the
        issue pointer, so requests take effect in grant order.
-     - tests ``races`` and ``replacement``, pipeline model (planned)
+     - tests ``races`` and ``replacement``, variant ``selective_replay``
    * - S2
      - A cut through the 10 um north channel above ``u_bank1`` would carry
        the store data bus, the fill bus and the L2 requests of banks 0 and
        2, about 677 wires against about 356 usable tracks.
      - serious
-     - The fill bus and the L2 requests of banks 0 and 2 run between ec
-       and vc through the channels beside ``u_resp``. Track demand is
-       estimated at each channel cut in the plan.
-     - global route of the top, still to be run
+     - Open. The case holds: in run g2 the cut east of ``u_bank1`` carries
+       521 nets against 588 usable tracks, and the north channel holds
+       21,481 of 48,050 tracks of overflow. The fill bus and the L2
+       requests of banks 0 and 2 routed from ec beside ``u_resp`` (run g3)
+       cut the north channel to 5,694 tracks but raise ec from 1,595 to
+       14,943 and the total to 67,234.
+     - runs g1 to g6, ``make channels-l1_cache``
    * - S3
      - A store to page P waits in its bank's L2 queue with ``l2req_ready``
        low when a shootdown of P arrives. Stores hold no OLT entry, so
@@ -168,7 +175,8 @@ ordering and replay are described with
      - serious
      - ``sd_ack`` waits until the write-throughs of all stores accepted
        before the shootdown have been taken at ``l2req``.
-     - test ``shootdown`` (stores held in the L2 queue), message model
+     - test ``shootdown`` (stores held in the L2 queue), ``make model``
+       (``l1_messages``), variant ``ack_before_stores``
    * - S4
      - Load A misses, and its fill is in flight with the install right when
        invalidate-all runs. A's next beat makes the line valid again, and
@@ -178,12 +186,29 @@ ordering and replay are described with
      - Invalidate-all is a shootdown of every page and context, ordered
        with other shootdowns, and it removes all install rights before
        its sweep.
-     - test ``apb`` (invalidate-all with a fill in flight), message model
+     - test ``apb`` (invalidate-all with a fill in flight), ``make model``
+       (``l1_messages``), variant ``invalidate_keeps_rights``
+   * - M1
+     - A load at the head of the input queue is replayed for want of an OLT
+       entry, and the request behind it is issued and cancelled. The two
+       take the issue slot in turn, every cycle follows a request of the
+       beat's set, and the fill beat that would free the entry is held for
+       ever.
+     - serious
+     - A beat held by the same-set rule keeps request operations out of
+       the issue slot in that cycle, so it is issued in the next.
+     - ``make model`` (``l1_bank_pipeline``), variant
+       ``fill_hold_as_written``
 
-The tests named are runs of the top-level testbench (``+test=NAME``). A
-check marked planned is not written yet, and the global route of the top has
-not been run.
+A test is a run of the top-level testbench (``+test=NAME``), run by
+``make sim`` and by sign-off. A variant is a run of ``make model-variants``,
+which switches one rule of the design off in a protocol model and expects
+its counterexample. A check is a target of the project's own checks, run by
+``make signoff``. Runs are those of the run records.
 
 The fix of R2 differs from the one that the plan first gave, which compared
 every beat with the lookups in flight and replayed them as hits. Ordering
 the fill's issue behind the request closes the same window with one rule.
+The pipeline model also passes without that rule (``no_same_set_hold`` in
+``make model-alternatives``), because the fill buffer looks for waiters in
+every cycle, so R2 has no variant of its own.

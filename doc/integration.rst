@@ -5,9 +5,9 @@ Integration notes
 four bank partitions (``u_bank0`` to ``u_bank3``) and its response
 partition (``u_resp``) are placed and routed inside it, so the shader core
 sees a single macro with a rectangular outline that routes on M1 to M7. The
-outline is about 286 x 319 um at the planning estimate and is fixed at RTL
-freeze from the synthesized cell areas, as derived in
-:doc:`the design plan <plan>`. Two revisions are delivered. The base
+outline is 290.4 x 334.3 um in the runs so far. It is not frozen yet and is
+fixed at RTL freeze from the synthesized cell areas, as derived in
+:doc:`the design plan <plan>`, section Sizes. Two revisions are delivered. The base
 revision has its L2 pins on the north edge, and the ECO revision moves them
 to the east edge for the next shader-core floorplan. Everything else at the
 boundary is the same in both.
@@ -15,47 +15,48 @@ boundary is the same in both.
 Hand-off views
 --------------
 
-``make handoff`` builds both revisions from a clean checkout and writes
-their views under ``build/handoff/base/`` and ``build/handoff/eco/``. The
-views are build output and are not kept in the repository.
+No hand-off target exists yet. A target that builds both revisions from a
+clean checkout and gathers their views in one place is still to be written,
+and the ECO revision is not built yet. Until then each level's views are
+build output, written by the targets below and not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 26 74
 
-   * - view
-     - file
-     - contents
-   * - GDS
-     - ``l1_cache.gds``
-     - full layout, with the partitions, SRAM macros and standard cells
-       merged in
-   * - LEF
-     - ``l1_cache.lef``
-     - abstract with the signal pins, the ``VDD`` and ``VSS`` pins on M7
-       and obstructions on M1 to M7
-   * - Liberty
-     - ``l1_cache_slow.lib``, ``l1_cache_fast.lib``
-     - timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner (FF, 0.77 V, 0 C)
-   * - netlist
-     - ``l1_cache.v``, ``l1_bank.v``, ``l1_resp.v``
-     - routed netlists of the top and the partitions, scan chains stitched.
-       One ``l1_bank`` netlist serves all four copies.
-   * - SPEF
-     - ``l1_cache_slow.spef``, ``l1_cache_fast.spef``, and the same pair
-       for ``l1_bank`` and ``l1_resp``
-     - extracted parasitics of each level, for flat timing with the
-       netlists
-   * - SDC
-     - ``l1_cache_func.sdc``, ``l1_cache_shift.sdc``
-     - the block's constraints in the functional and scan shift modes
+   * - target
+     - result
+   * - ``make gds-LEVEL``
+     - the level from synthesis to the routed, filled database, with
+       ``LEVEL.odb``, ``LEVEL.def``, the netlist ``LEVEL.v``, the
+       parasitics ``LEVEL.spef`` and the merged ``LEVEL.gds`` in
+       ``build/LEVEL/final/``
+   * - ``make views-LEVEL``
+     - the abstract ``LEVEL.lef`` and the timing models
+       ``LEVEL_slow.lib``, ``LEVEL_fast.lib`` and ``LEVEL_typical.lib``
+       in ``build/LEVEL/views/``
+   * - ``make signoff``
+     - GDS and views of both partitions and GDS of the top from a clean
+       build, then sign-off of every level and the project's own checks
+   * - ``make sim``
+     - every testbench run in the four-state simulator
+   * - ``make model``, ``make model-variants``
+     - the two protocol models, and each rule switched off with its
+       expected counterexample
+
+LEVEL is ``l1_bank``, ``l1_resp`` or ``l1_cache``. One ``l1_bank`` netlist
+serves all four copies. ASAP7 has one set of extraction rules, so one SPEF
+file serves every corner. The constraints are ``constraints/LEVEL.sdc``, one
+file for both modes. The SRAM macros have no GDS in the kit and stay black
+boxes in the merged layout. The top does not route yet (see
+:doc:`the design plan <plan>`, section Open findings), so no views of
+``l1_cache`` have been written.
 
 Each timing model is written with its corner loaded alone, from
 constraints without a driving cell at the inputs, so that the shader core's
 drivers and loads apply. The SRAM macros have typical Liberty only, so the
-arcs through them are estimates at both corners. The partition budgets that
-the top was built against are delivered with :doc:`the budgets <budgets>`.
+arcs through them are estimates at every corner. The partition budgets that
+the top was built against are given with :doc:`the budgets <budgets>`.
 
 Port budgets
 ------------
@@ -126,9 +127,17 @@ After ``rst_n`` is released, each bank writes all its tags invalid before
 the core ports open. The cycle-level behaviour of each reset at the ports is
 given in :doc:`the interface specification <interface>`, section Resets.
 
+At power-up both clocks must be running and both resets asserted, each for
+at least its minimum length, and neither reset may be released before the
+other has been asserted. The outputs of a domain are known only once that
+domain has been reset since power-up. The order in which the two resets are
+released is free. While ``apb_rst_n`` is low the core ignores the APB side
+and runs with enable at 1. The L2 stop and the shootdown initiator of this
+cache are reset with ``rst_n`` (see Core reset).
+
 The reset pins feed only their synchronizers, whose flops are in the scan
 chains, so a scan test controls reset through the chains. With ``test_mode``
-high the distribution register behind each synchronizer is bypassed.
+high only the distribution register behind each synchronizer is bypassed.
 
 Core reset
 ~~~~~~~~~~
@@ -218,5 +227,11 @@ and ``apb_clk`` run as 10 ns shift clocks, asynchronous to each other.
 all clock gates, so gated flops shift. The ASAP7 scan flop (SDFHx1) has
 only an inverted output, so each chain inverts at each stage, and the
 chain lengths and the polarity of each chain are recorded with the
-stitched netlist. In functional operation ``scan_en`` and ``test_mode``
-must be held low, and ``scan_out`` is undefined.
+stitched netlist.
+
+In functional operation ``scan_en`` and ``test_mode`` must be held low, and
+``scan_out`` is undefined and must not be used. The block's functional
+timing depends on this rule. It is signed off with both pins at 0, and its
+scan ports are timed over two cycles in that mode, which holds only because
+nothing entering at ``scan_in`` is captured while ``scan_en`` is low (see
+:doc:`the budgets <budgets>`, section Scan paths).

@@ -46,16 +46,19 @@ them.
      - skid buffers, 4x4 crossbar of bank returns, byte rotation, response
        ports
 
-The cache holds 32 SRAM macros and about 112,000 cells as placed. All SRAMs,
+The cache holds 32 SRAM macros and about 112,000 cells as placed. The
+figures measured so far are given under Sizes. All SRAMs,
 clock gates and synchronizers are instantiated through wrappers (``sram_tag``,
 ``sram_data``, ``clock_gate``, ``sync_2ff``).
 
 The one sizing parameter is ``OLT_ENTRIES`` in ``l1_pkg``, the number of
 outstanding-load table entries in a bank. It sets how many loads a bank can
 have waiting for L2 and most of the bank's flops, but not the hit throughput.
-It is 32 as planned and is set between 16 and 48 after the first synthesis,
-to the value that brings a bank nearest 20,000 cells. The OLT index travels
-to L2 in a 6-bit field, so the parameter cannot exceed 64.
+It is 32. The first synthesis of the bank gave 13,129 cells with 16 entries,
+17,899 with 32 and 22,993 with 48. A bank is estimated at about 20,000 cells
+as placed, and 32 entries placed at 19,733 cells (run p6), so 32 is the
+nearest. The OLT index travels to L2 in a 6-bit field, so the parameter
+cannot exceed 64.
 
 What is seen at the ports and APB registers is specified in
 :doc:`the interface specification <interface>`. The port budgets and
@@ -136,11 +139,13 @@ the request port.
      - issue select
    * - E3
      - bank
-     - lookup decision registered, hit pair latches {way[0], set, sector}
+     - tag compare registered (match, hit, victim), hit pair latches
+       {way[0], set, sector}
      - about 750 ps (tag access and compare)
    * - E4
      - bank
-     - return register (bank output), through the pair select
+     - return register (bank output), through the pair select. The
+       decision takes effect at this edge.
      - about 500 ps (data access and select)
    * - E5
      - resp
@@ -197,7 +202,11 @@ arbiter takes them in this order.
 
 The input queue (``IQ_DEPTH`` = 8) holds each request from E1 until it
 commits and keeps an issue pointer and a commit pointer, so requests issue
-and commit in grant order. A load lookup or a fill-buffer answer is issued
+and commit in grant order. The free slot at the tail loads the request pins
+in every cycle, whether or not ``req_valid`` is high, and only a full queue
+holds it. ``req_valid`` moves the tail pointer alone and is kept off the
+slots' clock-gate enables, because it arrives late from the allocator and
+the gates are clocked ahead of the flops. A load lookup or a fill-buffer answer is issued
 only with a return credit, which is reserved at issue and given back when
 the operation returns no data.
 
@@ -207,7 +216,10 @@ Lookup
 A way matches when its line valid bit is set and its tag and context equal
 the request's. A way is in flight when its line valid bit is set and not all
 four sector valid bits are, which means that a fill holding the install
-right is on its way. The decision is registered at E3.
+right is on its way. The compare results and the victim are registered at
+E3, and the decision takes effect at E4: the tag write, the PLRU update, the
+OLT allocation or revocation, the summary bit, the push into the bank's L2
+queue and the input-queue credit.
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +233,8 @@ right is on its way. The decision is registered at E3.
      - data read at E3, return at E4, PLRU update, ``ev_hit``
    * - secondary miss
      - load, match, sector not valid
-     - secondary OLT entry linked to the primary entry of the line, no L2
-       request, ``ev_miss``
+     - secondary OLT entry linked to the primary entry that holds the
+       install right for the set and way, no L2 request, ``ev_miss``
    * - primary miss
      - load, no match
      - victim chosen, tag entry {tag, ctx, 0000, 1} written at E4, summary
@@ -236,13 +248,14 @@ right is on its way. The decision is registered at E3.
      - store, no match
      - write-through token to L2
    * - replay
-     - all four ways in flight, OLT full, or the bank's L2 queue full when
-       a line request or token is needed
+     - all four ways in flight, OLT full, or the bank's own L2 queue
+       (four entries) full when a line request or token is needed
      - nothing takes effect, the request is issued again
 
 The victim is an invalid way if there is one, else the PLRU way if it is not
 in flight, else another way that is not in flight. PLRU state is 3 bits a
-set in flops. With ``enable`` at 0 a primary miss writes no tag and sets no
+set in flops, updated at E4 on a hit and on an allocation. The lookup one
+cycle behind reads the state with that update forwarded. With ``enable`` at 0 a primary miss writes no tag and sets no
 summary bit, and its OLT entry has no install right, so the load is answered
 from its fill beat and nothing is installed.
 
@@ -250,9 +263,9 @@ Tag-port rule
 ~~~~~~~~~~~~~
 
 The tag macros are single port without a write mask. An operation whose
-decision writes the tags (an allocation or a store hit) takes the port at E4,
-one edge after its decision. The issue stage leaves empty the slot whose
-first edge is that E4, so the write has the port to itself. A request issued
+decision writes the tags (an allocation or a store hit) takes the port at
+its decision edge E4. Nothing is issued in the cycle before that edge, so
+the write has the port to itself. A request issued
 one cycle behind the writer has already read the tags, and if it addresses
 the same set it is replayed. These bubbles occur only with misses
 and stores, so the hit throughput is unchanged.
@@ -288,16 +301,25 @@ shootdown.
    * - lane, id, offset
      - return lane, ``reqK_id`` and rotation of the load
    * - install right
-     - the fill may write tags and data. Cleared by a store hit to the
-       line and by a shootdown that marks the entry.
+     - primary only, the fill may write tags and data. Cleared by a store
+       hit to the line and by a shootdown that marks the entry.
    * - marked
-     - inside a shootdown range, holds ``sd_done`` until the entry retires
+     - primary only, inside a shootdown range, holds ``sd_done`` until the
+       entry retires
    * - arrived mask
      - primary only, sectors whose beats have been written
    * - primary index
-     - secondary only, the primary entry of the line
+     - secondary only, the primary entry whose beats answer it
    * - waiting
      - the load is still to be answered
+
+A secondary miss links to the primary entry that holds the install right
+for its set and way and still has beats to come. After a store hit a line
+can have two primary entries at once, an older one that lost its install
+right and waits for beats read before the store, and a newer one that holds
+the right. Linked by line address alone, a secondary could take the older
+line's data, or wait for a beat that has already gone (the protocol models,
+section Secondary miss linked to the wrong primary).
 
 The OLT index of the primary entry travels to L2 as the low bits of
 ``l2req_tag`` and comes back on ``l2fill_tag``. The entry registers are
@@ -311,6 +333,15 @@ never in the cycle right after a request to the same set was issued. That
 request then decides before the beat writes the tags, so a load that read
 the sector as invalid just before its beat landed has become a waiting
 secondary entry by the time the fill buffer looks for waiters.
+
+A beat held back by that rule also keeps request operations out of the issue
+slot in that cycle, so it is issued in the next. Without this, a load
+replayed at the head of the input queue and the request cancelled behind it
+can take the slot in turn for ever, each cycle following a request to the
+beat's set, and the beat that would free an OLT entry is never issued. The
+pipeline model found this livelock (the protocol models, section Fill beat
+held for ever behind a replaying load). The rule costs at most one empty
+slot for each beat that follows a request to its set.
 
 At issue the beat reads its primary OLT entry. With the install right, the
 beat writes the tag entry {tag, ctx, arrived mask with this sector, 1} at
@@ -327,8 +358,10 @@ Stores
 ~~~~~~
 
 A store is looked up in order with the loads of its bank. Its data and mask
-never enter the bank. The bank emits a write-through token into its L2
-queue, in order with its line requests, and the top pairs the token
+never enter the bank. The bank emits a write-through token into its own
+L2 queue (four entries), in order with its line requests. That queue sends
+to the top's L2 request queue of the bank on credits, and the top pairs the
+token
 with the store's data as described under Store data path. A store hit clears
 line valid and all install rights of the line, so a fill that left L2
 before the store cannot install stale data afterwards.
@@ -340,14 +373,24 @@ Each set has a 16-bit page summary in clock-gated flops. The bit of a line's
 region is set at each tag allocation and is cleared only by a sweep's
 rebuild and by reset, so a summary may hold stale bits but never misses one.
 
-On ``sd_valid`` the bank waits until its input queue is empty and no request
-is in flight. It then marks each valid OLT entry whose page lies in the
-range and whose context matches (all entries when ``sd_all`` is set). A
-marked entry loses its install right. The sweep follows, at one set every
-two cycles. A set whose summary has no bit in common with ``sd_mask`` is
-skipped. Any other set has its four tags read, the matching ways (line
-valid, page in range, context equal or ``sd_all``) written invalid, and its
-summary rebuilt from the ways that stay valid. A full sweep takes 64 cycles.
+On ``sd_valid`` the bank records the tail pointer of its input queue as a
+barrier. Requests ahead of the barrier issue and commit as usual, and
+requests behind it wait until the shootdown is done. Once the commit
+pointer reaches the barrier, the bank marks each valid primary OLT entry
+whose page lies in the range and whose context matches (all of them when
+``sd_all`` is set). A marked entry loses its install right. The compare
+takes two cycles: the mark cycle registers the context match and the
+compares of the low 21 page bits against both bounds, and the apply cycle
+joins them with the upper bits and updates the entries. No entry is
+allocated in between, because requests wait for the shootdown.
+
+The sweep follows, at one set every two cycles. A set whose summary has no
+bit in common with ``sd_mask`` is skipped. Any other set has its four tags
+read, the matching ways (line valid, page in range, context equal or
+``sd_all``) written invalid, and its summary rebuilt from the ways that stay
+valid. The range compare of each way is split into halves and registered
+between the tag read and the write-back, and the decision stage combines
+them. A full sweep takes 64 cycles.
 Lookups wait during the sweep. Fill beats may be issued between sweep steps,
 because a beat that keeps its install right never writes a way that the
 sweep removes. ``sd_done`` pulses once the sweep has ended, no marked OLT
@@ -386,7 +429,9 @@ address it (VA[8:7]). Only the head of a lane buffer can be granted, and one
 lane moves at most one request a cycle. A bank grants one lane a cycle while
 its input-queue credit count is not zero. A store also needs a credit of its
 bank's store data queue, and at most one store is granted a cycle over all
-banks, which is the rate of the L2 request port. The granted head drives the
+banks, which is the rate of the L2 request port. When a bank's allocator
+selects a store that loses this cross-bank store slot, the bank grants
+nothing in that cycle and its round-robin pointer stays. The granted head drives the
 bank's request pins through the crossbar with no register between, and the
 bank registers it at E1.
 
@@ -412,11 +457,16 @@ bank registers it at E1.
 Store data path
 ~~~~~~~~~~~~~~~
 
-When a store is granted, its data and mask are selected by lane and
-registered in the hub, and then pushed into the store data queue of its bank
-(two entries a bank, in the L2 region). Because the push happens at grant,
-each queue holds its bank's store data in grant order, which is the order of
-the bank's write-through tokens.
+A lane buffer keeps store data and mask in two slots written in turn, so a
+store popped at its grant keeps its data in its slot for the next cycle. The
+store register registers the granted bank at the grant edge and takes the
+data a cycle later from the lane that popped a store, so the 288-bit
+multiplexer is fed from registers and not from the grant logic. Data and
+push reach the store data queue of the bank (``STORE_DEPTH`` = 2 in
+``l1_pkg``, in the L2 region) two edges after the grant, well ahead of the
+bank's write-through token. Because the order of the pushes is the order of
+the grants, each queue holds its bank's store data in the order of the
+bank's write-through tokens.
 
 L2 region
 ~~~~~~~~~
@@ -469,14 +519,22 @@ The top takes one shootdown at a time, with ``sd_ready`` registered.
    or before the shootdown's acceptance edge are exactly those older than
    it.
 2. The top waits until all lane buffers are empty, which means that all
-   older requests have been granted to their banks.
+   older requests have been granted to their banks, and until the region
+   mask is formed.
 3. ``sd_valid`` pulses to all four banks with the range, the context,
    ``sd_all`` at 0 and the region mask.
 4. The top waits for all four ``sd_done`` pulses and for all write-throughs
    to have been taken at ``l2req``, that is until the L2 request queues,
    the store data queues and the output register hold no store.
-5. ``sd_ack`` pulses for one cycle, the shootdown is counted and the request
-   ports open again.
+5. ``sd_ack`` pulses for one cycle and the shootdown is counted. Each
+   ``reqK_ready`` rises again in the cycle after ``sd_ack``.
+
+The lane-empty and store-drained conditions come from across the die and
+are registered in the controller before use. The region mask is formed in
+the drain from the controller's own copy of the range: the first drain cycle
+takes the copy, the second registers the span of the low granule nibble with
+its borrow and the compares of the upper granule bits, and the third forms
+the mask. The drain therefore lasts at least three cycles.
 
 The region mask is derived from the granules of the range. When
 ``sd_end`` is below ``sd_start`` the range is empty, the mask is 0, and the
@@ -490,12 +548,16 @@ Invalidate-all
 Writing 1 to bit 1 of ``CTRL`` starts an invalidate-all, which is a
 shootdown with ``sd_all`` at 1, start 0, end all ones and the mask all ones.
 It goes through the same steps as a port shootdown and is ordered with them.
-It waits for a port shootdown in progress, and a port shootdown offered
-meanwhile waits for it. Because it marks all OLT entries, it removes all
-install rights before its sweep, so no fill in flight can revive a line and
-no line can be left without its summary bit. It gives no ``sd_ack`` and is
-not counted. When it ends the core acknowledges to the APB side, and bit 1
-of ``CTRL`` reads 0 again.
+It closes the request ports and drains the lane buffers in the same way. It
+waits for a port shootdown in progress, and a port shootdown offered
+meanwhile waits for it. Because it marks all primary OLT entries, it removes
+all install rights before its sweep, so no fill in flight can revive a line
+and no line can be left without its summary bit, and it completes only when
+every entry it marked has retired. It gives no ``sd_ack`` and is not
+counted. When it ends the core acknowledges to the APB side, and bit 1 of
+``CTRL`` reads 0 again. A write of 1 to that bit while an invalidate-all is
+in progress runs one more round after it, because the write can come after
+the sweep has passed a line.
 
 APB registers and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,6 +586,12 @@ at ``sd_ack``. All crossings go through ``sync_2ff``.
      - four-phase request and acknowledge. A request that is pending on the
        APB side when the core is reset is seen again after the reset and
        started again.
+   * - APB reset
+     - APB to core
+     - the raw ``apb_rst_n`` pin through its own ``sync_2ff``
+       (``u_apb.u_apb_reset_sync``). While it reads low, the core takes the
+       invalidate-all request and the snapshot acknowledge as absent and
+       holds enable at its reset value 1.
    * - status and counters
      - core to APB
      - free-running four-phase request and acknowledge. The core holds its
@@ -566,9 +634,10 @@ register, which is the E0 to E1 path of the pipeline table.
    * - ``IQ_DEPTH``
      - 8
      - bank input queue
-     - A credit returns at most five cycles after its grant (grant, E1, E2,
-       commit at E3, credit register), so five entries keep one grant a
-       cycle and three absorb tag-port bubbles and replays.
+     - A credit can be used again five cycles after its grant (request
+       registered at E1, tags at E2, compare at E3, commit and credit
+       register at E4, allocator count at E5), so five entries keep one
+       grant a cycle and three absorb tag-port bubbles and replays.
    * - ``RET_DEPTH``
      - 6
      - skid buffer in ``u_resp``
@@ -585,8 +654,9 @@ register, which is the E0 to E1 path of the pipeline table.
      - 2
      - L2 request queue in the top
      - The L2 request port takes one request a cycle for all banks. The
-       bank's own L2 queue holds line requests and tokens while its credits
-       are out, and a miss or store that finds it full is replayed.
+       bank's own L2 queue (four entries, local to ``l1_bank``) holds line
+       requests and tokens while its credits are out, and a miss or store
+       that finds it full is replayed.
 
 A return credit is held for the whole E2 to E7 loop, so a lane that holds
 ``respK_ready`` low, or two banks that return to one lane together, slow the
@@ -763,8 +833,12 @@ The two clocks are asynchronous to each other in both modes. Uncertainty is
 28 ps for setup and 8 ps for hold on both. Timing uses 5% OCV derates, and
 10% on the SRAM macros, whose Liberty is typical only, so SRAM path figures
 are estimates. The top's clock tree drives each partition's ``clk`` pin and
-balances the partitions' insertion delay against its own registers. The
-SRAM clock pins hang on the register tree of their bank.
+is to balance the partitions' insertion delay against its own registers. The
+SRAM clock pins hang on the register tree of their bank. The clock step of
+the top now hangs each partition's clock pin at the mean arrival of the
+top's registers, as for an SRAM, which in run g6 leaves the bank's
+registers clocked about 180 to 240 ps after the top's. No clock plan
+balances the two yet.
 
 Modes
 ~~~~~
@@ -778,49 +852,63 @@ Modes
      - timed
    * - ``func``
      - 0, 0
-     - both clocks at their functional periods
+     - both clocks at their functional periods, the scan ports over two
+       cycles
    * - ``shift``
      - 1, 1
      - ``clk`` and ``apb_clk`` as 10 ns shift clocks, asynchronous to each
        other
 
+Sign-off holds ``scan_en`` and ``test_mode`` by case analysis as in the
+table. The layout flow reads mode ``func`` with ``test_mode`` at 0 and
+``scan_en`` left free, so that the shift paths also get hold repair. In
+``func`` the scan ports are timed over two cycles, because with ``scan_en``
+low nothing entering at ``scan_in`` is captured and ``scan_out`` is not
+used. The derivation is given with :doc:`the budgets <budgets>`, section
+Scan paths.
+
 Reset synchronization
 ~~~~~~~~~~~~~~~~~~~~~
 
 ASAP7 scan flops have no asynchronous reset, so all flops are reset
-synchronously. Each reset is asserted asynchronously at its pin and enters
-its domain through a ``sync_2ff``. In the core domain the top registers the
-synchronizer's output once more (``rst_core_n``) for its own logic and
-drives the partitions' ``rst_n`` pins with the synchronizer's output. Each
-partition registers its ``rst_n`` once. The top and the partitions therefore
-enter and leave reset on the same ``clk`` edge, and no credit pulse can cross
-a boundary between a reset and a live partition. ``apb_rst_n`` is handled
-the same way in the ``apb_clk`` domain.
+synchronously. Each reset is asserted asynchronously at its pin, and the raw
+pin feeds nothing but its own ``sync_2ff``. In the core domain the
+synchronizer's output drives the partitions' ``rst_n`` pins, and the top
+registers it once more (``rst_core_n``) for its own logic. Each partition
+registers its ``rst_n`` once. The top and the partitions therefore enter
+and leave reset on the same ``clk`` edge, and no credit pulse can cross a
+boundary between a reset and a live partition. ``apb_rst_n`` passes a
+``sync_2ff`` and one register in the ``apb_clk`` domain in the same way.
 
-The raw reset pins feed nothing but their synchronizers. In ``test_mode`` the
-distribution register behind each synchronizer is bypassed, in the top and in
-every partition alike, and scan controls the resets through the
-synchronizers' own flops, which sit in the chains.
+In ``test_mode`` only the distribution register behind each synchronizer is
+bypassed, in the top and in every partition alike. Scan reaches the resets
+through the synchronizers' own flops, which sit in the chains. An earlier
+bypass around the synchronizer itself was removed, because synthesis merged
+it into a gate whose consensus term read the raw pin without ``test_mode``,
+so case analysis could not cut the pin from the partitions.
+
+The raw ``apb_rst_n`` pin also crosses into the ``clk`` domain through its
+own ``sync_2ff`` (``u_apb.u_apb_reset_sync``). While that copy reads low,
+the core ignores the APB side: the invalidate-all request and the snapshot
+acknowledge are taken as absent, and enable is held at its reset value 1. The
+APB registers are unknown until their own reset has passed its
+synchronizer, and a core that leaves reset first would otherwise sample
+them.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-A pin reset reaches the registers three edges after it is first sampled low
-(two synchronizer stages and one register) and leaves three edges after it
-is sampled high, so the logic sees the reset for as many edges as the pin
-was sampled low. One edge can be lost where the pin changes close to a clock
-edge. One edge with reset applied clears all registers, including those
-behind a clock gate, because each gate's enable is forced on while its
-domain is in reset.
-
-``rst_n`` must be low for at least 8 ``clk`` cycles and ``apb_rst_n`` for at
-least 4 ``apb_clk`` cycles, with both clocks running. The core's eight
-leave at least seven edges with reset applied, which also lets the
-two-stage synchronizers that carry APB signals into the core (which have no
-reset) settle to the APB side's state before the core acts on them. The APB
-domain's four leave at least three, which does the same for the
-synchronizers of the core's signals. The edge-by-edge behaviour at the ports
-is given in :doc:`the interface specification <interface>`.
+The minimum length of each reset, the edges at which the ports close and
+open again, and the state of each domain after a reset are given in
+:doc:`the interface specification <interface>`, section Resets. The
+lengths cover the two synchronizer stages and the register behind them, and
+let the synchronizers that carry signals between the domains, which have no
+reset, settle to the other domain's state. One edge with reset applied
+clears every register that reset must clear, including those behind a clock
+gate, because such a gate is enabled while its domain is in reset. Each
+domain must have been reset once since power-up before its outputs are
+known, so both resets must be asserted at power-up, and neither may be
+released before the other has been asserted.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -839,9 +927,9 @@ an invalidate-all that the APB side still requests is started again.
 
 An APB reset (``apb_rst_n``) clears ``CTRL`` to enable at 1 with no
 invalidate-all pending, and clears the APB side of the crossings. The core
-keeps serving requests. It sees enable at 1 once the level has crossed, and
-an invalidate-all that it has already started runs to its end. The counters
-live in the core domain and keep counting.
+keeps serving requests. It sees enable at 1 from the time its copy of the
+pin reads low, and an invalidate-all that it has already started runs to
+its end. The counters live in the core domain and keep counting.
 
 Scan
 ----
@@ -902,7 +990,8 @@ Levels and regions
 ~~~~~~~~~~~~~~~~~~
 
 The partitions route on M1 to M6 and the top on M1 to M7. The partitions are
-tiled with top channels of 10 um, and the top's logic lives in the channels.
+tiled with top channels of at most 10 um (9.8 um as built, see Sizes), and
+the top's logic lives in the channels.
 Horizontal top wiring uses the channels. Vertical top wiring may also cross
 a partition on M7, the one layer above it. ``u_resp`` spans both bank
 columns, so each bank hands its returns straight across one channel.
@@ -971,12 +1060,13 @@ columns, so each bank hands its returns straight across one channel.
      - ``u_bank3`` requests going east, shootdown control and APB
        registers under their pins
 
-The fill bus and the L2 requests of ``u_bank0`` and ``u_bank2`` do not run
-through the north channel above ``u_bank1``, which has no room for them
-beside the store data bus. The fill bus runs down ec, past the east edges of
-``u_bank1`` and ``u_bank3``, and turns west through both channels beside
-``u_resp`` to vc. The L2 requests of ``u_bank0`` and ``u_bank2`` return east
-through the same channels.
+The fill bus and the L2 requests of ``u_bank0`` and ``u_bank2`` are meant
+to stay out of the north channel above ``u_bank1``, which has no room for
+them beside the store data bus. The fill bus runs down ec, past the east
+edges of ``u_bank1`` and ``u_bank3``, and turns west through both channels
+beside ``u_resp`` to vc. The L2 requests of ``u_bank0`` and ``u_bank2``
+return east through the same channels. The top's global route shows that
+this relieves the north channel but overloads ec (see Open findings).
 
 Pins
 ~~~~
@@ -1016,7 +1106,9 @@ Macro placement
 
 In an R0 bank the four data macros stand upright in a row along the north
 edge, away from the return pins. Their signal pins lie on one 84 um side on
-M4, so they are placed in facing pairs (MY, R0, MY, R0). The two macros that
+M4, so they are placed in facing pairs (MY, R0, MY, R0). The two middle
+macros stand back to back two sites (0.108 um) apart, because abutted their
+M4 supply pins gave 439 spacing markers in run b4. The two macros that
 hold the low half of a sector, one from each pair, face each other across
 one channel, and the two high halves face each other across the other. The
 way select of each half then sits in its channel, and only the selected 128
@@ -1030,82 +1122,115 @@ above the request pins, and the return register runs along the south edge.
 Sizes
 ~~~~~
 
-All sizes here are estimates until the scan-mapped synthesis gives cell
-areas, and the run records supply those figures. Utilization is the area of
-standard cells and macros over the core area, and it is 56% in the banks and
+Utilization is the area of standard cells and macros over the core area,
+counted with every flop taken as its scan twin. It is 56% in the banks and
 54% in ``u_resp``. Each partition's outline is its core with a 1.08 um
-margin all round, and the top channels between outlines are 10 um wide. The
-sizes follow from these formulas, so only the cell areas change when the
-synthesis figures come in.
+margin all round. The top channels between outlines are c = 9.8 um wide, so
+that a channel stays under 10 um after a partition is moved by up to a track
+pitch to put its pins on tracks. The floorplan scripts derive each outline
+from the netlist that they read, by the formulas below, so the outlines
+follow the synthesis figures. The outlines are not frozen yet. They are
+fixed at RTL freeze, and the open findings under Routing capacity bear on
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 20 20
+   :widths: 20 34 16 16 14
 
    * - quantity
      - formula
      - planning estimate
-     - scan-mapped synthesis
+     - as placed
+     - run
    * - A_cell,bank
      - cell area of one ``l1_bank``
      - 3,000 um2 (20,000 cells at 0.15 um2)
-     - pending
+     - 3,549 um2
+     - p6
    * - A_macro,bank
      - 4 x 16.72 x 84 + 4 x 6.08 x 11.2
      - 5,890 um2
      - 5,890 um2
-   * - A_bank
-     - (A_cell,bank + A_macro,bank) / 0.56, the core area
-     - 15,876 um2
-     - pending
-   * - W_bank = H_bank
-     - sqrt(A_bank) + 2 x 1.08, the outline
-     - 128.2 um
-     - pending
+     -
+   * - W_bank x H_bank
+     - sqrt((A_cell,bank + A_macro,bank) / 0.56) + 2 x 1.08, snapped to
+       the rows and sites
+     - 128.2 x 128.2 um
+     - 130.5 x 130.4 um
+     - p6
    * - A_cell,resp
      - cell area of ``l1_resp``
      - 2,971 um2 (19,000 cells)
-     - pending
+     - 4,954 um2
+     - p7
    * - W_resp
      - 2 W_bank + 10
      - 266.3 um
-     - pending
+     - 271.0 um
+     - p7
    * - H_resp
      - A_cell,resp / (0.54 (W_resp - 2.16)) + 2.16
      - 23.0 um
-     - pending
+     - 34.3 um
+     - p7
    * - W_die
-     - 10 (hub) + 2 W_bank + 10 (vc) + 10 (ec)
-     - 286.3 um
-     - pending
+     - 3 c + 2 W_bank
+     - 286.3 um (c = 10 um)
+     - 290.4 um
+     - p5
    * - H_die
-     - 2 H_bank + H_resp + 4 x 10 (north, south and the two channels beside
+     - 4 c + 2 H_bank + H_resp (north, south and the two channels beside
        ``u_resp``)
-     - 319.3 um
-     - pending
+     - 319.3 um (c = 10 um)
+     - 334.3 um
+     - p5
    * - die area
      - W_die x H_die
      - 91,420 um2
-     - pending
+     - 97,081 um2
+     - p5
    * - channel share
      - 1 - (4 W_bank H_bank + W_resp H_resp) / die area
      - 21%
-     - pending
-   * - flops behind the cell areas
-     - bank, ``u_resp``, top
-     - not counted
-     - pending
-   * - ``OLT_ENTRIES``
-     - nearest 20,000 cells a bank
-     - 32
-     - pending
+     - 20%
+     - p5
 
-A square bank at the planning estimate leaves 42 um under the 84 um data
-macros for the logic. Note that ``u_resp``'s skid buffers alone hold
-4 x 6 x 270 = 6,480 flops, about 2,370 um2 as scan flops, which is most of
-its planning estimate, so the synthesis figure is likely to raise H_resp
-above 23 um. A taller ``u_resp`` adds horizontal tracks to its crowded cut
-and adds the same height to the die.
+The placed cell areas include the buffers that placement adds, so they are
+larger than the scan-mapped areas from which the outlines were sized.
+The cell counts of each level, with the flops behind them, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - synthesis, cells (flops)
+     - placed, cells and utilization
+     - after routing, cells and utilization
+   * - ``l1_bank``
+     - 17,197 (5,599), RTL as it now stands. 17,033 (5,515) for run p6.
+     - 19,733, 58% (p6)
+     - 22,929, 59% (b4, routed)
+   * - ``l1_resp``
+     - 21,826 (8,661), run p7
+     - 26,037, 58% (p7)
+     - 36,969, 67% (r7, routed)
+   * - ``l1_cache``
+     - 15,022 (7,525), RTL as it now stands. 17,065 (7,420) for run p5.
+     - 26,093, 24% (p11)
+     - 31,331, 27% (g2, global route only)
+
+Placed and routed cells leave out taps, end caps and fill. The utilization
+of a partition counts its SRAMs, and that of the top counts its channels
+only. A placed bank sits two points above its 56% and ``u_resp`` four above
+its 54%, because repair buffers are added after the outline is set. After
+routing, the hold cells take ``u_resp`` to 67%.
+
+A square bank leaves about 44 um under the 84 um data macros for the logic.
+``u_resp``'s skid buffers alone hold 4 x 6 x 270 = 6,480 flops, and the
+synthesized partition holds 8,661, which raised H_resp from the planning
+23.0 um to 34.3 um. The taller strip adds horizontal tracks to its crowded
+cut and the same height to the die.
 
 The top's logic gathers in two regions, which are planned at 60% density.
 The lane cluster holds 4 x 2 x 350 lane-buffer flops and the 288-bit store
@@ -1188,8 +1313,74 @@ of edge at half the M4 and M6 tracks (18.2 per um). The west edge of
 ``u_resp`` and the west 20 um of its north and south edges give about
 63 um. The
 L2 pins (617) need about 34 um at the same density, on either edge of the
-north-east corner. These figures are estimates and are checked by the top's
-global route.
+north-east corner. These figures are estimates. The measured demand at the
+channel cuts is given under Open findings.
+
+Open findings
+~~~~~~~~~~~~~
+
+Two floorplan findings are open. Neither has a fix yet, and both bear on the
+outlines, which are fixed at RTL freeze.
+
+The response partition has no margin of horizontal wiring. In run b3 its
+global route overflowed by 63,274 tracks, all on the horizontal layers (M2
+90.5%, M4 93.7% and M6 98.7% used), with half of the strip over what
+detailed routing can fill and the worst place at the west end where the
+lanes' rotated data and the returns of all four banks meet. Most of that
+came from a placement region that fenced the output registers away from
+their port buffers (runs r0 to r2). Without it, run r7 routes with no DRC
+violation, but setup misses by 144.6 ps at the slow corner, on paths from
+the ``respK_ready`` inputs to the skid-buffer controls. Across the 34.3 um
+strip the router has about 1,218 horizontal tracks after its derating, and
+between x = 30 and 135 um the nets of r7 ask for 96 to 110% of them. No
+arrangement tried has brought the demand clearly under that capacity.
+
+The top's channels overflow at global route, and the top does not route
+yet. The cuts were measured in runs g2 to g6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - usable tracks
+     - g2 (placer's choice)
+     - g3 (fill register and two L2 queues in ec)
+   * - nets at the north cut, east end of ``u_bank1``
+     - 588
+     - 521
+     - 242
+   * - nets at the ec cut beside ``u_bank1``
+     - 601
+     - 406
+     - 483
+   * - overflow in the north channel (tracks)
+     -
+     - 21,481
+     - 5,694
+   * - overflow in ec (tracks)
+     -
+     - 1,595
+     - 14,943
+   * - overflow below ``u_resp`` (tracks)
+     -
+     - 3,381
+     - 10,365
+   * - total overflow (tracks)
+     -
+     - 48,050
+     - 67,234
+
+In g2 about 210 store-data wires and 174 fill wires cross the north cut east
+of ``u_bank1``, 89% of its raw tracks and over 100% on M4 and M6, so the
+second review's case on the north channel holds. Moving the fill register
+and the L2 queues of ``u_bank0`` and ``u_bank2`` into ec beside ``u_resp``
+(g3, repeated in g6) relieves the north channel but moves the load into ec
+and the channel below ``u_resp``, and raises the total. The hub beside
+``u_resp`` is over its M7 tracks in every run, because the response nets
+run from the west end of ``u_resp`` to response pins that extend 36 um above
+and below it. The L2 region has no area of its own in the outline yet, and
+the L2 output registers are left to the placer.
 
 ECO revision
 ~~~~~~~~~~~~
