@@ -18,12 +18,9 @@ module resp_lane
 );
 
   logic [3:0]             winner;
-  logic                   output_free;
   logic                   cross_free;
   logic                   cross_load;
-  logic                   output_load;
   logic                   cross_clk;
-  logic                   output_clk;
   logic                   cross_valid;
   logic [ID_BITS-1:0]     cross_id;
   logic [4:0]             cross_offset;
@@ -32,13 +29,22 @@ module resp_lane
   logic [4:0]             pick_offset;
   logic [SECTOR_BITS-1:0] pick_data;
   logic [SECTOR_BITS-1:0] rotated;
+  logic                   arrive;
+  logic                   output_free;
+  logic                   spare_valid;
+  logic                   spare_load;
+  logic                   spare_clk;
+  logic [ID_BITS-1:0]     spare_id;
+  logic [SECTOR_BITS-1:0] spare_data;
 
-  // a stage loads when it is empty or its content moves on
-  assign output_free = !resp_valid || resp_ready;
-  assign cross_free = !cross_valid || output_free;
+  // The output stage takes the crossbar register whenever its spare entry is
+  // empty, so the crossbar, the arbiter and the skid pops see flops only and
+  // resp_ready reaches no further than the output stage.
+  assign arrive = cross_valid && !spare_valid;
+  assign cross_free = !cross_valid || !spare_valid;
   assign cross_load = cross_free && (|request);
-  assign output_load = output_free && cross_valid;
   assign grant = cross_free ? winner : '0;
+  assign output_free = !resp_valid || resp_ready;
 
   resp_arbiter #(
     .N(4)
@@ -50,7 +56,7 @@ module resp_lane
     .winner (winner)
   );
 
-  // crossbar select, kept off the ready path so that late ready only reaches the enables
+  // crossbar select
   always_comb begin
     pick_id = '0;
     pick_offset = '0;
@@ -74,13 +80,15 @@ module resp_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cross_valid <= 1'b0;
+      spare_valid <= 1'b0;
       resp_valid <= 1'b0;
     end else begin
       if (cross_free) begin
         cross_valid <= |request;
       end
+      spare_valid <= !output_free && (spare_valid || arrive);
       if (output_free) begin
-        resp_valid <= cross_valid;
+        resp_valid <= spare_valid || arrive;
       end
     end
   end
@@ -99,17 +107,29 @@ module resp_lane
     cross_data <= pick_data;
   end
 
-  // output register
-  clock_gate u_output_gate (
+  // The spare loads whenever it is free and the output register is full,
+  // whether or not resp_ready drains that register, which keeps the ready
+  // off the gate enable. spare_valid alone decides whether the entry counts.
+  assign spare_load = arrive && resp_valid;
+
+  clock_gate u_spare_gate (
     .clk        (clk),
-    .enable     (output_load),
+    .enable     (spare_load),
     .test_enable(scan_en),
-    .gclk       (output_clk)
+    .gclk       (spare_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    resp_id <= cross_id;
-    resp_data <= rotated;
+  always_ff @(posedge spare_clk) begin
+    spare_id <= cross_id;
+    spare_data <= rotated;
+  end
+
+  // output register, on a plain enable because its load follows resp_ready
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      resp_id <= spare_valid ? spare_id : cross_id;
+      resp_data <= spare_valid ? spare_data : rotated;
+    end
   end
 
 endmodule

@@ -45,7 +45,6 @@ module resp_skid
   assign incoming = {in_lane, in_id, in_offset, in_data};
   assign array_empty = !(|occupied);
 
-  // pop comes late from the response ready, so it enters each term last
   assign head_fill = (!head_valid || pop) && (in_valid || !array_empty);
   assign array_read = pop && !array_empty;
   assign array_write = in_valid && (!array_empty || (head_valid && !pop));
