@@ -148,7 +148,7 @@ sim:
 # sign-off of every level from a clean build, then the project's own checks
 SIGNOFF_LEVELS := $(PARTITIONS) $(TOP)
 .PHONY: signoff
-signoff: $(foreach level,$(PARTITIONS),gds-$(level) views-$(level)) gds-$(TOP)
+signoff: $(foreach level,$(PARTITIONS),eco-gds-$(level) views-$(level)) eco-gds-$(TOP)
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml || failed=1; \

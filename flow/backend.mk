@@ -54,15 +54,15 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py
 	    -rd cells="$(CELL_GDS)" -rd blackboxes="$(MEMORIES)" \
 	    2>&1 | tee $$(@D)/gds.log > /dev/null
 
-# views for the top, one corner a session, from constraints without drivers
+# views for the top from the signed-off database, one corner a session, from constraints without drivers
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib ;
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_target,$(1),$(corner))))
 endef
 
 define view_target
-$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef $(call sdc,$(1)) flow/views.tcl
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/eco/$(1).odb $(BUILD)/$(1)/eco/$(1).spef $(call sdc,$(1)) flow/views.tcl
 	@mkdir -p $$(@D)
-	$(call level_env,$(1)) FLOW_STAGE=views STAGE_DIR=$$(@D) INPUT_DB=$$< SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	$(call level_env,$(1)) FLOW_STAGE=views STAGE_DIR=$$(@D) INPUT_DB=$$< SPEF=$(BUILD)/$(1)/eco/$(1).spef \
 	    CORNER=$(2) CORNER_LIBS="$(call view_libs,$(2))" TIMING_VIEW=1 \
 	    $(LAYOUT) flow/views.tcl 2>&1 | tee $$(@D)/$(2).log > /dev/null
 	$(LOG_CHECK) $$(@D)/$(2).log
@@ -79,3 +79,28 @@ channels-$(TOP): $(BUILD)/$(TOP)/clock/clock.odb flow/channels.tcl
 	$(call level_env,$(TOP)) STAGE_DIR=$(BUILD)/$(TOP)/channels \
 	    INPUT_DB=$(or $(wildcard $(BUILD)/$(TOP)/route/global_route.odb),$<) \
 	    $(LAYOUT) flow/channels.tcl 2>&1 | tee $(BUILD)/$(TOP)/channels/channels.log > /dev/null
+
+# timing ECO on the final database: repair on extracted wires, legalize
+# and reroute only what changed, fill again
+define eco_targets
+.PHONY: eco-$(1) eco-gds-$(1)
+eco-$(1): $(BUILD)/$(1)/eco/$(1).odb
+eco-gds-$(1): $(BUILD)/$(1)/eco/$(1).gds
+
+$(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef \
+        $(BACKEND_COMMON) $(call sdc,$(1)) flow/$(1).tcl flow/eco.tcl
+	@mkdir -p $$(@D)
+	$(call level_env,$(1)) FLOW_STAGE=eco STAGE_DIR=$$(@D) INPUT_DB=$$< SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	    ROUTE_SECONDS=$(ROUTE_SECONDS) \
+	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $$(@D)/eco.log > /dev/null
+	$(LOG_CHECK) $$(@D)/eco.log
+$(BUILD)/$(1)/eco/$(1).def $(BUILD)/$(1)/eco/$(1).v $(BUILD)/$(1)/eco/$(1).spef: $(BUILD)/$(1)/eco/$(1).odb ;
+
+$(BUILD)/$(1)/eco/$(1).gds: $(BUILD)/$(1)/eco/$(1).def flow/gds.py
+	$(STREAM) flow/gds.py -rd design=$(1) -rd def_file=$$< -rd out=$$@ \
+	    -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd cells="$(CELL_GDS)" -rd blackboxes="$(MEMORIES)" \
+	    2>&1 | tee $$(@D)/gds.log > /dev/null
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_targets,$(level))))

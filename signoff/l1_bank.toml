@@ -3,8 +3,8 @@ design = "designs/l1_bank.json"
 
 [files]
 synth = "build/l1_bank/synth/netlist.v"
-def = "build/l1_bank/final/l1_bank.def"
-gds = "build/l1_bank/final/l1_bank.gds"
+def = "build/l1_bank/eco/l1_bank.def"
+gds = "build/l1_bank/eco/l1_bank.gds"
 
 [[mode]]
 name = "func"

@@ -3,12 +3,12 @@ design = "designs/l1_cache.json"
 
 # the partitions' routed views; an early run may point at the placed ones with -D views=abstract
 [vars]
-views = "final"
+views = "views"
 
 [files]
 synth = "build/l1_cache/synth/netlist.v"
-def = "build/l1_cache/final/l1_cache.def"
-gds = "build/l1_cache/final/l1_cache.gds"
+def = "build/l1_cache/eco/l1_cache.def"
+gds = "build/l1_cache/eco/l1_cache.gds"
 
 [[mode]]
 name = "func"
@@ -22,13 +22,13 @@ sdc = ["constraints/l1_cache.sdc"]
 [[macro]]
 name = "l1_bank"
 lef = "build/l1_bank/$views/l1_bank.lef"
-gds = "build/l1_bank/$views/l1_bank.gds"
+gds = "build/l1_bank/eco/l1_bank.gds"
 lib = { slow = "build/l1_bank/$views/l1_bank_slow.lib", typical = "build/l1_bank/$views/l1_bank_typical.lib", fast = "build/l1_bank/$views/l1_bank_fast.lib" }
 
 [[macro]]
 name = "l1_resp"
 lef = "build/l1_resp/$views/l1_resp.lef"
-gds = "build/l1_resp/$views/l1_resp.gds"
+gds = "build/l1_resp/eco/l1_resp.gds"
 lib = { slow = "build/l1_resp/$views/l1_resp_slow.lib", typical = "build/l1_resp/$views/l1_resp_typical.lib", fast = "build/l1_resp/$views/l1_resp_fast.lib" }
 
 # SRAMs inside the banks

@@ -3,8 +3,8 @@ design = "designs/l1_resp.json"
 
 [files]
 synth = "build/l1_resp/synth/netlist.v"
-def = "build/l1_resp/final/l1_resp.def"
-gds = "build/l1_resp/final/l1_resp.gds"
+def = "build/l1_resp/eco/l1_resp.def"
+gds = "build/l1_resp/eco/l1_resp.gds"
 
 [[mode]]
 name = "func"
