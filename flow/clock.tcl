@@ -7,22 +7,42 @@ read_constraints
 define_corners_slow_fast
 set_clock_wires
 
-# The SRAMs leave the clock net while the tree is built. Left on it, the
-# builder gives them a macro tree of their own, clocked well ahead of the
-# registers, and hold repair then pays for the gap.
+# Each SRAM gets a BUFx12f at its clock pin before the tree is built, and
+# the builder balances that buffer with the registers. Left on the clock
+# net, the SRAMs get a macro tree of their own, clocked well ahead of the
+# registers. Hung on a tree net once the tree stands, their feed cells load
+# that net and make every register under it late. Hardened partitions at the
+# top leave the net here and are hung on the tree below.
 set block [ord::get_db_block]
 set root [[$block findBTerm clk] getNet]
-set memory_pins {}
+set memory_clock [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set index 0
+set block_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        if {[$pin getNet] ne $root} {
-            error "[$inst getName] is not clocked from the clk port"
-        }
-        lappend memory_pins $pin
-        $pin disconnect
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne $root} {
+        error "[$inst getName] is not clocked from the clk port"
+    }
+    $pin disconnect
+    if {![string match fakeram_* [[$inst getMaster] getName]]} {
+        lappend block_pins $pin
+        continue
+    }
+    set cell [odb::dbInst_create $block $memory_clock memory_clock$index]
+    set net [odb::dbNet_create $block memory_clock${index}_net]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $root
+    [$cell findITerm Y] connect $net
+    $pin connect $net
+    set box [$pin getBBox]
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $cell setPlacementStatus PLACED
+    incr index
 }
+detailed_placement
 
 # tree
 set period [get_property [get_clocks clk] period]
@@ -86,7 +106,7 @@ while {[llength $nets] > 0} {
         }
     }
 }
-if {[llength $leaves] == 0 && [llength $memory_pins] > 0} {
+if {[llength $leaves] == 0 && [llength $block_pins] > 0} {
     error "no leaf of the tree drives a register from the root net [$root getName]"
 }
 
@@ -103,22 +123,20 @@ foreach pin [get_pins -hierarchical */CLK] {
 set register_arrival [expr {$sum / $count}]
 puts "clock: mean register arrival [format %.1f $register_arrival]"
 
-# Each SRAM is hung on the tree through two strong buffers, one on a tree
-# net and one at its clock pin. The data macros have their clock pins 60 to
-# 85 um from the nearest free-running leaf, and the pin loads 25 fF, so no
-# leaf can take it. The tree net is picked among the ancestors of the
-# nearest leaf, from the leaf upward, as the one that brings the SRAM
-# closest to the mean register arrival.
+# A hardened partition at the top is hung on the tree through two strong
+# buffers, one on a tree net and one at its clock pin. The tree net is
+# picked among the ancestors of the nearest leaf, from the leaf upward, as
+# the one that brings the partition closest to the mean register arrival.
 set index 0
-foreach pin $memory_pins {
+foreach pin $block_pins {
     lassign [pin_center $pin] x y
     set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves {list [distance $leaf $x $y] $leaf}]] 0 1]
     regexp {_ASAP7_75t_[A-Z]+$} [[$nearest getMaster] getName] flavour
     set master [[ord::get_db] findMaster BUFx12f$flavour]
-    set memory [[$pin getInst] getName]
+    set partition [[$pin getInst] getName]
 
-    set far [new_cell $master memory_clock_feed$index [[$nearest findITerm A] getNet]]
-    set near [new_cell $master memory_clock$index [[$far findITerm Y] getNet]]
+    set far [new_cell $master block_clock_feed$index [[$nearest findITerm A] getNet]]
+    set near [new_cell $master block_clock$index [[$far findITerm Y] getNet]]
     $pin connect [[$near findITerm Y] getNet]
     place_at $near $x $y
 
@@ -134,8 +152,8 @@ foreach pin $memory_pins {
         set anchor [lindex [lsort -real -index 0 $loads] 0 1]
         place_at $far {*}[$anchor getLocation]
         estimate_parasitics -placement
-        set arrival [get_property [get_pins $memory/clk] arrival_max_rise]
-        puts "clock: $memory from [$net getName] at [format %.1f $arrival]"
+        set arrival [get_property [get_pins $partition/clk] arrival_max_rise]
+        puts "clock: $partition from [$net getName] at [format %.1f $arrival]"
         set gap [expr {abs($arrival - $register_arrival)}]
         if {$best eq "" || $gap < [lindex $best 0]} {
             set best [list $gap $net $anchor]
@@ -153,7 +171,7 @@ foreach pin $memory_pins {
     [$far findITerm A] disconnect
     [$far findITerm A] connect $net
     place_at $far {*}[$anchor getLocation]
-    puts "clock: $memory fed from [$net getName]"
+    puts "clock: $partition fed from [$net getName]"
     incr index
 }
 global_connect
@@ -185,5 +203,13 @@ write_stage clock
 report_stage clock
 report_corners clock
 report_cts -out_file $stage_dir/clock.cts.rpt
+
+# Sign-off holds port registers to 5% of the period from the mean arrival.
+# This reading, on placed wires with the late derate, has come out above
+# sign-off's on the routed layout, so it is held to the same bound.
+set port_skew [report_port_skew clock]
+if {$port_skew > 0.05 * $period} {
+    error "port registers clocked [format %.1f $port_skew] ps from the mean, over 5% of the period"
+}
 flow_checks clock 1
 hook clock

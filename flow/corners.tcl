@@ -143,3 +143,43 @@ proc report_corners {name} {
     report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $prefix.hold_fast.rpt
     report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap input fanout} -digits 1 >> $prefix.hold_fast.rpt
 }
+
+# Clock arrival of every register whose data pin is reached from an input or
+# whose output reaches an output, against the mean over all registers, as
+# sign-off compares them. The scan enable is held at 0 for the search, as in
+# mode func, because left free it reaches every scan flop.
+proc report_port_skew {name} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match ICG* [get_property $cell ref_name]]} {
+            dict set arrivals [get_full_name $cell] [get_property $pin arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+    set enable [get_ports scan_en]
+    set_case_analysis 0 $enable
+    set ports {}
+    foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {![get_property $pin is_port]} {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $arrivals $cell]} {
+                dict set ports $cell [expr {[dict get $arrivals $cell] - $mean}]
+            }
+        }
+    }
+    unset_case_analysis $enable
+
+    set rows [lsort -real -decreasing -index 1 [lmap {cell offset} $ports {list $cell $offset}]]
+    set file [open $::stage_dir/$name.port_skew.rpt w]
+    puts $file [format "mean %.1f ps over %d registers, %d port registers" $mean [dict size $arrivals] [llength $rows]]
+    foreach row [concat [lrange $rows 0 9] [lrange $rows end-9 end]] {
+        puts $file [format "%+7.1f  %s" [lindex $row 1] [lindex $row 0]]
+    }
+    close $file
+    set worst [tcl::mathfunc::max {*}[lmap row $rows {expr {abs([lindex $row 1])}}]]
+    puts [format "clock: port registers within %.1f ps of the mean %.1f" $worst $mean]
+    return $worst
+}

@@ -38,3 +38,4 @@ r7,l1_resp,final (routed and filled),-144.6,-6247.1,-87.4,3.3,17051,0,5779,67%,3
 b5,l1_bank,final (routed and filled),+1.9,0.0,+1.9,-32.9,1,0,3784,59%,22474,bank_signoff_b5.rst
 r8,l1_resp,final (routed and filled),-47.5,-2128.2,-47.5,5.5,17196,0,6352,64%,38848,resp_ready.rst
 e1,l1_bank,eco (hold padded and rerouted),+1.2,0.0,+1.2,+0.2,not measured,0,3785,59%,22479,bank_eco_hold.rst
+b6,l1_bank,final (routed and filled),+2.0,0.0,+2.0,-4.1,1,0,3791,59%,22712,bank_port_skew.rst
