@@ -84,7 +84,8 @@
       "+test=random +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_apb +seed=10",
-      "+test=reset_both +seed=11"
+      "+test=reset_both +seed=11",
+      "+test=model_cases +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

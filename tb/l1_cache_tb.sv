@@ -11,6 +11,7 @@ module l1_cache_tb;
     bit [46:0]  va;
     bit [255:0] data;
     bit [31:0]  mask;
+    int         id;
     longint     not_before;
   } request_t;
 
@@ -461,7 +462,13 @@ module l1_cache_tb;
     // lane drivers
     for (int k = 0; k < 4; k++) begin
       if (!lane_presenting[k] && lane_queue[k].size() > 0 && lane_queue[k][0].not_before <= cycle) begin
-        id = lane_queue[k][0].store ? rng.below(64) : free_id(k);
+        if (lane_queue[k][0].store) begin
+          id = rng.below(64);
+        end else if (lane_queue[k][0].id >= 0) begin
+          id = id_busy[k][lane_queue[k][0].id] ? -1 : lane_queue[k][0].id;
+        end else begin
+          id = free_id(k);
+        end
         if (id >= 0) begin
           lane_current[k] = lane_queue[k].pop_front();
           lane_presenting[k] = 1;
@@ -481,7 +488,7 @@ module l1_cache_tb;
     end
 
     // L2 stop
-    l2req_ready_q <= !l2.hold_requests && (l2.ready_percent >= 100 || rng.chance(l2.ready_percent));
+    l2req_ready_q <= !l2.hold_requests && l2.requests_allowed != 0 && (l2.ready_percent >= 100 || rng.chance(l2.ready_percent));
     if (!fill_presenting && rst_n && (l2.gap_percent == 0 || !rng.chance(l2.gap_percent))) begin
       index = l2.choose(cycle);
       if (index >= 0) begin
@@ -602,13 +609,14 @@ module l1_cache_tb;
     return {page, 3'(low_set), 2'(bank), 2'(sector), 5'(offset)};
   endfunction
 
-  function automatic void push_load(int lane, bit [7:0] ctx, bit [46:0] va, longint not_before = 0);
+  function automatic void push_load(int lane, bit [7:0] ctx, bit [46:0] va, longint not_before = 0, int id = -1);
     request_t r;
     r.store = 0;
     r.ctx = ctx;
     r.va = va;
     r.data = 0;
     r.mask = 0;
+    r.id = id;
     r.not_before = not_before;
     lane_queue[lane].push_back(r);
   endfunction
@@ -620,6 +628,7 @@ module l1_cache_tb;
     r.va = va;
     r.data = rng.sector();
     r.mask = rng.mask();
+    r.id = -1;
     r.not_before = not_before;
     lane_queue[lane].push_back(r);
   endfunction

@@ -23,6 +23,7 @@
     l2.gap_percent = 0;
     l2.hold_requests = 0;
     l2.hold_beats = 0;
+    l2.requests_allowed = -1;
   endfunction
 
   // sustained hits, all four lanes on four different banks every cycle
@@ -994,6 +995,218 @@
     check_counters();
   endtask
 
+  // counterexamples of the protocol models, replayed at the ports
+
+  // the top's netlist runs compile without the design's package, so its table size is repeated here
+  localparam int OLT_ENTRIES = 32;
+
+  string model_case;
+
+  task automatic response_watchdog();
+    longint seen = responses_taken;
+    longint since = cycle;
+    forever begin
+      @(negedge clk);
+      if (responses_taken != seen || model.loads_in_flight == 0) begin
+        seen = responses_taken;
+        since = cycle;
+      end else if (cycle - since >= 200) begin
+        model.error($sformatf("%s: no response for 200 cycles with %0d loads owed", model_case,
+                              model.loads_in_flight));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_accepted();
+    while (!lanes_empty()) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic int request_tag(line_t line, int other_than = -1);
+    for (int t = 0; t < 256; t++) begin
+      if (t != other_than && model.requests[t].busy && model.requests[t].ctx == line.ctx &&
+          model.requests[t].va[46:7] == line.va[46:7]) begin
+        return t;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_request(line_t line, output int tag, input int other_than = -1);
+    int waited = 0;
+    tag = request_tag(line, other_than);
+    while (tag < 0 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+      tag = request_tag(line, other_than);
+    end
+    if (tag < 0) begin
+      model.error($sformatf("%s: no line request for va %012h", model_case, line.va));
+    end
+  endtask
+
+  task automatic release_and_wait(int tag, bit [3:0] sectors);
+    int waited = 0;
+    if (tag < 0) begin
+      return;
+    end
+    void'(l2.release_beats(8'(tag), sectors));
+    while ((model.requests[tag].arrived & sectors) != sectors && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if ((model.requests[tag].arrived & sectors) != sectors) begin
+      model.error($sformatf("%s: beats %b of tag %02h not taken", model_case, sectors, tag));
+    end
+  endtask
+
+  function automatic void expect_answers(int count);
+    if (model.answers.size() != count) begin
+      model.error($sformatf("%s: %0d of %0d loads answered", model_case, model.answers.size(), count));
+    end
+  endfunction
+
+  // loads to one sector beyond the table size, beats held until every load is in
+  task automatic model_full_table();
+    bit [7:0] ctx = 8'hA1;
+    line_t x = new_line(ctx, 0);
+    int tag;
+    model_case = "full table";
+    model.answers.delete();
+    l2.hold_beats = 1;
+    for (int i = 0; i < OLT_ENTRIES + 2; i++) begin
+      push_load(i % 4, ctx, in_line(x, 0), 0, i);
+    end
+    wait_accepted();
+    wait_cycles(20);
+    wait_request(x, tag);
+    if (model.lines_owed != 1) begin
+      model.error($sformatf("%s: %0d line requests for one line", model_case, model.lines_owed));
+    end
+
+    // sector 0 first, then the rest
+    release_and_wait(tag, 4'b0001);
+    l2.hold_beats = 0;
+    wait_idle();
+    expect_answers(OLT_ENTRIES + 2);
+  endtask
+
+  // five lines of one set from one lane, then the fifth again, beats held until all six are in
+  task automatic model_full_set();
+    bit [7:0] ctx = 8'hA2;
+    int set = rng.below(32);
+    line_t lines[$];
+    int tag;
+    model_case = "full set";
+    model.answers.delete();
+    for (int i = 0; i < 5; i++) begin
+      lines.push_back(new_line(ctx, 0, set));
+    end
+    l2.hold_beats = 1;
+    foreach (lines[i]) begin
+      push_load(0, ctx, in_line(lines[i], 0));
+    end
+    push_load(0, ctx, in_line(lines[4], 0));
+    wait_accepted();
+    wait_cycles(20);
+    $display("%s: %0d line requests out with the beats held", model_case, model.lines_owed);
+    wait_request(lines[0], tag);
+
+    // the first line frees its way once all four beats are in
+    release_and_wait(tag, 4'b1111);
+    l2.hold_beats = 0;
+    wait_idle();
+    expect_answers(6);
+  endtask
+
+  // a store hits a line in flight, then another lane misses on the line twice before the old fill's beat lands
+  task automatic model_secondary_link();
+    bit [7:0] ctx = 8'hA3;
+    line_t x = new_line(ctx, 0);
+    line_t early = new_line(ctx, 0, (int'(x.va[13:9]) + 1) % 32);
+    bit [46:0] va = in_line(x, 0);
+    bit [255:0] old_sector;
+    bit [255:0] new_sector;
+    line_t others[$];
+    int early_tag;
+    int first_tag;
+    int second_tag;
+    int last;
+    model_case = "secondary link";
+
+    // three other lines fill the set, so the new miss can only take the way that the store freed
+    for (int i = 0; i < 3; i++) begin
+      others.push_back(new_line(ctx, 0, int'(x.va[13:9])));
+    end
+    fill_lines(others);
+    model.answers.delete();
+    old_sector = memory.value_at(ctx, va, cycle);
+
+    // a miss of another set holds an OLT entry across the first line request and frees it before the second, so
+    // the second gets a lower index than the first
+    l2.hold_beats = 1;
+    push_load(0, ctx, in_line(early));
+    wait_request(early, early_tag);
+
+    // L2 takes the first line request of x and nothing after it
+    l2.requests_allowed = 1;
+    push_load(0, ctx, va);
+    push_store(0, ctx, va, cycle + 6);
+    last = lane_queue[0].size() - 1;
+    lane_queue[0][last].data = ~old_sector;
+    lane_queue[0][last].mask = 32'hFFFF_FFFF;
+    wait_request(x, first_tag);
+    wait_accepted();
+    wait_cycles(10);
+    if (model.stores_in_flight != 1) begin
+      model.error($sformatf("%s: store written through ahead of its turn", model_case));
+    end
+    release_and_wait(early_tag, 4'b1111);
+    wait_cycles(10);
+
+    // two loads of lane 1, the second joining the new miss
+    push_load(1, ctx, va);
+    push_load(1, ctx, va, cycle + 4);
+    wait_accepted();
+    wait_cycles(20);
+
+    // the old fill's sector, then the write-through and the new request
+    release_and_wait(first_tag, 4'b0001);
+    wait_cycles(20);
+    l2.requests_allowed = -1;
+    wait_request(x, second_tag, first_tag);
+    release_and_wait(second_tag, 4'b1111);
+    l2.hold_beats = 0;
+    wait_idle();
+    new_sector = memory.value_at(ctx, va, cycle);
+    $display("%s: OLT indices %0d, %0d and %0d", model_case, early_tag % 64, first_tag % 64, second_tag % 64);
+
+    // the store was decided long before lane 1's loads were accepted, so they are ordered after it
+    expect_answers(4);
+    foreach (model.answers[i]) begin
+      bit [255:0] expected = model.answers[i].lane == 0 ? old_sector : new_sector;
+      if (model.answers[i].va[46:7] == x.va[46:7] && model.answers[i].sector != expected) begin
+        model.error($sformatf("%s: lane %0d id %0d returned %064h, expected %s data %064h", model_case,
+                              model.answers[i].lane, model.answers[i].id, model.answers[i].sector,
+                              model.answers[i].lane == 0 ? "old" : "stored", expected));
+      end
+    end
+  endtask
+
+  task automatic test_model_cases();
+    fork
+      response_watchdog();
+    join_none
+    model.keep_answers = 1;
+    model_full_table();
+    model_full_set();
+    model_secondary_link();
+    model.keep_answers = 0;
+    default_l2();
+  endtask
+
   task automatic run_test(string name);
     latency_probe();
     case (name)
@@ -1008,6 +1221,7 @@
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
+      "model_cases": test_model_cases();
       default: model.error($sformatf("no test named %s", name));
     endcase
     wait_idle();

@@ -26,6 +26,16 @@ class l1_ref_model;
   } line_request_t;
 
   typedef struct {
+    int         lane;
+    int         id;
+    bit [7:0]   ctx;
+    bit [46:0]  va;
+    longint     accepted;
+    longint     answered;
+    bit [255:0] sector;
+  } answer_t;
+
+  typedef struct {
     bit     known;
     bit [7:0] tag;
     int     beats;
@@ -42,6 +52,10 @@ class l1_ref_model;
 
   load_t  loads[4][64];
   int     loads_in_flight;
+
+  // answered loads, kept only while a test asks for them
+  bit      keep_answers;
+  answer_t answers[$];
 
   // stores not yet written through, by lane and bank
   store_t pending[16][$];
@@ -109,6 +123,7 @@ class l1_ref_model;
     errors = 0;
     quiet_errors = 0;
     loads_in_flight = 0;
+    keep_answers = 0;
     stores_in_flight = 0;
     store_seq = 0;
     lines_owed = 0;
@@ -291,6 +306,17 @@ class l1_ref_model;
                       lane, id, entry.ctx, entry.va, entry.accepted, data,
                       rotate(memory.value_at(entry.ctx, entry.va, low), offset),
                       rotate(memory.value_at(entry.ctx, entry.va, now), offset)));
+    end
+    if (keep_answers) begin
+      answer_t answer;
+      answer.lane = lane;
+      answer.id = id;
+      answer.ctx = entry.ctx;
+      answer.va = entry.va;
+      answer.accepted = entry.accepted;
+      answer.answered = now;
+      answer.sector = sector;
+      answers.push_back(answer);
     end
     key = line_key(entry.ctx, entry.va);
     if (must_miss.exists(key) && entry.accepted > must_miss[key]) begin

@@ -143,6 +143,7 @@ class l2_stop;
     bit [1:0]   sector;
     bit [255:0] data;
     longint     due;
+    bit         released;
   } beat_t;
 
   l2_memory     memory;
@@ -155,6 +156,9 @@ class l2_stop;
   int gap_percent;
   bit hold_requests;
   bit hold_beats;
+
+  // requests that L2 may still take, or -1 for no limit
+  int requests_allowed;
 
   // a test may fix the beat delays of the next line request
   int fixed_delay[4];
@@ -169,12 +173,16 @@ class l2_stop;
     gap_percent = 0;
     hold_requests = 0;
     hold_beats = 0;
+    requests_allowed = -1;
     use_fixed_delay = 0;
   endfunction
 
   // write-throughs are applied and line data read when the request is taken
   function void take(bit write, bit [7:0] ctx, bit [46:0] va, bit [255:0] data, bit [31:0] mask,
                      bit [7:0] tag, longint now);
+    if (requests_allowed > 0) begin
+      requests_allowed--;
+    end
     if (write) begin
       memory.write(ctx, va, data, mask, now);
       return;
@@ -186,18 +194,17 @@ class l2_stop;
       beat.sector = sector;
       beat.data = memory.value_at(ctx, {va[46:7], sector, 5'b0}, now);
       beat.due = now + (use_fixed_delay ? fixed_delay[s] : rng.range(min_delay, max_delay));
+      beat.released = 0;
       owed.push_back(beat);
     end
     use_fixed_delay = 0;
   endfunction
 
+  // with the beats held, only those released one by one go out
   function int choose(longint now);
     int eligible[$];
-    if (hold_beats) begin
-      return -1;
-    end
     foreach (owed[i]) begin
-      if (owed[i].due <= now) begin
+      if (owed[i].due <= now && (!hold_beats || owed[i].released)) begin
         eligible.push_back(i);
       end
     end
@@ -205,6 +212,17 @@ class l2_stop;
       return -1;
     end
     return eligible[rng.below(eligible.size())];
+  endfunction
+
+  function int release_beats(bit [7:0] tag, bit [3:0] sectors);
+    int count = 0;
+    foreach (owed[i]) begin
+      if (owed[i].tag == tag && sectors[owed[i].sector]) begin
+        owed[i].released = 1;
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   function beat_t remove(int index);
