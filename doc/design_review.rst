@@ -198,7 +198,9 @@ ordering and replay are described with
      - A beat held by the same-set rule keeps request operations out of
        the issue slot in that cycle, so it is issued in the next.
      - ``make model`` (``l1_bank_pipeline``), variant
-       ``fill_hold_as_written``
+       ``fill_hold_as_written``, test ``model_cases`` (the trace at full
+       size, which this pipeline passes with either rule, because a rewind
+       leaves one cycle without issue)
 
 A test is a run of the top-level testbench (``+test=NAME``), run by
 ``make sim`` and by sign-off. A variant is a run of ``make model-variants``,

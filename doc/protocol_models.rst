@@ -391,6 +391,14 @@ Lane 0's load must return the data before the store, and both loads of lane
 the data before the store, or, where R1's beat for its sector has already
 gone, never returns.
 
+Each of these scenarios is a test of the run ``model_cases`` of the
+testbench: the livelock trace at full size (34 loads on one sector of a
+full outstanding-load table), the same mechanism through a full set, and
+the secondary link. The RTL leaves one cycle without issue after each
+rewind, so it passes the first two with either fill rule, and those tests
+guard the port behaviour rather than tell the rules apart. With the link
+taken by line address the third test fails.
+
 Review findings reproduced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
