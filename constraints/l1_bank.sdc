@@ -59,7 +59,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # budgets, derived from the paths of the top
-set request_in 720
+set request_in 705
 set return_out 565
 set credit_in 270
 set register_out 665

@@ -144,8 +144,8 @@ Bank (``l1_bank``):
      - lane buffer, allocator and crossbar in the hub (593 ps), 150 um of
        channel to ``u_bank1`` and ``u_bank3`` (150 ps)
      - 743 ps
-     - 720 ps
-     - 195 ps
+     - 705 ps
+     - 210 ps
    * - ``req_credit``
      - out
      - credit count of the allocator, 150 um back to the hub
@@ -285,8 +285,14 @@ then leaves the top 95 ps more on ``respK_*`` and 90 ps more on
 The request path into the bank is the tightest boundary. Its estimate is
 743 ps outside the bank and about 150 ps inside (the input queue's write
 enable and clock gate), which leaves about 20 ps of the 915 ps. The budget
-gives the bank 195 ps, and the top must shorten its part by about 25 ps in
-placement or in the allocator. The synthesis estimate is well above the
+gives the bank 210 ps, and the top must shorten its part by about 40 ps in
+placement or in the allocator. The split was 720 ps and 195 ps until the
+bank's sign-off run b7 missed setup by 6.2 ps on 39 endpoints from
+``req_*`` into the input-queue slots, while the placed top met every path
+with 29.2 ps to spare (run k1), so 15 ps moved from the top to the bank.
+The rebuilt bank (run b8) still missed, by 19.7 ps on the input-queue tail
+pointer, because its tree clocked those registers 47 ps before the mean
+arrival, so the boundary stays open. The synthesis estimate is well above the
 650 ps that :doc:`the plan <plan>` gives for this path (Pipeline and load hit
 path).
 

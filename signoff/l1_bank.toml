@@ -18,7 +18,7 @@ sdc = ["constraints/l1_bank.sdc"]
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.720]
+input_ns = [0.0, 0.705]
 output_ns = [0.0, 0.665]
 
 [[timing.port]]
