@@ -40,3 +40,6 @@ r8,l1_resp,final (routed and filled),-47.5,-2128.2,-47.5,5.5,17196,0,6352,64%,38
 e1,l1_bank,eco (hold padded and rerouted),+1.2,0.0,+1.2,+0.2,not measured,0,3785,59%,22479,bank_eco_hold.rst
 b6,l1_bank,final (routed and filled),+2.0,0.0,+2.0,-4.1,1,0,3791,59%,22712,bank_port_skew.rst
 r9,l1_resp,detailed route (200 violations; extraction failed),-49.7,-1256.4,-36.3,9.0,47528,200,6386,65%,40047,resp_output_buffer.rst
+b7,l1_bank,eco (sign-off run),-6.2,not recorded,-6.2,+5.3,1,0,3791,59%,22712,bank_signoff_b8.rst
+b8,l1_bank,eco (sign-off run),-18.3,not recorded,-18.3,+5.3,1,0,3725,59%,21713,bank_signoff_b8.rst
+r10,l1_resp,eco (sign-off run),+4.8,0.0,+4.8,+5.9,17196,0,6352,64%,38849,resp_signoff_r10.rst
