@@ -1,0 +1,88 @@
+# Dillane-L1
+
+Dillane-L1 is the virtually tagged L1 data cache of a GPU shader core: 64 KB
+in four banks of 16 KB, 128-byte lines interleaved across the banks, four
+request lanes, write-through stores, tree-PLRU replacement, page summaries
+for shootdowns and a 32-entry outstanding-load table per bank. It is built in
+ASAP7 for 1.06 GHz (943 ps) at the slow corner (SS, 0.63 V, 100 C) as three
+levels: the top `l1_cache`, the bank partition `l1_bank` (placed four times)
+and the response partition `l1_resp`. The specification is in
+[doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst).
+
+![l1_cache placed, with the four banks and u_resp](runs/l1_cache.png)
+
+**Status: not signed off.** No level gives SIGNOFF PASS yet. The figures
+below come from commit cc1d292, and each names the run that made it
+(records in [runs/](runs/)).
+
+## Targets and results
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| core clock at SS, bank | 943 ps, setup and hold met | setup -18.3 ps (63 endpoints, `req_valid` into the input-queue tail pointer), hold +5.3 ps | b8, sign-off |
+| core clock at SS, response partition | 943 ps | setup +4.8 ps, hold +5.9 ps | r10, sign-off |
+| core clock, top | 943 ps | placed only: +29.2 ps with ideal clocks; global route overflows, not routed | k1, g6 |
+| placed timing, every level (trial-netlist milestone) | WNS no worse than -47 ps | bank +25.2, resp -30.8, top +29.2 ps | k1 |
+| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the placed top (ideal clocks); not signed off | k1 |
+| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | u_resp budgets met in its sign-off; top not routed | r10 |
+| L2 fill and request delay | 420 ps | met at the placed top; not signed off | k1 |
+| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the placed top; not signed off | k1 |
+| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes | b8, r10 |
+| SLVT share | at most 25% a level | bank 7.5%, resp 4.0%, top 11.4% | p6, r8, p11 |
+| load hit latency | at most 10 cycles | 8 cycles in every testbench run | bench |
+| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | bench, `workload` |
+| utilization | bank 56%, resp 54% | outlines sized at 56.0% and 54.1%; 59.0% and 64.1% after repair and routing | b8, r10 |
+| top channels | at most 10 um | 9.8 um | p11 |
+| IR drop | 1% a level (2% in all) | bank 0.94%, resp 0.29%; top not run | b8, r10 |
+| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | b8, r10 |
+| cells | bank about 20,000, resp 19,000, top 13,000 | bank 17,151 synthesized / 21,713 placed (OLT_ENTRIES = 32); resp 26,054 / 38,849; top 15,022 synthesized | b8, r10 |
+| 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
+
+## What is closed and what is open
+
+Closed: the specification ([doc/interface.rst](doc/interface.rst)), the
+plan and its review table, two protocol models (`make model`), the RTL at full
+size, the self-checking testbench (12 runs; lines and branches 100% at every
+level after written exclusions; mutants above the bars), the constraints of
+both modes, the flow through placement at every level within 47 ps of the
+period, and CI. The response partition routes to GDS and views, and its
+whole sign-off run failed only the record item, which `--record` then
+started (see [runs/resp_signoff_r10.rst](runs/resp_signoff_r10.rst)).
+
+Open, each with its figure in [signoff/pending](signoff/pending) and in
+[runs/](runs/):
+
+- `l1_bank` misses setup at SS by 18.3 ps on the request boundary (run b8):
+  every other sign-off check passes.
+- `l1_cache` is placed but does not route: global route overflows by about
+  67,000 tracks (runs g1 to g6, [runs/top_channels.rst](runs/top_channels.rst)).
+  The north channel above `u_bank1` carries the store data and fill buses, as
+  the second review predicted, and moving the fill logic into the east
+  channel moves the load there. No sign-off run of the top's layout exists.
+- The outline is not frozen, so the RTL freeze, the die area goal, the
+  hand-off views of the top and the I/O ECO revision have not started.
+- Flat timing across the hierarchy has run only on placed netlists without
+  parasitics (setup -15.2 ps, hold before the clock tree), and the clock
+  tree check of the top has no tree to judge.
+
+## Building and testing
+
+The project needs the installed tools that [tools/README.rst](tools/README.rst)
+lists (synthesis, layout, simulation and equivalence tools, KLayout,
+OpenROAD and the ASAP7 platform in `$FLOW_HOME`), the sign-off command
+`signoff`, and Rumur for the protocol models. `build/` holds every result
+and can be removed at any time.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command that CI runs: design, bench, coverage and mutants at every level, the bank through global placement with its equivalence proof, the early sign-off runs, the floorplan and scan check and the self-test of the project's own checks |
+| `make sim` | every run of the testbench in the four-state simulator |
+| `make model` | the two protocol models (outside CI) |
+| `make place` | every level through placement, with layout pictures |
+| `make gds-l1_bank views-l1_bank` | a partition to GDS and its LEF and Liberty views |
+| `make signoff` | every level from a clean build to GDS, then `signoff run` on each level and the project's own checks |
+| `make -f scripts/checks.mk checks` | the project's own checks: four-state reset, scan shift through every chain, SLVT share, flat timing, clock tree |
+
+The sign-off configurations are in [signoff/](signoff/), with the locked
+limits beside them and the open items in `signoff/pending`. Only SIGNOFF PASS
+from `signoff run` counts as signed off.
