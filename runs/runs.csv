@@ -43,3 +43,4 @@ r9,l1_resp,detailed route (200 violations; extraction failed),-49.7,-1256.4,-36.
 b7,l1_bank,eco (sign-off run),-6.2,not recorded,-6.2,+5.3,1,0,3791,59%,22712,bank_signoff_b8.rst
 b8,l1_bank,eco (sign-off run),-18.3,not recorded,-18.3,+5.3,1,0,3725,59%,21713,bank_signoff_b8.rst
 r10,l1_resp,eco (sign-off run),+4.8,0.0,+4.8,+5.9,17196,0,6352,64%,38849,resp_signoff_r10.rst
+t1,l1_cache,placed,-52.7,-52.7,-52.7,-6.3,not measured,not routed,4271,,23681,top_channels.rst
