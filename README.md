@@ -21,8 +21,8 @@ below come from commit cc1d292, and each names the run that made it
 |---|---|---|---|
 | core clock at SS, bank | 943 ps, setup and hold met | setup -18.3 ps (63 endpoints, `req_valid` into the input-queue tail pointer), hold +5.3 ps | b8, sign-off |
 | core clock at SS, response partition | 943 ps | setup +4.8 ps, hold +5.9 ps | r10, sign-off |
-| core clock, top | 943 ps | placed only: +29.2 ps with ideal clocks; global route overflows, not routed | k1, g6 |
-| placed timing, every level (trial-netlist milestone) | WNS no worse than -47 ps | bank +25.2, resp -30.8, top +29.2 ps | k1 |
+| core clock, top | 943 ps | placed only, ideal clocks: -52.7 ps on one output (`l2req_data[38]`, a 1.9 times detour); global route overflows, not routed | t1, g6 |
+| placed timing, every level (trial-netlist milestone) | WNS no worse than -47 ps | bank +25.2, resp -30.8, top +29.2 ps on the earlier floorplan; top -52.7 ps on the current one | k1, t1 |
 | request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the placed top (ideal clocks); not signed off | k1 |
 | response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | u_resp budgets met in its sign-off; top not routed | r10 |
 | L2 fill and request delay | 420 ps | met at the placed top; not signed off | k1 |
@@ -44,8 +44,8 @@ Closed: the specification ([doc/interface.rst](doc/interface.rst)), the
 plan and its review table, two protocol models (`make model`), the RTL at full
 size, the self-checking testbench (12 runs; lines and branches 100% at every
 level after written exclusions; mutants above the bars), the constraints of
-both modes, the flow through placement at every level within 47 ps of the
-period, and CI. The response partition routes to GDS and views, and its
+both modes, the flow through placement at every level (the top now 5.7 ps
+over the 47 ps mark on one output), and CI. The response partition routes to GDS and views, and its
 whole sign-off run failed only the record item, which `--record` then
 started (see [runs/resp_signoff_r10.rst](runs/resp_signoff_r10.rst)).
 
