@@ -346,10 +346,11 @@ one 10 ns cycle.
 The proof that these multicycle paths are false in functional operation is
 sign-off's own equivalence of the final netlist with the RTL, which holds
 ``scan_en`` at 0 (the ``[[inserted]]`` entry of each level's configuration).
-The RTL reads no ``scan_in`` and ties ``scan_out`` low, so a netlist proved
-equal to it, register by register, has no path by which ``scan_in`` reaches
-a register or by which a register reaches a functional output through
-``scan_out`` while ``scan_en`` is 0. The ``rtl`` and ``equiv`` items passed in
+The RTL reads no ``scan_in``, so a netlist proved equal to it, register by
+register, has no path by which ``scan_in`` changes a register while
+``scan_en`` is 0. ``scan_out`` is left out of that comparison, and the
+interface specification gives it no value in functional operation, so its
+timing there carries nothing. The ``rtl`` and ``equiv`` items passed in
 runs b8 and r10.
 
 Constraint files
