@@ -210,6 +210,49 @@ foreach end $short {
     puts [format "eco: %s hold %.1f setup %.1f" [get_full_name $end] \
         [get_property [hold_path $end] slack] [get_property $end slack_max]]
 }
+
+# The clock stage pads hold on estimated wires, and some of its delay cells
+# then hold an end longer than the routed wires need, at the cost of setup.
+# On every end that misses setup, each buffer or delay cell of its setup
+# path takes the master with the most setup slack that keeps hold at the
+# margin on every end behind the cell.
+proc setup_path {end} {
+    lindex [find_timing_paths -path_delay max -to $end] 0
+}
+
+proc hold_behind {cell} {
+    get_property [get_pins [get_full_name $cell]/Y] slack_min
+}
+
+set late [lmap path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max 0] {get_property $path endpoint}]
+puts "eco: [llength $late] ends short of setup"
+foreach end $late {
+    foreach point [get_property [setup_path $end] points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set original [get_property $cell ref_name]
+        if {$original ni $ladder} {
+            continue
+        }
+        set best $original
+        set best_setup [get_property [setup_path $end] slack]
+        foreach master $ladder {
+            replace_cell $cell $master
+            set setup [get_property [setup_path $end] slack]
+            if {[hold_behind $cell] >= $hold_margin && $setup > $best_setup + 0.05} {
+                set best $master
+                set best_setup $setup
+            }
+        }
+        replace_cell $cell $best
+    }
+    puts [format "eco: %s setup %.1f hold %.1f" [get_full_name $end] \
+        [get_property [setup_path $end] slack] [get_property [hold_path $end] slack]]
+}
 set_dont_use $delay_cells
 
 # cells that the repair added, resized or removed
