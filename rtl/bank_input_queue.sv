@@ -25,20 +25,25 @@ module bank_input_queue #(
   localparam int SLOT_BITS = PTR_BITS - 1;
 
   logic [PTR_BITS-1:0] tail_q;
+  logic [PTR_BITS-1:0] tail_next_q;
   logic [PTR_BITS-1:0] issue_q;
   logic [PTR_BITS-1:0] commit_q;
   logic [WIDTH-1:0]    slot [DEPTH];
   logic                full;
 
   // pointers
+  // the tail's next value is held in a register of its own, so the late push
+  // from the hub only selects between two registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_q <= '0;
+      tail_next_q <= PTR_BITS'(1);
       issue_q <= '0;
       commit_q <= '0;
     end else begin
       if (push) begin
-        tail_q <= tail_q + 1'b1;
+        tail_q <= tail_next_q;
+        tail_next_q <= tail_next_q + 1'b1;
       end
       if (rewind) begin
         issue_q <= rewind_ptr;
