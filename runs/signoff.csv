@@ -4,16 +4,34 @@ l1_bank,bench_hit_bytes_per_cycle,128
 l1_bank,bench_hit_latency_cycles,8
 l1_bank,bench_steady_end_ns,5605.2
 l1_bank,bench_steady_start_ns,2806.4
-l1_bank,cell_area_um2,3725.1
+l1_bank,cell_area_um2,3781.19
 l1_bank,core_area_um2,16461.9
 l1_bank,die_area_um2,17020.9
 l1_bank,excepted_endpoints,8
 l1_bank,exceptions,8
-l1_bank,hold_slack_ns,0.005304
+l1_bank,hold_slack_ns,0.006258
 l1_bank,multicycles,3
 l1_bank,period_ns,0.943
-l1_bank,power_mw,41.3172
-l1_bank,setup_slack_ns,-0.018266
-l1_bank,synth_cells,17151
-l1_bank,timed_endpoints,24770
-l1_bank,wire_length_um,207893
+l1_bank,power_mw,41.2047
+l1_bank,setup_slack_ns,0.003933
+l1_bank,synth_cells,17210
+l1_bank,timed_endpoints,24786
+l1_bank,wire_length_um,213189
+l1_resp,bench_cycles,6535
+l1_resp,bench_hit_bytes_per_cycle,128
+l1_resp,bench_hit_latency_cycles,8
+l1_resp,bench_steady_end_ns,5605.2
+l1_resp,bench_steady_start_ns,2806.4
+l1_resp,cell_area_um2,6351.69
+l1_resp,core_area_um2,9949.35
+l1_resp,die_area_um2,10614.9
+l1_resp,excepted_endpoints,8
+l1_resp,exceptions,8
+l1_resp,hold_slack_ns,0.005929
+l1_resp,multicycles,3
+l1_resp,period_ns,0.943
+l1_resp,power_mw,17.2008
+l1_resp,setup_slack_ns,0.004778
+l1_resp,synth_cells,26054
+l1_resp,timed_endpoints,41032
+l1_resp,wire_length_um,438465
