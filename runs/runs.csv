@@ -44,3 +44,9 @@ b7,l1_bank,eco (sign-off run),-6.2,not recorded,-6.2,+5.3,1,0,3791,59%,22712,ban
 b8,l1_bank,eco (sign-off run),-18.3,not recorded,-18.3,+5.3,1,0,3725,59%,21713,bank_signoff_b8.rst
 r10,l1_resp,eco (sign-off run),+4.8,0.0,+4.8,+5.9,17196,0,6352,64%,38849,resp_signoff_r10.rst
 t1,l1_cache,placed,-52.7,-52.7,-52.7,-6.3,not measured,not routed,4271,,23681,top_channels.rst
+n1,l1_cache,global route (stopped on overflow),-138.8,not kept,not measured,not kept,77510,not routed,4984,,32317,top_route.rst
+n2,l1_cache,global route (stopped on overflow),-50.9,-88.4,not measured,-37.8,60960,not routed,5141,,31888,top_route.rst
+n3,l1_cache,global route (stopped on overflow),-24.9,-63.6,not measured,-45.9,77927,not routed,4937,,31807,top_route.rst
+n4,l1_cache,placed (clock stage stopped, placed database routed),not reached,not reached,not measured,not reached,64863,not routed,4253,,23378,top_route.rst
+n5,l1_cache,global route (stopped on overflow),-29.2,-427.6,not measured,-5.4,75568,not routed,4948,,31598,top_route.rst
+b9,l1_bank,eco (sign-off run),+3.9,0.0,+3.9,+6.3,1,0,3781,59%,22757,bank_signoff_b9.rst
