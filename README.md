@@ -11,54 +11,60 @@ and the response partition `l1_resp`. The specification is in
 
 ![l1_cache placed, with the four banks and u_resp](runs/l1_cache.png)
 
-**Status: not signed off.** No level gives SIGNOFF PASS yet. The figures
-below come from commit cc1d292, and each names the run that made it
+**Status: not signed off.** The two partitions give SIGNOFF PASS (`l1_bank`
+run b9, `l1_resp` run r10); the top does not route yet, so the design as a
+whole is not signed off. The figures below come from commit FIGURES_COMMIT,
+and each names the run that made it
 (records in [runs/](runs/)).
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, bank | 943 ps, setup and hold met | setup -18.3 ps (63 endpoints, `req_valid` into the input-queue tail pointer), hold +5.3 ps | b8, sign-off |
-| core clock at SS, response partition | 943 ps | setup +4.8 ps, hold +5.9 ps | r10, sign-off |
+| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +3.9 ps, hold +6.3 ps; SIGNOFF PASS | b9, sign-off |
+| core clock, response partition | 943 ps | setup +4.8 ps, hold +5.9 ps; SIGNOFF PASS | r10, sign-off |
 | core clock, top | 943 ps | placed only, ideal clocks: -52.7 ps on one output (`l2req_data[38]`, a 1.9 times detour); global route overflows, not routed | t1, g6 |
-| placed timing, every level (trial-netlist milestone) | WNS no worse than -47 ps | bank +25.2, resp -30.8, top +29.2 ps on the earlier floorplan; top -52.7 ps on the current one | k1, t1 |
+| placed timing, every level (trial-netlist milestone) | WNS no worse than -47 ps | bank +25.2, resp -30.8, top +29.2 ps on the earlier top floorplan; top -52.7 ps on the current one | k1, t1 |
 | request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the placed top (ideal clocks); not signed off | k1 |
 | response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | u_resp budgets met in its sign-off; top not routed | r10 |
 | L2 fill and request delay | 420 ps | met at the placed top; not signed off | k1 |
 | shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the placed top; not signed off | k1 |
-| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes | b8, r10 |
+| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes | b9, r10 |
 | SLVT share | at most 25% a level | bank 7.5%, resp 4.0%, top 11.4% | p6, r8, p11 |
 | load hit latency | at most 10 cycles | 8 cycles in every testbench run | bench |
 | hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | bench, `workload` |
-| utilization | bank 56%, resp 54% | outlines sized at 56.0% and 54.1%; 59.0% and 64.1% after repair and routing | b8, r10 |
+| utilization | bank 56%, resp 54% | outlines sized at 56.0% and 54.1%; 59.3% and 64.1% after repair and routing | b9, r10 |
 | top channels | at most 10 um | 9.8 um | p11 |
-| IR drop | 1% a level (2% in all) | bank 0.94%, resp 0.29%; top not run | b8, r10 |
-| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | b8, r10 |
-| cells | bank about 20,000, resp 19,000, top 13,000 | bank 17,151 synthesized / 21,713 placed (OLT_ENTRIES = 32); resp 26,054 / 38,849; top 15,022 synthesized | b8, r10 |
+| IR drop | 1% a level (2% in all) | bank 0.94%, resp 0.29%; top not run | b9, r10 |
+| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | b9, r10 |
+| cells | bank about 20,000, resp 19,000, top 13,000 | bank 17,210 synthesized / 22,757 placed (OLT_ENTRIES = 32); resp 26,054 / 38,849; top 15,022 / 23,681 | b9, r10, t1 |
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
+
+SRAM timing and power rest on the kit's typical-only SRAM views, so those
+figures are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification ([doc/interface.rst](doc/interface.rst)), the
-plan and its review table, two protocol models (`make model`), the RTL at full
+Closed: the specification ([doc/interface.rst](doc/interface.rst)), the plan
+and its review table, two protocol models (`make model`), the RTL at full
 size, the self-checking testbench (12 runs; lines and branches 100% at every
 level after written exclusions; mutants above the bars), the constraints of
-both modes, the flow through placement at every level (the top now 5.7 ps
-over the 47 ps mark on one output), and CI. The response partition routes to GDS and views, and its
-whole sign-off run failed only the record item, which `--record` then
-started (see [runs/resp_signoff_r10.rst](runs/resp_signoff_r10.rst)).
+both modes, the flow through placement at every level, and CI. Both
+partitions route to GDS and views with 0 router violations and give
+SIGNOFF PASS from whole sign-off runs, after an ECO stage on the routed
+database ([runs/bank_signoff_b9.rst](runs/bank_signoff_b9.rst),
+[runs/resp_signoff_r10.rst](runs/resp_signoff_r10.rst)).
 
 Open, each with its figure in [signoff/pending](signoff/pending) and in
 [runs/](runs/):
 
-- `l1_bank` misses setup at SS by 18.3 ps on the request boundary (run b8):
-  every other sign-off check passes.
 - `l1_cache` is placed but does not route: global route overflows by about
   67,000 tracks (runs g1 to g6, [runs/top_channels.rst](runs/top_channels.rst)).
   The north channel above `u_bank1` carries the store data and fill buses, as
   the second review predicted, and moving the fill logic into the east
   channel moves the load there. No sign-off run of the top's layout exists.
+  On its current floorplan the placed top is 5.7 ps past the 47 ps mark of
+  the trial-netlist milestone, on one output.
 - The outline is not frozen, so the RTL freeze, the die area goal, the
   hand-off views of the top and the I/O ECO revision have not started.
 - Flat timing across the hierarchy has run only on placed netlists without
