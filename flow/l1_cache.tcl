@@ -82,25 +82,67 @@ proc lane_ports {pattern} {
     interleave $buses
 }
 
-proc block_pins {width height} {
-    set middle [expr {$height / 2}]
+# Each response pin of the top faces the pin of u_resp that drives it. The
+# pins on u_resp's west edge get a top pin at the same height and on the same
+# layer, so their wires cross the hub straight. The pins on the west ends of
+# u_resp's north and south edges are stacked on the west edge from u_resp's
+# corners outwards, the nearest pin first, so that their wires turn into the
+# hub without crossing one another.
+proc response_pins {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [instance_box u_resp] resp_west resp_south - resp_north
+    set west {}
+    set north {}
+    set south {}
+    foreach iterm [[[ord::get_db_block] findInst u_resp] getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![string match resp* $name]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        if {$x < $resp_west + 0.5} {
+            lappend west [list $name $y $layer]
+        } elseif {$y > ($resp_south + $resp_north) / 2} {
+            lappend north [list $name $x]
+        } else {
+            lappend south [list $name $x]
+        }
+    }
 
-    # West: clock and reset in the middle, responses around them opposite
-    # u_resp, and the requests over about 150 um around those, every bus
-    # with the four lanes interleaved bit by bit.
-    set responses [concat [lane_ports resp@_valid] [lane_ports resp@_ready] [lane_ports resp@_id*] \
-        [lane_ports resp@_data*]]
+    foreach pin $west {
+        lassign $pin name y layer
+        set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $dbu}]
+        place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size [list 0.2 $width] \
+            -force_to_die_boundary
+    }
+
+    # a pin every 0.065 um leaves one free M6 track between pins on M6
+    set step 0.065
+    set north [lmap pin [lsort -real -index 1 $north] {lindex $pin 0}]
+    set south [lmap pin [lsort -real -decreasing -index 1 $south] {lindex $pin 0}]
+    set top [expr {$resp_north + 0.1 + $step * [llength $north]}]
+    set bottom [expr {$resp_south - 0.1 - $step * [llength $south]}]
+    place_edge_pins $north west [expr {$resp_north + 0.1}] $top {M4 M6}
+    place_edge_pins $south west $bottom [expr {$resp_south - 0.1}] {M4 M6}
+    list $bottom $top
+}
+
+proc block_pins {width height} {
+    # West: responses facing u_resp, clock and reset just below them, and
+    # the requests over about 150 um around those, every bus with the four
+    # lanes interleaved bit by bit.
+    lassign [response_pins] bottom top
+    place_edge_pins [ports_of rst_n] west [expr {$bottom - 0.6}] [expr {$bottom - 0.1}] {M4}
+    place_edge_pins [ports_of clk] west [expr {$bottom - 1.2}] [expr {$bottom - 0.7}] {M4}
     set requests [concat [lane_ports req@_valid] [lane_ports req@_ready] [lane_ports req@_store] \
         [lane_ports req@_id*] [lane_ports req@_ctx*] [lane_ports req@_va*] [lane_ports req@_mask*] \
         [lane_ports req@_data*]]
-    set half [expr {[llength $responses] / 2}]
-    place_edge_pins [lrange $responses 0 [expr {$half - 1}]] west [expr {$middle - 36}] [expr {$middle - 1}] {M4 M6}
-    place_edge_pins [ports_of clk] west [expr {$middle - 0.5}] $middle {M4}
-    place_edge_pins [ports_of rst_n] west $middle [expr {$middle + 0.5}] {M4}
-    place_edge_pins [lrange $responses $half end] west [expr {$middle + 1}] [expr {$middle + 36}] {M4 M6}
     set half [expr {[llength $requests] / 2}]
-    place_edge_pins [lreverse [lrange $requests 0 [expr {$half - 1}]]] west [expr {$middle - 110}] [expr {$middle - 37}] {M4 M6}
-    place_edge_pins [lrange $requests $half end] west [expr {$middle + 37}] [expr {$middle + 110}] {M4 M6}
+    place_edge_pins [lreverse [lrange $requests 0 [expr {$half - 1}]]] west [expr {$bottom - 74.5}] [expr {$bottom - 1.5}] {M4 M6}
+    place_edge_pins [lrange $requests $half end] west [expr {$top + 0.5}] [expr {$top + 73.5}] {M4 M6}
 
     # north: L2 at the east end, fill pins last, next to the fill register in ec
     set l2 [concat [ports_of l2req_*] [ports_of l2fill_*]]
