@@ -58,13 +58,15 @@ database ([runs/bank_signoff_b9.rst](runs/bank_signoff_b9.rst),
 Open, each with its figure in [signoff/pending](signoff/pending) and in
 [runs/](runs/):
 
-- `l1_cache` is placed but does not route: global route overflows by about
-  67,000 tracks (runs g1 to g6, [runs/top_channels.rst](runs/top_channels.rst)).
-  The north channel above `u_bank1` carries the store data and fill buses, as
-  the second review predicted, and moving the fill logic into the east
-  channel moves the load there. No sign-off run of the top's layout exists.
-  On its current floorplan the placed top is 5.7 ps past the 47 ps mark of
-  the trial-netlist milestone, on one output.
+- `l1_cache` is placed but does not route: global route overflows by 60,960
+  tracks (run n2, [runs/top_route.rst](runs/top_route.rst), after runs g1 to
+  g6 in [runs/top_channels.rst](runs/top_channels.rst)). The north channel
+  above `u_bank1` carries the store data and fill buses, as the second review
+  predicted, and moving the fill logic into the east channel moves the load
+  there; the east channel is 39% short of tracks at its edge. No sign-off run
+  of the top's layout exists. The placed top of run t1 was 5.7 ps past the
+  47 ps mark of the trial-netlist milestone on one output, and its clock stage
+  in run n2 read -50.9 ps.
 - The outline is not frozen, so the RTL freeze, the die area goal, the
   hand-off views of the top and the I/O ECO revision have not started.
 - Flat timing across the hierarchy has run only on placed netlists without
