@@ -78,8 +78,9 @@ Pins
    * - edge
      - pins
    * - west
-     - requests and responses of the four lanes, ``clk`` and ``rst_n`` in
-       the middle of the edge. Response pins sit around the middle, and the
+     - requests and responses of the four lanes, ``clk`` and ``rst_n``
+       about 40 um below the middle of the edge. Response pins sit around
+       ``u_resp``, each facing the partition pin that drives it, and the
        request pins spread over about 150 um around them, ordered bit by
        bit with the four lanes interleaved.
    * - north, east end
