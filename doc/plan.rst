@@ -823,7 +823,7 @@ Clocks
    * - ``clk``
      - 943 ps
      - 10 ns
-     - west edge, below the response pins. All partitions and the top except the APB side.
+     - west edge, about 40 um below the middle. All partitions and the top except the APB side.
    * - ``apb_clk``
      - 10 ns
      - 10 ns
@@ -1078,7 +1078,7 @@ Pins
    * - edge of the die
      - pins
    * - west
-     - requests and responses, ``clk`` and ``rst_n`` just below the
+     - requests and responses, ``clk`` and ``rst_n`` about 40 um below the
        response pins. Each response pin faces the ``u_resp`` pin that drives
        it, so the responses sit around ``u_resp``, and the request pins spread over
        about 150 um around them, ordered bit by bit with the four lanes
