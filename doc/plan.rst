@@ -1079,7 +1079,7 @@ Pins
      - pins
    * - west
      - requests and responses, ``clk`` and ``rst_n`` about 40 um below the
-       response pins. Each response pin faces the ``u_resp`` pin that drives
+       middle of the edge. Each response pin faces the ``u_resp`` pin that drives
        it, so the responses sit around ``u_resp``, and the request pins spread over
        about 150 um around them, ordered bit by bit with the four lanes
        interleaved.
