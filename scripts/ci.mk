@@ -3,7 +3,7 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_JOBS := 3
 CI_DIR = $(BUILD)/ci
 SIGNOFF ?= signoff
-SIGNOFF_OPTIONS :=
+SIGNOFF_OPTIONS := -j 4
 FLOORPLAN_CHECK ?= openroad -no_init -exit scripts/check_floorplan.tcl
 
 CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) ci-layout ci-synthesis \
@@ -28,9 +28,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# design, bench and mutants at every level
+# design, bench, coverage and mutants at every level
+# The mutant runner once failed to start a bench with "Text file busy", an
+# exec of a script that another of its threads still held open. A step that
+# fails with that message alone is run once more; any other failure stands.
+function_run = $(SIGNOFF) run $(SIGNOFF_OPTIONS) signoff/$(1).toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/$(1)-function
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
-	@$(call ci_run,$(SIGNOFF) run $(SIGNOFF_OPTIONS) signoff/$*.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/$*-function)
+	@$(call ci_run,$(call function_run,$*) || { grep -q 'Text file busy' $(BUILD)/signoff/$*-function/report.json && $(call function_run,$*); })
 	@$(ci_pass)
 
 # the bank through global placement, with its equivalence check
