@@ -13,7 +13,7 @@ and the response partition `l1_resp`. The specification is in
 
 **Status: not signed off.** The two partitions give SIGNOFF PASS (`l1_bank`
 run b9, `l1_resp` run r10); the top does not route yet, so the design as a
-whole is not signed off. The figures below come from commit 6a0726d,
+whole is not signed off. The figures below come from commit 34eed84,
 and each names the run that made it
 (records in [runs/](runs/)).
 
