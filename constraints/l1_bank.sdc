@@ -64,11 +64,12 @@ set return_out 565
 set credit_in 270
 set register_out 665
 set fill_in 450
+set pass_out 503
 set l2_credit_in 400
 set shootdown_in 400
 set control_in 400
 if {$mode eq "shift"} {
-    foreach budget {request_in return_out credit_in register_out fill_in l2_credit_in shootdown_in control_in} {
+    foreach budget {request_in return_out credit_in register_out fill_in pass_out l2_credit_in shootdown_in control_in} {
         set $budget [expr {0.5 * $shift_period}]
     }
 }
@@ -87,12 +88,19 @@ set_output_delay {*}$core -min 0 $outputs
 set_input_delay {*}$core -max $credit_in [get_ports ret_credit]
 set_input_delay {*}$core -min 0 [get_ports ret_credit]
 
-# fill beats from the L2 region
-set inputs [get_ports {fill_valid fill_index* fill_sector* fill_data*}]
+# fill beats from the L2 region or from the neighbouring bank, and those
+# passed on to the neighbour
+set inputs [get_ports {fill_valid fill_pass fill_index* fill_sector* fill_data*}]
 set_input_delay {*}$core -max $fill_in $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max $register_out [get_ports fill_credit]
 set_output_delay {*}$core -min 0 [get_ports fill_credit]
+
+# The neighbour takes a passed beat at its fill budget, 10 um across the
+# channel between the banks, so the beat must be out 10 ps before that.
+set outputs [get_ports {pass_valid pass_index* pass_sector* pass_data*}]
+set_output_delay {*}$core -max $pass_out $outputs
+set_output_delay {*}$core -min 0 $outputs
 
 # line requests and write-through tokens to the L2 region
 set outputs [get_ports {l2_valid l2_write l2_tag* l2_set* l2_sector* l2_ctx* l2_index*}]

@@ -61,7 +61,7 @@
     ],
     "data": [],
     "seconds": 4,
-    "instance": "dut.u_bank0",
+    "instance": "dut.u_bank1",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",

@@ -35,6 +35,13 @@ module l1_bank
   input  logic [SECTOR_BITS-1:0] fill_data,
   output logic                  fill_credit,
 
+  // fill beats for the neighbouring bank, passed on a cycle later
+  input  logic                  fill_pass,
+  output logic                  pass_valid,
+  output logic [INDEX_BITS-1:0] pass_index,
+  output logic [1:0]            pass_sector,
+  output logic [SECTOR_BITS-1:0] pass_data,
+
   // line requests and write-through tokens to the L2 region
   output logic                  l2_valid,
   output logic                  l2_write,
@@ -96,6 +103,7 @@ module l1_bank
   // reset and control
   logic                rst_q;
   logic                rst_int_n;
+  logic                pass_clk;
   logic                enable_q;
   logic [SET_BITS-1:0] init_set;
   logic                init_done_q;
@@ -659,6 +667,28 @@ module l1_bank
     .head_data  (fq_data),
     .credit     (fill_credit)
   );
+
+  // pass-through to the neighbouring bank
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      pass_valid <= 1'b0;
+    end else begin
+      pass_valid <= fill_pass;
+    end
+  end
+
+  clock_gate u_pass_gate (
+    .clk        (clk),
+    .enable     (fill_pass),
+    .test_enable(scan_en),
+    .gclk       (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_index <= fill_index;
+    pass_sector <= fill_sector;
+    pass_data <= fill_data;
+  end
 
   // line fields of the head beat are looked up the cycle after it reaches the head, but its install right is
   // read live because a store hit can take it away in between

@@ -154,6 +154,10 @@ module l1_cache
   logic [1:0]                  fill_sector;
   logic [SECTOR_BITS-1:0]      fill_data;
   logic [3:0]                  fill_credit;
+  logic [1:0]                  pass_valid;
+  logic [INDEX_BITS-1:0]       pass_index [2];
+  logic [1:0]                  pass_sector [2];
+  logic [SECTOR_BITS-1:0]      pass_data [2];
 
   logic                        bank_sd_valid;
   logic                        bank_sd_all;
@@ -504,6 +508,7 @@ module l1_cache
   );
 
   // partitions
+  // banks 1 and 3 pass the fill beats of banks 0 and 2 on, a cycle later
   l1_bank u_bank0 (
     .clk        (clk),
     .rst_n      (rst_sync_n),
@@ -527,11 +532,16 @@ module l1_cache
     .ret_offset (ret0_offset),
     .ret_data   (ret0_data),
     .ret_credit (ret0_credit),
-    .fill_valid (fill_valid[0]),
-    .fill_index (fill_index),
-    .fill_sector(fill_sector),
-    .fill_data  (fill_data),
+    .fill_valid (pass_valid[0]),
+    .fill_index (pass_index[0]),
+    .fill_sector(pass_sector[0]),
+    .fill_data  (pass_data[0]),
     .fill_credit(fill_credit[0]),
+    .fill_pass  (1'b0),
+    .pass_valid (),
+    .pass_index (),
+    .pass_sector(),
+    .pass_data  (),
     .l2_valid   (bank_l2_valid[0]),
     .l2_write   (bank_l2_write[0]),
     .l2_tag     (bank_l2_tag[0]),
@@ -582,6 +592,11 @@ module l1_cache
     .fill_sector(fill_sector),
     .fill_data  (fill_data),
     .fill_credit(fill_credit[1]),
+    .fill_pass  (fill_valid[0]),
+    .pass_valid (pass_valid[0]),
+    .pass_index (pass_index[0]),
+    .pass_sector(pass_sector[0]),
+    .pass_data  (pass_data[0]),
     .l2_valid   (bank_l2_valid[1]),
     .l2_write   (bank_l2_write[1]),
     .l2_tag     (bank_l2_tag[1]),
@@ -627,11 +642,16 @@ module l1_cache
     .ret_offset (ret2_offset),
     .ret_data   (ret2_data),
     .ret_credit (ret2_credit),
-    .fill_valid (fill_valid[2]),
-    .fill_index (fill_index),
-    .fill_sector(fill_sector),
-    .fill_data  (fill_data),
+    .fill_valid (pass_valid[1]),
+    .fill_index (pass_index[1]),
+    .fill_sector(pass_sector[1]),
+    .fill_data  (pass_data[1]),
     .fill_credit(fill_credit[2]),
+    .fill_pass  (1'b0),
+    .pass_valid (),
+    .pass_index (),
+    .pass_sector(),
+    .pass_data  (),
     .l2_valid   (bank_l2_valid[2]),
     .l2_write   (bank_l2_write[2]),
     .l2_tag     (bank_l2_tag[2]),
@@ -682,6 +702,11 @@ module l1_cache
     .fill_sector(fill_sector),
     .fill_data  (fill_data),
     .fill_credit(fill_credit[3]),
+    .fill_pass  (fill_valid[2]),
+    .pass_valid (pass_valid[1]),
+    .pass_index (pass_index[1]),
+    .pass_sector(pass_sector[1]),
+    .pass_data  (pass_data[1]),
     .l2_valid   (bank_l2_valid[3]),
     .l2_write   (bank_l2_write[3]),
     .l2_tag     (bank_l2_tag[3]),

@@ -6,7 +6,7 @@ package l1_pkg;
   // buffer depths, which are also the credit counts across partition edges
   parameter int IQ_DEPTH = 8;
   parameter int RET_DEPTH = 6;
-  parameter int FQ_DEPTH = 2;
+  parameter int FQ_DEPTH = 4;
   parameter int L2Q_DEPTH = 2;
 
   // store data queue of each bank, in the l2 region of the top
