@@ -64,14 +64,17 @@ remove_fillers
 set cells_before [cell_state]
 set pins_before [net_pins]
 
-# setup at the slow corner, as the clock stage repairs it
+# Setup at the slow corner, as the clock stage repairs it. The repair aims
+# 5 ps past zero, because the new wires of the changed nets have moved the
+# worst slack by up to 3 ps either way.
+set setup_margin 5
 lassign [scan_enable_tree] tree_cells tree_nets
 set enable [get_ports scan_en]
 global_route -start_incremental
 set_dont_touch [get_cells $tree_cells]
 set_dont_touch [get_nets $tree_nets]
 set_case_analysis 0 $enable
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis $enable
 unset_dont_touch [get_cells $tree_cells]
 unset_dont_touch [get_nets $tree_nets]

@@ -7,11 +7,19 @@ set macro_halo 2.0
 set place_density 0.68
 set sync_first_stage *.meta*
 
+# Hold is repaired 10 ps past the uncertainty after the tree and on global
+# routes, because flat timing across the hierarchy reads hold inside a
+# partition a few ps worse than the partition alone.
+set repair_hold_margin 10.0
+
 # logic beside the memories: west of the data macros (tags, request
 # registers), east of them (fill and L2 queue) and between each facing pair
 set west_logic 20.0
 set east_logic 14.0
 set request_band {2.0 19.0}
+set fill_pin_span 40.0
+set status_pin_end 14.0
+set shootdown_band {70.0 100.0}
 
 proc block_outline {area} {
     global utilization
@@ -61,25 +69,53 @@ proc block_macros {x0 y0 x1 y1} {
 }
 
 proc block_pins {width height} {
-    global request_band
+    global request_band fill_pin_span status_pin_end shootdown_band
 
     set west [concat \
         [ports_of req_valid] [ports_of req_store] [ports_of req_lane*] [ports_of req_id*] \
         [ports_of req_sector*] [ports_of req_offset*] [ports_of req_set*] [ports_of req_tag*] \
-        [ports_of req_ctx*] [ports_of req_credit] [ports_of clk] [ports_of rst_n]]
+        [ports_of req_ctx*] [ports_of req_credit]]
     place_edge_pins $west west {*}$request_band {M4}
+
+    # The clock enters in the middle of the west edge rather than beside the
+    # requests in the corner, which shortens the tree's longest branch and so
+    # the share of its latency that the derates count against each path.
+    set middle [expr {$height / 2.0}]
+    place_edge_pins [concat [ports_of clk] [ports_of rst_n]] west [expr {$middle - 0.5}] [expr {$middle + 0.5}] {M4}
 
     set south [concat \
         [ports_of ret_valid] [ports_of ret_credit] [ports_of ret_lane*] [ports_of ret_id*] \
         [ports_of ret_offset*] [ports_of ret_data*]]
     place_edge_pins $south south {*}[return_pin_span $width] {M5}
 
-    # east, from the south end: test, status, shootdown, L2 queue, fill
-    set east [concat \
-        [ports_of scan_en] [ports_of test_mode] [ports_of scan_in*] [ports_of scan_out*] \
+    # East, from the end beside u_resp: status and test, then the L2 queue,
+    # then the fill beats along the far 40 um, beside the data macros. The
+    # fill and L2 region of the top lies at the far end of each bank row.
+    set other [concat \
         [ports_of enable] [ports_of init_done] [ports_of olt_count*] [ports_of ev_*] \
-        [ports_of sd_*] [ports_of l2_*] [ports_of fill_*]]
-    place_edge_pins $east east 2.0 [expr {$height - 2.0}] {M4}
+        [ports_of scan_en] [ports_of test_mode] [ports_of scan_in*] [ports_of scan_out*]]
+    place_edge_pins $other east 2.0 $status_pin_end {M4}
+    place_edge_pins [ports_of l2_*] east [expr {$height - $fill_pin_span - 14.0}] [expr {$height - $fill_pin_span - 2.0}] {M4}
+    set fill [ports_of fill_*]
+    place_edge_pins $fill east [expr {$height - $fill_pin_span}] [expr {$height - 2.0}] {M4}
+
+    # West: the shootdown above the tag macros, and the beats passed on to
+    # the neighbouring bank, each at the height of the fill pin that it
+    # repeats, so that they cross the channel between the banks straight.
+    place_edge_pins [ports_of sd_*] west {*}$shootdown_band {M4}
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set block [ord::get_db_block]
+    foreach name $fill {
+        set twin [string map {fill_ pass_} $name]
+        set bterm [$block findBTerm $twin]
+        if {$bterm eq "NULL"} {
+            continue
+        }
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set width [expr {double([[[ord::get_db_tech] findLayer M4] getWidth]) / $dbu}]
+        place_pin -pin_name $twin -layer M4 -location [list 0 $y] -pin_size [list 0.2 $width] -force_to_die_boundary
+    }
 
     check_pins_placed
 }

@@ -10,6 +10,11 @@ set output_pitch 9.0
 set output_column 4.0
 set sync_first_stage *.meta*
 
+# Hold is repaired 10 ps past the uncertainty after the tree and on global
+# routes, because flat timing across the hierarchy reads hold inside a
+# partition a few ps worse than the partition alone.
+set repair_hold_margin 10.0
+
 # The partition spans both bank columns and the channel between them, so the
 # bank returns cross one channel straight into it.
 source $::env(BUILD_DIR)/l1_bank/floorplan/outline.tcl

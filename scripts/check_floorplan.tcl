@@ -12,7 +12,10 @@ set targets {
             {ret_* south}
             {fill_* east}
             {l2_* east}
-            {sd_* east}
+            {sd_* west}
+            {pass_* west}
+            {clk west_middle}
+            {rst_n west_middle}
         }
     }
     l1_resp {
