@@ -126,9 +126,12 @@ puts "clock: mean register arrival [format %.1f $register_arrival]"
 # A hardened partition at the top is hung on the tree through two strong
 # buffers, one on a tree net and one at its clock pin. The tree net is
 # picked among the ancestors of the nearest leaf, from the leaf upward, as
-# the one that brings the partition closest to the mean register arrival.
+# the one that brings the partition's own registers closest to the mean
+# register arrival of the top, that is its clock pin closest to that mean
+# less the partition's insertion delay.
 set index 0
 foreach pin $block_pins {
+    set target [expr {$register_arrival - [insertion_delay [[[$pin getInst] getMaster] getName]]}]
     lassign [pin_center $pin] x y
     set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves {list [distance $leaf $x $y] $leaf}]] 0 1]
     regexp {_ASAP7_75t_[A-Z]+$} [[$nearest getMaster] getName] flavour
@@ -153,12 +156,12 @@ foreach pin $block_pins {
         place_at $far {*}[$anchor getLocation]
         estimate_parasitics -placement
         set arrival [get_property [get_pins $partition/clk] arrival_max_rise]
-        puts "clock: $partition from [$net getName] at [format %.1f $arrival]"
-        set gap [expr {abs($arrival - $register_arrival)}]
+        puts "clock: $partition from [$net getName] at [format %.1f $arrival], target [format %.1f $target]"
+        set gap [expr {abs($arrival - $target)}]
         if {$best eq "" || $gap < [lindex $best 0]} {
             set best [list $gap $net $anchor]
         }
-        if {$arrival < $register_arrival} {
+        if {$arrival < $target} {
             break
         }
         set driver [driver_of $net]
@@ -171,7 +174,21 @@ foreach pin $block_pins {
     [$far findITerm A] disconnect
     [$far findITerm A] connect $net
     place_at $far {*}[$anchor getLocation]
-    puts "clock: $partition fed from [$net getName]"
+
+    # The levels of the tree lie 30 to 50 ps apart, so the size of the cell
+    # that drives the long wire to the partition takes up the rest.
+    set best ""
+    foreach size {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f} {
+        $far swapMaster [[ord::get_db] findMaster $size$flavour]
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $partition/clk] arrival_max_rise]
+        set gap [expr {abs($arrival - $target)}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $size $arrival]
+        }
+    }
+    $far swapMaster [[ord::get_db] findMaster [lindex $best 1]$flavour]
+    puts "clock: $partition fed from [$net getName] through [lindex $best 1] at [format %.1f [lindex $best 2]]"
     incr index
 }
 global_connect
@@ -187,13 +204,11 @@ set_propagated_clock [all_clocks]
 # placement left some on gates and registers. Repairs keep these buffers.
 buffer_ports -inputs
 
-# Repair at both corners. Hold is repaired to 10 ps beyond the SDC's own
-# uncertainty, because flat timing across the hierarchy reads hold inside a
-# partition a few ps worse than the partition alone.
-set hold_margin 10
+# Repair at both corners. Hold is repaired to repair_hold_margin beyond the
+# SDC's own uncertainty (flow/LEVEL.tcl).
 estimate_parasitics -placement
 repair_design
-repair_corners $hold_margin
+repair_corners $repair_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -28,8 +28,10 @@ proc set_clock_wires {} {
     set_wire_rc -clock -layer M5
 }
 
+# buffers and inverters, the clock inverters (CKINVDC) among them
 proc tree_cell {inst} {
-    string match {[BI][UN][FV]*} [[$inst getMaster] getName]
+    set name [[$inst getMaster] getName]
+    expr {[string match {[BI][UN][FV]*} $name] || [string match CKINVDC* $name]}
 }
 
 proc output_net {inst} {
@@ -144,17 +146,42 @@ proc report_corners {name} {
     report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap input fanout} -digits 1 >> $prefix.hold_fast.rpt
 }
 
+# Insertion delay of a partition at the slow corner, from the
+# max_clock_tree_path table of its timing view, at the sharpest input edge
+proc insertion_delay {master} {
+    foreach lib $::env(BLOCK_LIBS) {
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        if {![regexp "cell \\(\"?$master\"?\\)" $text]} {
+            continue
+        }
+        if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> delay]} {
+            return $delay
+        }
+    }
+    error "no max_clock_tree_path for $master in $::env(BLOCK_LIBS)"
+}
+
 # Clock arrival of every register whose data pin is reached from an input or
 # whose output reaches an output, against the mean over all registers, as
 # sign-off compares them. The scan enable is held at 0 for the search, as in
 # mode func, because left free it reaches every scan flop.
+# A partition counts with its insertion delay added to the arrival at its
+# clock pin, which is where its own registers are clocked.
 proc report_port_skew {name} {
     set arrivals {}
     foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {![string match ICG* [get_property $cell ref_name]]} {
-            dict set arrivals [get_full_name $cell] [get_property $pin arrival_max_rise]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            continue
         }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] && ![string match fakeram_* $master]} {
+            set arrival [expr {$arrival + [insertion_delay $master]}]
+        }
+        dict set arrivals [get_full_name $cell] $arrival
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 
