@@ -4,8 +4,12 @@ include $(TOOLS_DIR)backend_tools.mk
 export FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 
-# the router gives up after this long, with its violations left
+# The router gives up after this long, with its violations left. The top
+# routes with the overflow of its global route, whose violations the router
+# does not clear, so it stops sooner.
 ROUTE_SECONDS ?= 3600
+ROUTE_SECONDS_l1_cache ?= 1200
+route_seconds = $(or $(ROUTE_SECONDS_$(1)),$(ROUTE_SECONDS))
 
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/checks.tcl
@@ -36,7 +40,7 @@ $(BUILD)/$(1)/route/global_route.odb: $(BUILD)/$(1)/clock/clock.odb $(BACKEND_CO
 
 # detailed routing
 $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/global_route.odb $(BACKEND_COMMON) $(call sdc,$(1)) flow/$(1).tcl flow/detail_route.tcl
-	$(call level_env,$(1)) FLOW_STAGE=route STAGE_DIR=$$(@D) INPUT_DB=$$< ROUTE_SECONDS=$(ROUTE_SECONDS) \
+	$(call level_env,$(1)) FLOW_STAGE=route STAGE_DIR=$$(@D) INPUT_DB=$$< ROUTE_SECONDS=$(call route_seconds,$(1)) \
 	    $(LAYOUT) flow/detail_route.tcl 2>&1 | tee $$(@D)/detail_route.log > /dev/null
 
 # fill, final database and DEF, parasitics
@@ -91,7 +95,7 @@ $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1
         $(BACKEND_COMMON) $(call sdc,$(1)) flow/$(1).tcl flow/eco.tcl
 	@mkdir -p $$(@D)
 	$(call level_env,$(1)) FLOW_STAGE=eco STAGE_DIR=$$(@D) INPUT_DB=$$< SPEF=$(BUILD)/$(1)/final/$(1).spef \
-	    ROUTE_SECONDS=$(ROUTE_SECONDS) \
+	    ROUTE_SECONDS=$(call route_seconds,$(1)) \
 	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $$(@D)/eco.log > /dev/null
 	$(LOG_CHECK) $$(@D)/eco.log
 $(BUILD)/$(1)/eco/$(1).def $(BUILD)/$(1)/eco/$(1).v $(BUILD)/$(1)/eco/$(1).spef: $(BUILD)/$(1)/eco/$(1).odb ;

@@ -80,6 +80,63 @@ proc fence {name box patterns} {
     puts "fence $name: $count cells"
 }
 
+# The placer keeps every cell outside a group out of its region, so the
+# unnamed logic that joins a group's registers to each other and to the
+# ports (multiplexers, output inverters) joins the group that holds most of
+# the cells it connects to, round by round outwards from the registers.
+proc absorb_glue {rounds} {
+    set block [ord::get_db_block]
+    set group_of {}
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] {
+            dict set group_of [$inst getName] $group
+        }
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        set joined {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $group_of $name] || [[$inst getMaster] isBlock] || [string first . $name] >= 0} {
+                continue
+            }
+            set votes {}
+            set free 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} {
+                        continue
+                    }
+                    if {[dict exists $group_of [$neighbour getName]]} {
+                        dict incr votes [dict get $group_of [$neighbour getName]]
+                    } else {
+                        incr free
+                    }
+                }
+            }
+            if {[dict size $votes] == 0} {
+                continue
+            }
+            lassign [lsort -integer -decreasing -stride 2 -index 1 $votes] best_group best
+            if {$best >= $free} {
+                lappend joined $inst $best_group
+            }
+        }
+        if {[llength $joined] == 0} {
+            break
+        }
+        foreach {inst group} $joined {
+            $group addInst $inst
+            dict set group_of [$inst getName] $group
+        }
+        puts "glue round $round: [expr {[llength $joined] / 2}] cells joined groups"
+    }
+}
+
 # outline
 lassign [block_outline [scan_mapped_area]] core_width core_height
 set core_width [snap $core_width $site_width]

@@ -13,16 +13,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M6 0.25
 
 # A route that ends with overflow stops the run here, before repair and
-# before detailed routing.
-global_route -verbose -congestion_report_file $stage_dir/congestion.rpt
+# before detailed routing, unless the level accepts overflow
+# (route_with_overflow in flow/LEVEL.tcl).
+if {[info exists route_with_overflow] && $route_with_overflow} {
+    global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt
+} else {
+    global_route -verbose -congestion_report_file $stage_dir/congestion.rpt
+}
 estimate_parasitics -global_routing
 report_corners global_route_first
 
 # repair on global routes
-set hold_margin 10
 global_route -start_incremental
 repair_design
-repair_corners $hold_margin
+repair_corners $repair_hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

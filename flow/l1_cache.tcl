@@ -6,6 +6,16 @@ set macro_halo 1.0
 set place_density 0.62
 set sync_first_stage *.meta*
 
+# Hold is repaired 4 ps past the uncertainty after the tree and on global
+# routes. The top has no level above it to lose hold to, and the ECO stage
+# pads hold again on the routed wires.
+set repair_hold_margin 4.0
+
+# The global route of the top overflows beside u_resp, where the responses
+# turn into the hub, so the run goes on with the overflow to give the top a
+# routed database and a sign-off run, with the router's violations left.
+set route_with_overflow 1
+
 # Channels between the partitions and the die edge stay under 10 um even after
 # place_macro moves a partition by up to a track pitch to put its pins on tracks.
 set channel 9.8
@@ -63,15 +73,16 @@ proc block_regions {x0 y0 x1 y1} {
     fence shootdown_handshake [list $from $y0 $to [expr {$y0 + $band}]] \
         {u_sd.sd_ready* u_sd.sd_ack* u_sd.state*}
 
-    # The fill register and the L2 request queues of banks 0 and 2 sit in
-    # ec beside u_resp, so that the fill bus and those requests reach vc
-    # through the channels above and below u_resp. The north channel has no
-    # tracks to spare above u_bank1 once the store data runs there, and a
-    # fill register under the L2 pins sends half its bus along it.
-    lassign [instance_box u_bank1] - bank_bottom bank_east
-    lassign [instance_box u_bank3] - - - bank_top
-    fence fill_and_requests [list [expr {$bank_east + $macro_halo}] $bank_top $x1 $bank_bottom] \
-        {u_fill.* u_l2_request.g_bank?0?.u_request_queue.* u_l2_request.g_bank?2?.u_request_queue.*}
+    # The L2 output register sits in the north channel under the L2
+    # request pins. Other L2 logic is left to the placer: fenced as well,
+    # the fill register, the request queues and the store data queues
+    # crowded the north-east corner, and the repair and hold cells of the
+    # fill port were pushed down ec, which then carried over 1,000 nets.
+    lassign [instance_box u_bank1] - - - bank1_north
+    lassign [l2_request_pin_span [expr {$x1 + $block_margin}]] from to
+    fence l2_output [list [expr {$from - 10.0}] [expr {$bank1_north + $macro_halo}] [expr {$to + 10.0}] $y1] \
+        {u_l2_request.l2req_* u_l2_request.u_out_gate.*}
+    absorb_glue 4
 }
 
 proc lane_ports {pattern} {
@@ -144,9 +155,10 @@ proc block_pins {width height} {
     place_edge_pins [lreverse [lrange $requests 0 [expr {$half - 1}]]] west [expr {$bottom - 74.5}] [expr {$bottom - 1.5}] {M4 M6}
     place_edge_pins [lrange $requests $half end] west [expr {$top + 0.5}] [expr {$top + 73.5}] {M4 M6}
 
-    # north: L2 at the east end, fill pins last, next to the fill register in ec
-    set l2 [concat [ports_of l2req_*] [ports_of l2fill_*]]
-    place_edge_pins $l2 north [expr {$width - 62}] [expr {$width - 2}] {M5 M7}
+    # North: the fill port at the east end, over ec, and the L2 requests
+    # west of it, over the output register, which sits under them.
+    place_edge_pins [ports_of l2req_*] north {*}[l2_request_pin_span $width] {M5 M7}
+    place_edge_pins [ports_of l2fill_*] north {*}[fill_pin_span $width] {M5 M7}
 
     # south: test, then APB with its clock and reset, then shootdown
     set south [concat [ports_of scan_in*] [ports_of scan_out*] [ports_of scan_en] [ports_of test_mode] \
@@ -155,6 +167,14 @@ proc block_pins {width height} {
     place_edge_pins [ports_of sd_*] south {*}[shootdown_pin_span $width] {M5}
 
     check_pins_placed
+}
+
+proc l2_request_pin_span {width} {
+    list [expr {$width - 66.0}] [expr {$width - 24.0}]
+}
+
+proc fill_pin_span {width} {
+    list [expr {$width - 22.0}] [expr {$width - 1.0}]
 }
 
 proc shootdown_pin_span {width} {
