@@ -147,14 +147,34 @@ sim:
 
 # sign-off of every level from a clean build, then the project's own checks
 SIGNOFF_LEVELS := $(PARTITIONS) $(TOP)
+PARTITION_BUILDS := $(foreach level,$(PARTITIONS),eco-gds-$(level) views-$(level))
+final_files = NETLIST_$(1)=$(BUILD)/$(1)/eco/$(1).v DEF_$(1)=$(BUILD)/$(1)/eco/$(1).def SPEF_$(1)=$(BUILD)/$(1)/eco/$(1).spef
+FINAL_CHECK_FILES := $(foreach level,$(LEVELS),$(call final_files,$(level))) \
+    FLAT_NETLISTS="$(foreach level,$(LEVELS),$(BUILD)/$(level)/eco/$(level).v)" \
+    $(foreach level,$(PARTITIONS),LEF_$(level)=$(BUILD)/$(level)/views/$(level).lef)
+
+# The top is built by a make of its own, because BLOCK_VIEWS=routed picks
+# the partitions' views only where they exist when make reads this file.
+# It is not built after a partition fails, since it would then stand on
+# placed abstracts or on stale views.
+# Every step runs, a failed one is written to SIGNOFF_FAILURES, and the last
+# line fails if any did. Lines that call make run under make -n as well, so
+# sign-off runs stay out of them.
+SIGNOFF_FAILURES := $(BUILD)/signoff/failed_steps
+record_failure = echo "$(1)" >> $(SIGNOFF_FAILURES)
+
 .PHONY: signoff
-signoff: $(foreach level,$(PARTITIONS),eco-gds-$(level) views-$(level)) eco-gds-$(TOP)
-	@failed=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml || failed=1; \
-	done; \
-	$(MAKE) -f scripts/checks.mk checks || failed=1; \
-	test $$failed -eq 0
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
+	$(MAKE) -k $(PARTITION_BUILDS) || $(call record_failure,build of $(PARTITIONS))
+	if [ -s $(SIGNOFF_FAILURES) ]; then $(call record_failure,build of $(TOP): not run after its partitions failed); \
+	else $(MAKE) BLOCK_VIEWS=routed eco-gds-$(TOP) || $(call record_failure,build of $(TOP)); fi
+	@for level in $(SIGNOFF_LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml || $(call record_failure,sign-off of $$level); \
+	done
+	$(MAKE) -f scripts/checks.mk BUILD=$(BUILD) $(FINAL_CHECK_FILES) checks || $(call record_failure,project checks)
+	@if [ -s $(SIGNOFF_FAILURES) ]; then sed 's/^/FAIL /' $(SIGNOFF_FAILURES); exit 1; fi
+	@echo "PASS sign-off of $(SIGNOFF_LEVELS) and the project checks"
 
 include flow/backend.mk
 include scripts/ci.mk

@@ -31,14 +31,16 @@ CHECK_MEMORIES := fakeram_32x46 fakeram_256x128
 MEMORY_LIBS := $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/$(memory).lib)
 LIBERTY_slow := $(call corner_libs,SS) $(MEMORY_LIBS)
 LIBERTY_fast := $(call corner_libs,FF) $(MEMORY_LIBS)
-KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
-    $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-    $(foreach memory,$(CHECK_MEMORIES),$(KIT)/lef/$(memory).lef)
+KIT_TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEFS := $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+KIT_MACRO_LEFS := $(foreach memory,$(CHECK_MEMORIES),$(KIT)/lef/$(memory).lef)
+KIT_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 # each level's files, by default from placement; NETLIST_l1_bank=FILE and the like point a check at a later stage
 synth_netlist = $(or $(SYNTH_$(1)),$(BUILD)/$(1)/synth/netlist.v)
 layout_netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/place/placed.v)
 layout_def = $(or $(DEF_$(1)),$(BUILD)/$(1)/place/placed.def)
+block_lef = $(or $(LEF_$(1)),$(BUILD)/$(1)/abstract/$(1).lef)
 LAYOUT_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(call layout_netlist,$(level)))
 
 # parasitics once every level has them (SPEF_l1_cache, SPEF_l1_bank, SPEF_l1_resp)
@@ -56,9 +58,10 @@ $(KIT_MODELS): scripts/cell_models.sh
 	@scripts/cell_models.sh $(KIT)/verilog/stdcell $(@D)
 
 .PHONY: checks checks-selftest check-reset-x check-reset-x-netlist check-scan-shift check-slvt \
-    check-flat-timing check-clock-tree
+    check-flat-timing check-clock-tree check-outlines
 
-CHECK_TARGETS := check-reset-x check-reset-x-netlist check-scan-shift check-slvt check-flat-timing check-clock-tree
+CHECK_TARGETS := check-reset-x check-reset-x-netlist check-scan-shift check-slvt check-flat-timing check-clock-tree \
+    check-outlines
 
 checks:
 	@status=0; \
@@ -159,6 +162,20 @@ check-clock-tree:
 	    CLOCK_LIBERTY_slow="$(LIBERTY_slow)" CLOCK_LIBERTY_fast="$(LIBERTY_fast)" THREADS=$(THREADS) \
 	    scripts/clock_tree.sh
 
+# utilization of each partition and channel widths of the top, from the floorplan script
+OUTLINE_READER ?= openroad -no_init -exit
+OUTLINE_INPUTS ?= $(foreach level,$(CHECK_LEVELS),$(level)=$(call layout_def,$(level)))
+OUTLINE_BLOCK_LEFS ?= $(foreach level,$(CHECK_PARTITIONS),$(call block_lef,$(level)))
+OUTLINE_OUT ?= $(CHECKS_DIR)/outlines
+
+check-outlines:
+	@$(call require,$(foreach entry,$(OUTLINE_INPUTS),$(lastword $(subst =, ,$(entry)))) $(OUTLINE_BLOCK_LEFS),outlines)
+	@echo "outlines: $(OUTLINE_INPUTS)"
+	@OUTLINE_OUT=$(OUTLINE_OUT) OUTLINE_READER="$(OUTLINE_READER)" OUTLINE_TOP=$(CHECK_TOP) \
+	    OUTLINE_INPUTS="$(OUTLINE_INPUTS)" OUTLINE_BLOCK_LEFS="$(OUTLINE_BLOCK_LEFS)" \
+	    TECH_LEF=$(KIT_TECH_LEF) CELL_LEFS="$(KIT_CELL_LEFS)" MACRO_LEFS="$(KIT_MACRO_LEFS)" \
+	    scripts/outlines.sh
+
 # every check on its bad input, each of which must fail for the planted reason
 SELFTEST := $(CHECKS_DIR)/selftest
 CASES := tests/cases
@@ -189,4 +206,13 @@ checks-selftest:
 	    CLOCK_NETLISTS="$(CASES)/clock_tree/no_tree_top.v $(CASES)/clock_tree/no_tree_part.v" \
 	    CLOCK_PARTITION_INSTANCES="u_part0 u_part1" CLOCK_PARASITICS= CLOCK_MODES=func \
 	    CLOCK_SDC_FILES=$(CASES)/clock_tree/no_tree.sdc CLOCK_OUT=$(SELFTEST)/clock_tree || status=1; \
+	scripts/expect_fail.sh outlines_grown 'FAIL outlines: .*l1_bank utilization/placed' \
+	    $(check) check-outlines OUTLINE_INPUTS=l1_bank=$(CASES)/outlines/grown_bank.def OUTLINE_BLOCK_LEFS= \
+	    OUTLINE_OUT=$(SELFTEST)/outlines_grown || status=1; \
+	scripts/expect_fail.sh outlines_channel 'FAIL outlines: .*l1_cache channels: 1 channels wider' \
+	    $(check) check-outlines OUTLINE_INPUTS=l1_cache=$(CASES)/outlines/wide_channel_top.def \
+	    OUTLINE_BLOCK_LEFS=$(CASES)/outlines/blocks.lef OUTLINE_OUT=$(SELFTEST)/outlines_channel || status=1; \
+	scripts/expect_fail.sh outlines_unread 'FAIL outlines: .*l1_cache: the floorplan script stopped' \
+	    $(check) check-outlines OUTLINE_INPUTS=l1_cache=$(CASES)/outlines/wide_channel_top.def \
+	    OUTLINE_BLOCK_LEFS= OUTLINE_OUT=$(SELFTEST)/outlines_unread || status=1; \
 	exit $$status

@@ -9,7 +9,14 @@ foreach library $::env(CLOCK_LIBERTY) {
 foreach netlist $::env(CLOCK_NETLISTS) {
     read_verilog $netlist
 }
-link_design $top
+# The router's timer reads a partition's parasitics by instance only into a
+# hierarchy that it keeps, and OpenSTA keeps every hierarchy and takes no
+# such option.
+if {[info commands read_lef] ne ""} {
+    link_design -hier $top
+} else {
+    link_design $top
+}
 
 set annotated 0
 foreach entry $::env(CLOCK_PARASITICS) {

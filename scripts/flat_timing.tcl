@@ -14,7 +14,14 @@ foreach library $::env(TIMING_LIBERTY) {
 foreach netlist $::env(TIMING_NETLISTS) {
     read_verilog $netlist
 }
-link_design $top
+# The router's timer reads a partition's parasitics by instance only into a
+# hierarchy that it keeps, and OpenSTA keeps every hierarchy and takes no
+# such option.
+if {[info commands read_lef] ne ""} {
+    link_design -hier $top
+} else {
+    link_design $top
+}
 
 # A module that no netlist defines becomes an empty box in OpenSTA, which
 # would hide every path through it. Physical cells have no pins and may stay.
