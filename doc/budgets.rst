@@ -166,11 +166,18 @@ Bank (``l1_bank``):
      - 645 ps
    * - ``fill_*``
      - in
-     - fill register in the L2 region, broadcast over 240 um to two banks
-       a column
-     - 400 ps
+     - fill register in the L2 region, down ec to ``u_bank1`` and
+       ``u_bank3``. For ``u_bank0`` and ``u_bank2``, the pass register of
+       the neighbour (412 ps inside it) and 10 ps across vc.
+     - 400 ps, 422 ps
      - 450 ps
      - 465 ps
+   * - ``pass_*``
+     - out
+     - fill queue of the neighbour, 10 ps across vc and 465 ps inside it
+     - 475 ps
+     - 503 ps
+     - 412 ps
    * - ``fill_credit``, ``l2_*``
      - out
      - fill credit count and L2 request queue in the L2 region
@@ -220,6 +227,12 @@ Bank (``l1_bank``):
      - 1,221.5 ps
      - 1,221.5 ps
      - 636.5 ps over two cycles
+
+The pass outputs of one bank feed the fill inputs of another, so their
+budget follows from the ``fill_*`` budget. A passed beat must reach the
+neighbour's pin 450 ps after the clock, and with 10 ps of channel wire it
+must leave its own pin by 440 ps. That is an output delay of
+943 - 440 = 503 ps.
 
 Response partition (``u_resp``, ``l1_resp``):
 

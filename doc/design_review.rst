@@ -7,7 +7,10 @@ second review of the plan followed. Each finding below held for the plan as
 reviewed, and the design was changed as stated unless the row says that it
 is open. R1 to R12 come from the first review and S1 to S4 from the second.
 M1 is a counterexample that the pipeline model found in the fill rule as
-first written. The rules that the fixes introduced are specified in :doc:`the design plan <plan>` and
+first written. A1 is a later change of the architecture that the layout
+runs of the top called for, and A2 and A3 come from the review of that
+change. The rules that the fixes introduced are
+specified in :doc:`the design plan <plan>` and
 :doc:`the interface specification <interface>`, and the models that check
 ordering and replay are described with
 :doc:`the protocol models <protocol_models>`.
@@ -130,8 +133,9 @@ ordering and replay are described with
      - Outlines are sized from a netlist with scan flops mapped, and the
        flop count behind each figure is recorded.
      - the floorplan scripts size every outline from the scan-mapped
-       area, with the flops recorded (runs p5 to p7). The outline
-       derivation at RTL freeze is still to be done.
+       area, with the flops recorded (runs p5 to p7), and the outlines of
+       the frozen RTL are derived in :doc:`the design plan <plan>`, section
+       RTL freeze
    * - R12
      - Four lanes of 352 pins stacked in 77 um put 548 merged-bus wires
        across each lane boundary against about 600 vertical tracks, and
@@ -201,6 +205,40 @@ ordering and replay are described with
        ``fill_hold_as_written``, test ``model_cases`` (the trace at full
        size, which this pipeline passes with either rule, because a rewind
        leaves one cycle without issue)
+   * - A1
+     - The fill bus of about 265 wires runs from the L2 region to the east
+       edges of the banks. To reach ``u_bank0`` and ``u_bank2`` it must
+       cross the east bank column in a 10 um channel beside the store data
+       and L2 buses, where it does not fit. The layout runs of the top
+       overflowed at global route.
+     - serious
+     - Banks 1 and 3 pass the beats of banks 0 and 2 on through a register
+       (``fill_pass`` in, ``pass_*`` out, one cycle later), whose pins face
+       the fill pins of banks 0 and 2 across the channel between the bank
+       columns. No fill bus runs in a horizontal channel. The fill credits
+       of banks 0 and 2 still return straight to the top, so their credit
+       loop is one cycle longer.
+     - every testbench run, which passes with the change, and the layout
+       runs of the top
+   * - A2
+     - With the pass-through, the credit loop of banks 0 and 2 is five
+       cycles: the bank issues a beat and frees an entry, the credit reaches
+       the top, the broadcast offers the next beat, the pass register of
+       bank 1 or 3 holds it, the queue takes it, and its head is looked up.
+       Two entries hold those banks to two beats in five cycles, under their
+       issue rate of one beat in two, and a stream that alternates between
+       banks 0 and 1 to four beats in five at the L2 port.
+     - moderate
+     - ``FQ_DEPTH`` = 4, which covers the loop of every bank.
+     - every testbench run with four entries; the loop is counted in the
+       design plan (Partition boundaries)
+   * - A3
+     - In ``u_bank0`` and ``u_bank2`` the pass register never loads, since
+       ``fill_pass`` is tied low there.
+     - low
+     - None: one hardened view serves all four copies, and a second view of
+       the bank would cost a second closure of the partition.
+     - not applicable
 
 A test is a run of the top-level testbench (``+test=NAME``), run by
 ``make sim`` and by sign-off. A variant is a run of ``make model-variants``,

@@ -5,12 +5,12 @@ Integration notes
 four bank partitions (``u_bank0`` to ``u_bank3``) and its response
 partition (``u_resp``) are placed and routed inside it, so the shader core
 sees a single macro with a rectangular outline that routes on M1 to M7. The
-outline is 290.4 x 334.3 um in the runs so far. It is not frozen yet and is
-fixed at RTL freeze from the synthesized cell areas, as derived in
-:doc:`the design plan <plan>`, section Sizes. Two revisions are delivered. The base
-revision has its L2 pins on the north edge, and the ECO revision moves them
-to the east edge for the next shader-core floorplan. Everything else at the
-boundary is the same in both.
+outline is 295.164 x 343.170 um. It was fixed at RTL freeze from the
+scan-mapped cell areas, as derived in :doc:`the design plan <plan>`, section
+RTL freeze. Two revisions are delivered. The base revision has its L2 pins
+on the north edge, and the ECO revision moves them to the east edge for the
+next shader-core floorplan. Everything else at the boundary is the same in
+both.
 
 Hand-off views
 --------------

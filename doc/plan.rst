@@ -328,7 +328,7 @@ clock-gated.
 Fills and the fill buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A fill beat is issued from the bank's fill queue (``FQ_DEPTH`` = 2), but
+A fill beat is issued from the bank's fill queue (``FQ_DEPTH`` = 4), but
 never in the cycle right after a request to the same set was issued. That
 request then decides before the beat writes the tags, so a load that read
 the sector as invalid just before its beat landed has become a waiting
@@ -353,6 +353,17 @@ sector), one a slot through the return register. The beat leaves the buffer
 when its last waiter is answered. A secondary entry retires when it is
 answered and a primary entry when its fourth beat leaves the buffer. The
 fill credit goes back to the top when the beat leaves the fill queue.
+
+Fill pass-through
+~~~~~~~~~~~~~~~~~
+
+A bank can hand a fill beat on to its neighbour. For a beat of the
+neighbour the top raises ``fill_pass`` instead of ``fill_valid``, so the
+bank does not take the beat. It registers the beat and drives it on
+``pass_valid``, ``pass_index``, ``pass_sector`` and ``pass_data`` one cycle
+later, and the neighbour takes it there on its own fill inputs. Reset clears
+``pass_valid``, and the payload register is clock-gated on ``fill_pass``.
+Which copies pass beats on is given under Fill broadcast.
 
 Stores
 ~~~~~~
@@ -507,7 +518,47 @@ Fill broadcast
 ``l2fill`` enters a two-entry buffer with a registered ``l2fill_ready``. The
 head goes to bank ``l2fill_tag[7:6]`` as ``fill_valid`` with ``fill_index``
 = ``l2fill_tag[5:0]`` and ``fill_sector``, on a fill credit of that bank.
-``fill_data`` is one bus broadcast to all four banks.
+``fill_index``, ``fill_sector`` and ``fill_data`` are one bus, broadcast to
+``u_bank1`` and ``u_bank3`` alone. A beat for bank 0 or 2 is offered to its
+neighbour in the east column with ``fill_pass`` high, and the neighbour
+hands it on one cycle later (Bank, Fill pass-through).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 18 30
+
+   * - instance
+     - fill inputs
+     - ``fill_pass``
+     - pass outputs
+   * - ``u_bank0``
+     - pass outputs of ``u_bank1``
+     - 0
+     - unconnected
+   * - ``u_bank1``
+     - broadcast, with ``fill_valid[1]``
+     - ``fill_valid[0]``
+     - fill inputs of ``u_bank0``
+   * - ``u_bank2``
+     - pass outputs of ``u_bank3``
+     - 0
+     - unconnected
+   * - ``u_bank3``
+     - broadcast, with ``fill_valid[3]``
+     - ``fill_valid[2]``
+     - fill inputs of ``u_bank2``
+
+One hardened view serves all four copies, so ``u_bank0`` and ``u_bank2``
+carry the pass register too, with ``fill_pass`` tied low. Their fill credits
+return straight to the top. A beat of bank 0 or 2 therefore reaches its
+fill queue one cycle later than a beat of bank 1 or 3, and the credit loop
+of banks 0 and 2 is one cycle longer.
+
+The pass-through keeps the fill bus out of the horizontal channels. The bus
+of about 265 wires runs to the banks' east edges, and in layout runs of the
+top it did not fit the 10 um channels beside the other buses where it had to
+cross the east bank column to reach banks 0 and 2 (Floorplan, Open
+findings).
 
 Shootdown control
 ~~~~~~~~~~~~~~~~~
@@ -645,11 +696,16 @@ register, which is the E0 to E1 path of the pipeline table.
        (E2 to E7) when the crossbar takes the skid head at once, so six
        entries keep one load a cycle per bank.
    * - ``FQ_DEPTH``
-     - 2
+     - 4
      - bank fill queue
-     - The L2 fill port delivers at most one beat a cycle for all banks, and
-       a bank drains its beats through a one-entry fill buffer, so two
-       entries keep the bank's fill pipeline busy.
+     - A bank issues at most one fill beat every two cycles. The credit loop
+       from an issue to the next beat in the queue is four cycles for banks
+       1 and 3 and five for banks 0 and 2, whose beats pass the register of
+       bank 1 or 3 (issue, credit, broadcast, pass register, queue, head
+       lookup). Two entries would hold banks 0 and 2 to two beats in five
+       cycles and the L2 port to four beats in five when beats alternate
+       between a bank of each pair; four entries cover the loop of every
+       bank at its issue rate.
    * - ``L2Q_DEPTH``
      - 2
      - L2 request queue in the top
@@ -699,15 +755,21 @@ copy (an MX copy swaps north and south):
      - south
    * - fill
      - in
-     - ``fill_valid``, ``fill_index[5:0]``, ``fill_sector[1:0]``,
-       ``fill_data[255:0]``
-     - 265
+     - ``fill_valid``, ``fill_pass``, ``fill_index[5:0]``,
+       ``fill_sector[1:0]``, ``fill_data[255:0]``
+     - 266
      - east
    * -
      - out
      - ``fill_credit``
      - 1
      - east
+   * - fill pass-through
+     - out
+     - ``pass_valid``, ``pass_index[5:0]``, ``pass_sector[1:0]``,
+       ``pass_data[255:0]``
+     - 265
+     - west
    * - L2 requests
      - out
      - ``l2_valid``, ``l2_write``, ``l2_tag[32:0]``, ``l2_set[4:0]``,
@@ -724,12 +786,12 @@ copy (an MX copy swaps north and south):
      - ``sd_valid``, ``sd_all``, ``sd_start[34:0]``, ``sd_end[34:0]``,
        ``sd_ctx[7:0]``, ``sd_mask[15:0]``
      - 96
-     - east
+     - west
    * -
      - out
      - ``sd_done``
      - 1
-     - east
+     - west
    * - control and status
      - in
      - ``enable``
@@ -756,8 +818,45 @@ copy (an MX copy swaps north and south):
      - 2
      - east
 
-That is 773 signal pins. The request, clock and reset pins sit in a band at
-the south end of the west edge, next to the tag macros.
+That is 1,039 signal pins. Along each edge they are placed as follows,
+measured from the south end of an R0 copy, which faces ``u_resp``. W and H
+are the width and height of the bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - edge
+     - span
+     - pins
+   * - west
+     - 2 to 19 um
+     - requests and ``req_credit``, below the tag macros
+   * - west
+     - middle, within 1 um
+     - ``clk`` and ``rst_n``
+   * - west
+     - 70 to 100 um
+     - shootdown, above the tag macros
+   * - west
+     - H - 40 to H - 2 um
+     - pass outputs, each at the height of the fill pin that it repeats
+   * - south
+     - 22 um to W - 4 um
+     - returns and ``ret_credit``
+   * - east
+     - 2 to 14 um
+     - control, status and test
+   * - east
+     - H - 54 to H - 42 um
+     - L2 requests and ``l2_credit``
+   * - east
+     - H - 40 to H - 2 um
+     - fill inputs and ``fill_credit``, beside the data macros
+
+The pass outputs of ``u_bank1`` and ``u_bank3`` therefore cross the channel
+between the bank columns straight into the fill pins of ``u_bank0`` and
+``u_bank2``.
 
 The ports of ``l1_resp``, from ``rtl/l1_resp.sv``:
 
@@ -969,9 +1068,8 @@ placement. No chain ends on the first stage of a synchronizer.
      - top
      - ``apb_clk``
 
-Outlines are sized from a netlist with scan flops mapped, because SDFHx1
-takes 0.365 um2 against 0.292 um2 for DFFHQNx1, and the flop count behind
-each area figure is recorded with it.
+Outlines are sized from a netlist with scan flops mapped, as derived under
+Floorplan, RTL freeze.
 
 Clock gating
 ------------
@@ -1006,11 +1104,11 @@ columns, so each bank hands its returns straight across one channel.
    |     | u_bank0  R0           | vc | u_bank1  R0        |  ec |
    |     |                       |    |                    |     |
    |  h  +-----------------------+----+--------------------+     |
-   |  u  | channel: returns, fill, u_bank0 L2              |     |
+   |  u  | channel: returns                                |     |
    |  b  +-------------------------------------------------+     |
    |     | u_resp: crossbar and rotation at the west end   |     |
    |     +-------------------------------------------------+     |
-   |     | channel: returns, fill, u_bank2 L2              |     |
+   |     | channel: returns                                |     |
    |     +-----------------------+----+--------------------+     |
    |     | u_bank2  MX           | vc | u_bank3  MX        |     |
    |     |                       |    |                    |     |
@@ -1030,43 +1128,47 @@ columns, so each bank hands its returns straight across one channel.
    * - hub
      - 10 um, full height
      - lane buffers, allocators, request crossbar, store data multiplexer
-       and register
+       and register, and the shootdown signals of ``u_bank0`` and
+       ``u_bank2``, whose west edges face it
    * - north channel
      - 10 um
      - store data bus and ``u_bank1`` requests going east, and the L2
        region at its east end
    * - L2 region
      - north-east corner
-     - the north channel above ``u_bank1`` and the tops of vc and ec:
-       store data queues, L2 request queues and arbiter, output register,
-       fill buffer and broadcast
+     - the north channel above ``u_bank1`` and the top of ec: store data
+       queues, L2 request queues and arbiter, output register, fill buffer
+       and broadcast
    * - vc
      - 10 um
      - requests of ``u_bank1`` and ``u_bank3`` from the north and south
-       channels, and the east-edge signals of ``u_bank0`` and ``u_bank2``.
-       The shootdown and control signals of ``u_bank0`` cross ``u_resp``
-       on M7.
+       channels, their shootdown signals, the east-edge signals of
+       ``u_bank0`` and ``u_bank2``, and the fill beats passed straight
+       across from ``u_bank1`` to ``u_bank0`` and from ``u_bank3`` to
+       ``u_bank2``. The control signals of ``u_bank0`` cross ``u_resp`` on
+       M7.
    * - ec
      - 10 um, full height
-     - fill bus down from the L2 region, L2 requests up to it, and the
-       shootdown and control signals of ``u_bank1`` and ``u_bank3``
+     - fill bus down from the L2 region to ``u_bank1`` and ``u_bank3``, L2
+       requests up to it, and the control signals of ``u_bank1`` and
+       ``u_bank3``
    * - channels beside ``u_resp``
      - 10 um
-     - returns crossing into ``u_resp``, and the fill bus and the L2
-       requests of ``u_bank0`` (north) and ``u_bank2`` (south) between ec
-       and vc
+     - returns crossing into ``u_resp``
    * - south channel
      - 10 um
      - ``u_bank3`` requests going east, shootdown control and APB
        registers under their pins
 
-The fill bus and the L2 requests of ``u_bank0`` and ``u_bank2`` are meant
-to stay out of the north channel above ``u_bank1``, which has no room for
-them beside the store data bus. The fill bus runs down ec, past the east
-edges of ``u_bank1`` and ``u_bank3``, and turns west through both channels
-beside ``u_resp`` to vc. The L2 requests of ``u_bank0`` and ``u_bank2``
-return east through the same channels. The top's global route shows that
-this relieves the north channel but overloads ec (see Open findings).
+No fill bus runs in a horizontal channel. The fill register and the four
+L2 request queues sit at the north-east corner, under the fill pins of the
+die. The fill bus runs down ec to the fill pins of ``u_bank1``, at the north
+end of its east edge, and on to those of ``u_bank3`` at the south end of
+its east edge. The beats of ``u_bank0`` and ``u_bank2`` leave the pass
+outputs of ``u_bank1`` and ``u_bank3`` and cross vc straight into their fill
+pins (Top, Fill broadcast). The north channel above ``u_bank1`` has no room
+for a fill bus beside the store data bus, and a fill bus turned west through
+the channels beside ``u_resp`` overloaded ec (see Open findings).
 
 Pins
 ~~~~
@@ -1095,7 +1197,8 @@ Each interface of a bank sits on one edge, as given in the port table of
 ``l1_bank``. The banks are placed R0 (``u_bank0``, ``u_bank1``) or MX
 (``u_bank2``, ``u_bank3``), so that each copy faces ``u_resp`` with its
 return pins, the hub or vc with its request pins, and vc or ec with its east
-pins.
+pins. The fill pins of ``u_bank0`` and ``u_bank2`` face the pass pins of
+their neighbours across vc.
 
 The hub's lane cluster is interleaved because each 4:1 multiplexer then sits
 beside its four lane flops, and the store data and bank request buses leave
@@ -1129,10 +1232,9 @@ counted with every flop taken as its scan twin. It is 56% in the banks and
 margin all round. The top channels between outlines are c = 9.8 um wide, so
 that a channel stays under 10 um after a partition is moved by up to a track
 pitch to put its pins on tracks. The floorplan scripts derive each outline
-from the netlist that they read, by the formulas below, so the outlines
-follow the synthesis figures. The outlines are not frozen yet. They are
-fixed at RTL freeze, and the open findings under Routing capacity bear on
-them.
+from the netlist that they read, by the formulas below. The table compares
+the planning estimate with the first placed partitions. The outlines of the
+frozen RTL are derived under RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -1209,15 +1311,15 @@ The cell counts of each level, with the flops behind them, are these:
      - placed, cells and utilization
      - after routing, cells and utilization
    * - ``l1_bank``
-     - 17,197 (5,599), RTL as it now stands. 17,033 (5,515) for run p6.
+     - 17,744 (5,868), frozen RTL. 17,033 (5,515) for run p6.
      - 19,733, 58% (p6)
      - 22,929, 59% (b4, routed)
    * - ``l1_resp``
-     - 21,826 (8,661), run p7
+     - 26,054 (9,713), frozen RTL. 21,826 (8,661) for run p7.
      - 26,037, 58% (p7)
      - 36,969, 67% (r7, routed)
    * - ``l1_cache``
-     - 15,022 (7,525), RTL as it now stands. 17,065 (7,420) for run p5.
+     - 15,169 (7,525), frozen RTL. 17,065 (7,420) for run p5.
      - 26,093, 24% (p11)
      - 31,331, 27% (g2, global route only)
 
@@ -1229,8 +1331,8 @@ routing, the hold cells take ``u_resp`` to 67%.
 
 A square bank leaves about 44 um under the 84 um data macros for the logic.
 ``u_resp``'s skid buffers alone hold 4 x 6 x 270 = 6,480 flops, and the
-synthesized partition holds 8,661, which raised H_resp from the planning
-23.0 um to 34.3 um. The taller strip adds horizontal tracks to its crowded
+synthesized partition holds 9,713, which raises H_resp from the planning
+23.0 um to 38.9 um. The taller strip adds horizontal tracks to its crowded
 cut and the same height to the die.
 
 The top's logic gathers in two regions, which are planned at 60% density.
@@ -1243,6 +1345,127 @@ holds the store data queues (4 x 2 x 288 flops), the L2 request queues
 (2 x 266), about 3,630 flops or 1,330 um2. That needs about 2,200 um2, which
 the north channel above ``u_bank1`` (1,280 um2) and about 50 um of vc and
 ec below it provide.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen, and the outlines below are fixed with it. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
+
+Each partition's outline is derived from its scan-mapped area A, the area of
+the cells and macros of its synthesized netlist with every flop counted as
+its scan twin (SDFHx1 at 0.365 um2 against 0.292 um2 for DFFHQNx1). The flop
+count is recorded with each area. A bank is square, with a core side of
+sqrt(A / 0.56). The width of ``u_resp`` is fixed by the two bank columns and
+the 10 um channel between them, and its core height is A / 0.54 over its
+core width. Each core is snapped to the 0.054 um site in width and to the
+0.27 um row in height, and the die adds the 1.08 um margin on each side. The
+figures come from the floorplans of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - quantity
+     - ``l1_bank``
+     - ``l1_resp``
+   * - cells and macros
+     - 18,567 and 8
+     - 26,054 and 0
+   * - flops, counted as SDFHx1
+     - 6,398
+     - 9,713
+   * - cell area, scan-mapped
+     - 3,683.0 um2
+     - 5,361.9 um2
+   * - macro area
+     - 5,890.3 um2
+     - 0
+   * - A
+     - 9,573.3 um2
+     - 5,361.9 um2
+   * - utilization
+     - 56%
+     - 54%
+   * - A / utilization
+     - 17,095.2 um2
+     - 9,929.4 um2
+   * - core width
+     - sqrt(17,095.2) = 130.749, snapped to 130.734 um
+     - 2 x 132.894 + 10 - 2 x 1.08 = 273.628, snapped to 273.618 um
+   * - core height
+     - 130.749, snapped to 130.680 um
+     - 9,929.4 / 273.628 = 36.288, snapped to 36.180 um
+   * - die
+     - 132.894 x 132.840 um
+     - 275.778 x 38.340 um
+
+The top's die is the sum of its strips, partition by partition and channel
+by channel, with every channel at c = 9.8 um. Its floorplan takes that sum
+less the two 1.08 um margins as the core, snaps the core to the site and row
+grid and adds the margins again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - direction
+     - strip
+     - size
+   * - west to east
+     - hub
+     - 9.8 um
+   * -
+     - ``u_bank0`` and ``u_bank2``
+     - 132.894 um
+   * -
+     - vc
+     - 9.8 um
+   * -
+     - ``u_bank1`` and ``u_bank3``
+     - 132.894 um
+   * -
+     - ec
+     - 9.8 um
+   * -
+     - sum
+     - 295.188 um
+   * -
+     - die (core 293.028 snapped to 293.004 um)
+     - 295.164 um
+   * - south to north
+     - south channel
+     - 9.8 um
+   * -
+     - ``u_bank2`` and ``u_bank3``
+     - 132.840 um
+   * -
+     - channel below ``u_resp``
+     - 9.8 um
+   * -
+     - ``u_resp``
+     - 38.340 um
+   * -
+     - channel above ``u_resp``
+     - 9.8 um
+   * -
+     - ``u_bank0`` and ``u_bank1``
+     - 132.840 um
+   * -
+     - north channel
+     - 9.8 um
+   * -
+     - sum
+     - 343.220 um
+   * -
+     - die (core 341.060 snapped to 341.010 um)
+     - 343.170 um
+
+The die is 295.164 x 343.170 um, or 101,291 um2, and the channels take 19.8%
+of it. ``u_resp`` is sized with a 10 um channel between the bank columns, so
+it is 0.19 um wider than the two columns and vc and reaches that far into ec.
+The project's outline check measures the channels on the final layout.
 
 Routing capacity
 ~~~~~~~~~~~~~~~~
@@ -1292,22 +1515,6 @@ layer. That gives 35.6 horizontal or 36.1 vertical tracks per um with cells,
      - 677
      - 356 (cells)
      - 190%
-   * - each channel beside ``u_resp``
-     - fill bus, one bank's L2 requests, their valids and credits
-     - 325
-     - 499 (repeaters)
-     - 65%
-   * - ec, at the south end of ``u_bank1``
-     - fill bus, L2 requests of banks 0, 2 and 3, shootdown and control of
-       ``u_bank1``
-     - 548
-     - 764 (514 in ec, 250 on M7 over the east 20 um of ``u_bank1``)
-     - 72%
-   * - ``u_resp`` crossed on M7 at vc
-     - shootdown and control of ``u_bank0``
-     - 107
-     - 250 (M7 over 20 um)
-     - 43%
 
 The response pins (4 x 264 = 1,056 wires with the readies) need about 58 um
 of edge at half the M4 and M6 tracks (18.2 per um). The west edge of
@@ -1317,11 +1524,16 @@ L2 pins (617) need about 34 um at the same density, on either edge of the
 north-east corner. These figures are estimates. The measured demand at the
 channel cuts is given under Open findings.
 
+With the fill pass-through the fill bus runs only down ec, and the passed
+beats cross vc straight from the pass pins to the fill pins. The cuts of ec
+and vc in this arrangement have no estimate yet.
+
 Open findings
 ~~~~~~~~~~~~~
 
-Two floorplan findings are open. Neither has a fix yet, and both bear on the
-outlines, which are fixed at RTL freeze.
+Two floorplan findings are open. Both must be closed within the outlines
+fixed at RTL freeze. The fill pass-through is the change made for the
+second.
 
 The response partition has no margin of horizontal wiring. In run b3 its
 global route overflowed by 63,274 tracks, all on the horizontal layers (M2
@@ -1380,8 +1592,12 @@ and the L2 queues of ``u_bank0`` and ``u_bank2`` into ec beside ``u_resp``
 and the channel below ``u_resp``, and raises the total. The hub beside
 ``u_resp`` is over its M7 tracks in every run, because the response nets
 run from the west end of ``u_resp`` to response pins that extend 36 um above
-and below it. The L2 region has no area of its own in the outline yet, and
-the L2 output registers are left to the placer.
+and below it.
+
+These runs led to the fill pass-through (Top, Fill broadcast), with which no
+fill bus runs in a horizontal channel. The fill register and the L2 request
+queues now sit at the north-east corner, and the L2 output register sits in
+the north channel under the L2 request pins.
 
 ECO revision
 ~~~~~~~~~~~~
