@@ -4,11 +4,8 @@ include $(TOOLS_DIR)backend_tools.mk
 export FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 
-# The router gives up after this long, with its violations left. The top
-# routes with the overflow of its global route, whose violations the router
-# does not clear, so it stops sooner.
+# the router gives up after this long, with its violations left
 ROUTE_SECONDS ?= 3600
-ROUTE_SECONDS_l1_cache ?= 1200
 route_seconds = $(or $(ROUTE_SECONDS_$(1)),$(ROUTE_SECONDS))
 
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)

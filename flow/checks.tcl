@@ -79,3 +79,11 @@ proc flow_checks {name {legal 0}} {
         error "flow checks failed:\n[join [lrange $faults 0 9] \n]"
     }
 }
+
+# options of extract_parasitics for the level's routed layout
+proc extraction_options {} {
+    if {[info exists ::route_with_overflow] && $::route_with_overflow} {
+        return -allow_connection_faults
+    }
+    return {}
+}

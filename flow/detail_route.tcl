@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the router stops at the time limit with its violations left
 detailed_route -output_drc $stage_dir/route.drc \
-    -droute_end_iter 64 \
+    -droute_end_iter $route_iterations \
     -droute_time_limit $::env(ROUTE_SECONDS) \
     -verbose 1
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]

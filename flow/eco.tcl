@@ -325,7 +325,7 @@ global_route -end_incremental
 # The router can stop on a pin without an access point (DRT-1231) on nets
 # that the change did not touch. Then every signal wire is removed and the
 # nets are routed again along their guides.
-set route_options [list -output_drc $stage_dir/eco.drc -droute_end_iter 64 \
+set route_options [list -output_drc $stage_dir/eco.drc -droute_end_iter $route_iterations \
     -droute_time_limit $::env(ROUTE_SECONDS) -verbose 1]
 if {[catch {detailed_route {*}$route_options} message]} {
     puts "eco: detailed route stopped ($message), routing every signal net again"
@@ -349,7 +349,7 @@ drt::check_drc -output_file $stage_dir/$level.drc
 set markers [count_markers $stage_dir/$level.drc]
 puts "eco: $markers DRC violations"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[extraction_options]
 write_spef $stage_dir/$level.spef
 foreach scene {slow fast} {
     read_spef -corner $scene $stage_dir/$level.spef

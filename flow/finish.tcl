@@ -24,8 +24,10 @@ drt::check_drc -output_file $stage_dir/$level.drc
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "final: $antennas antenna violations"
 
-# ASAP7 has one set of extraction rules, so one file serves every corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# ASAP7 has one set of extraction rules, so one file serves every corner.
+# A level that routes with overflow keeps the router's shorts, which
+# extraction refuses unless told to take the layout as it is.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[extraction_options]
 write_spef $stage_dir/$level.spef
 read_spef $stage_dir/$level.spef
 

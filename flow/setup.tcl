@@ -15,6 +15,8 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
 }
 set_dont_use $::env(DONT_USE)
 
+# passes of the detailed router, unless the level sets fewer
+set route_iterations 64
 source [file join [file dirname [info script]] $level.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
