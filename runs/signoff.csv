@@ -1,22 +1,22 @@
 name,figure,value
-l1_bank,bench_cycles,6535
+l1_bank,bench_cycles,6015
 l1_bank,bench_hit_bytes_per_cycle,128
 l1_bank,bench_hit_latency_cycles,8
-l1_bank,bench_steady_end_ns,5605.2
-l1_bank,bench_steady_start_ns,2806.4
-l1_bank,cell_area_um2,3781.19
-l1_bank,core_area_um2,16461.9
-l1_bank,die_area_um2,17020.9
+l1_bank,bench_steady_end_ns,5115.8
+l1_bank,bench_steady_start_ns,2317
+l1_bank,cell_area_um2,4160.8
+l1_bank,core_area_um2,17084.3
+l1_bank,die_area_um2,17653.6
 l1_bank,excepted_endpoints,8
 l1_bank,exceptions,8
-l1_bank,hold_slack_ns,0.006258
+l1_bank,hold_slack_ns,0.006446
 l1_bank,multicycles,3
 l1_bank,period_ns,0.943
-l1_bank,power_mw,41.2047
-l1_bank,setup_slack_ns,0.003933
-l1_bank,synth_cells,17210
-l1_bank,timed_endpoints,24786
-l1_bank,wire_length_um,213189
+l1_bank,power_mw,41.8644
+l1_bank,setup_slack_ns,0.004153
+l1_bank,synth_cells,18567
+l1_bank,timed_endpoints,28502
+l1_bank,wire_length_um,242075
 l1_resp,bench_cycles,6535
 l1_resp,bench_hit_bytes_per_cycle,128
 l1_resp,bench_hit_latency_cycles,8

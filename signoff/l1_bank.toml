@@ -33,6 +33,12 @@ modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.665]
 
+# beats passed to the neighbour, whose fill budget they meet 10 ps across the channel
+[[timing.port]]
+name = "pass_*"
+modes = ["func"]
+output_ns = [0.0, 0.503]
+
 # scan ports: half the period at the top, then its channel wire or its scan enable tree
 [[timing.port]]
 name = "scan_en"
