@@ -152,67 +152,80 @@ foreach name {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
 set ladder [lsort -unique $ladder]
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-set short [lmap path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max [expr {$hold_margin - 0.05}]] {get_property $path endpoint}]
-puts "eco: [llength $short] ends short of the hold margin"
-set padding 0
-foreach end $short {
-    set tried {}
-    for {set round 0} {$round < 6} {incr round} {
-        set path [hold_path $end]
-        set hold [get_property $path slack]
-        if {$hold >= $hold_margin} {
-            break
-        }
 
-        # other masters on the path
-        foreach point [lreverse [get_property $path points]] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
-                continue
-            }
-            set cell [get_cells -of_objects $pin]
-            set original [get_property $cell ref_name]
-            if {$original ni $ladder} {
-                continue
-            }
-            set result [try_masters $cell $end]
-            if {$result eq "" || $result <= $hold + 0.05} {
-                replace_cell $cell $original
-                continue
-            }
-            set hold $result
+# Hold is padded in mode func, and again with test_mode high, as in mode
+# shift, where the reset input bypasses its register and reaches the
+# registers' reset logic straight from the pin. The scan enable stays free
+# in both passes, so that the setup of the functional paths still counts. Sign-off read such a path of
+# u_resp (rst_n to g_bank[3].u_skid.occupied[4]) 6.6 ps worse at the fast
+# corner than this stage does, and 0.4 ps short, so mode shift keeps 10 ps.
+set padding 0
+foreach {mode value margin} {func 0 6 shift 1 10} {
+    set hold_margin $margin
+    set_case_analysis $value [get_ports test_mode]
+    set short [lmap path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin - 0.05}]] {get_property $path endpoint}]
+    puts "eco: [llength $short] ends short of the hold margin in $mode"
+    foreach end $short {
+        set tried {}
+        for {set round 0} {$round < 6} {incr round} {
+            set path [hold_path $end]
+            set hold [get_property $path slack]
             if {$hold >= $hold_margin} {
                 break
             }
-        }
-        if {$hold >= $hold_margin} {
-            break
-        }
 
-        # a new cell at the load pin with the most setup slack
-        set best ""
-        foreach entry [load_pins [hold_path $end]] {
-            if {[get_full_name [lindex $entry 0]] ni $tried && ($best eq "" || [lindex $entry 1] > [lindex $best 1])} {
-                set best $entry
+            # other masters on the path
+            foreach point [lreverse [get_property $path points]] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                set original [get_property $cell ref_name]
+                if {$original ni $ladder} {
+                    continue
+                }
+                set result [try_masters $cell $end]
+                if {$result eq "" || $result <= $hold + 0.05} {
+                    replace_cell $cell $original
+                    continue
+                }
+                set hold $result
+                if {$hold >= $hold_margin} {
+                    break
+                }
+            }
+            if {$hold >= $hold_margin} {
+                break
+            }
+
+            # a new cell at the load pin with the most setup slack
+            set best ""
+            foreach entry [load_pins [hold_path $end]] {
+                if {[get_full_name [lindex $entry 0]] ni $tried && ($best eq "" || [lindex $entry 1] > [lindex $best 1])} {
+                    set best $entry
+                }
+            }
+            if {$best eq "" || [lindex $best 1] < $setup_floor} {
+                break
+            }
+            set pin [lindex $best 0]
+            set cell [insert_buffer -buffer_cell [lindex $ladder 0] -load_pins [list $pin] \
+                -buffer_name eco_hold${padding}_ -net_name eco_hold${padding}_net]
+            incr padding
+            set result [try_masters $cell $end]
+            if {$result eq "" || $result <= $hold + 0.05} {
+                remove_buffers $cell
+                lappend tried [get_full_name $pin]
             }
         }
-        if {$best eq "" || [lindex $best 1] < $setup_floor} {
-            break
-        }
-        set pin [lindex $best 0]
-        set cell [insert_buffer -buffer_cell [lindex $ladder 0] -load_pins [list $pin] \
-            -buffer_name eco_hold${padding}_ -net_name eco_hold${padding}_net]
-        incr padding
-        set result [try_masters $cell $end]
-        if {$result eq "" || $result <= $hold + 0.05} {
-            remove_buffers $cell
-            lappend tried [get_full_name $pin]
-        }
+        puts [format "eco: %s hold %.1f setup %.1f" [get_full_name $end] \
+            [get_property [hold_path $end] slack] [get_property $end slack_max]]
     }
-    puts [format "eco: %s hold %.1f setup %.1f" [get_full_name $end] \
-        [get_property [hold_path $end] slack] [get_property $end slack_max]]
 }
+set_case_analysis 0 [get_ports test_mode]
+set hold_margin 6
 
 # The clock stage pads hold on estimated wires, and some of its delay cells
 # then hold an end longer than the routed wires need, at the cost of setup.
