@@ -158,9 +158,17 @@ unset_dont_use $delay_cells
 # registers' reset logic straight from the pin. The scan enable stays free
 # in both passes, so that the setup of the functional paths still counts. Sign-off read such a path of
 # u_resp (rst_n to g_bank[3].u_skid.occupied[4]) 6.6 ps worse at the fast
-# corner than this stage does, and 0.4 ps short, so mode shift keeps 10 ps.
+# corner than this stage does, and 0.4 ps short, so a level sets the margin
+# of the second pass (shift_hold_margin in flow/LEVEL.tcl), or skips it. In
+# the bank the pass padded 23 ends and its new wires took 4 ps of setup
+# from u_input_queue.g_slot[7].stored[19], which sign-off then read at
+# -0.6 ps (run b12), while the bank had passed shift without it (run b11).
 set padding 0
-foreach {mode value margin} {func 0 6 shift 1 10} {
+set passes {func 0 6}
+if {[info exists shift_hold_margin]} {
+    lappend passes shift 1 $shift_hold_margin
+}
+foreach {mode value margin} $passes {
     set hold_margin $margin
     set_case_analysis $value [get_ports test_mode]
     set short [lmap path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
@@ -229,9 +237,9 @@ set hold_margin 6
 
 # The clock stage pads hold on estimated wires, and some of its delay cells
 # then hold an end longer than the routed wires need, at the cost of setup.
-# On every end that misses setup, each buffer or delay cell of its setup
-# path takes the master with the most setup slack that keeps hold at the
-# margin on every end behind the cell.
+# On every end under the setup margin, each buffer or delay cell of its
+# setup path takes the master with the most setup slack that keeps hold at
+# the margin on every end behind the cell.
 proc setup_path {end} {
     lindex [find_timing_paths -path_delay max -to $end] 0
 }
@@ -241,8 +249,8 @@ proc hold_behind {cell} {
 }
 
 set late [lmap path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max 0] {get_property $path endpoint}]
-puts "eco: [llength $late] ends short of setup"
+    -slack_max $setup_margin] {get_property $path endpoint}]
+puts "eco: [llength $late] ends short of the setup margin"
 foreach end $late {
     foreach point [get_property [setup_path $end] points] {
         set pin [get_property $point pin]

@@ -15,6 +15,9 @@ set sync_first_stage *.meta*
 # partition a few ps worse than the partition alone.
 set repair_hold_margin 10.0
 
+# the ECO stage pads hold with test_mode high as well, to this margin
+set shift_hold_margin 10.0
+
 # The partition spans both bank columns and the channel between them, so the
 # bank returns cross one channel straight into it.
 source $::env(BUILD_DIR)/l1_bank/floorplan/outline.tcl

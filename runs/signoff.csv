@@ -17,21 +17,21 @@ l1_bank,setup_slack_ns,0.004153
 l1_bank,synth_cells,18567
 l1_bank,timed_endpoints,28502
 l1_bank,wire_length_um,242075
-l1_resp,bench_cycles,6535
+l1_resp,bench_cycles,6015
 l1_resp,bench_hit_bytes_per_cycle,128
 l1_resp,bench_hit_latency_cycles,8
-l1_resp,bench_steady_end_ns,5605.2
-l1_resp,bench_steady_start_ns,2806.4
-l1_resp,cell_area_um2,6351.69
-l1_resp,core_area_um2,9949.35
-l1_resp,die_area_um2,10614.9
+l1_resp,bench_steady_end_ns,5115.8
+l1_resp,bench_steady_start_ns,2317
+l1_resp,cell_area_um2,6387.7
+l1_resp,core_area_um2,9899.5
+l1_resp,die_area_um2,10573.3
 l1_resp,excepted_endpoints,8
 l1_resp,exceptions,8
-l1_resp,hold_slack_ns,0.005929
+l1_resp,hold_slack_ns,0.006418
 l1_resp,multicycles,3
 l1_resp,period_ns,0.943
-l1_resp,power_mw,17.2008
-l1_resp,setup_slack_ns,0.004778
+l1_resp,power_mw,18.3854
+l1_resp,setup_slack_ns,0.011692
 l1_resp,synth_cells,26054
 l1_resp,timed_endpoints,41032
-l1_resp,wire_length_um,438465
+l1_resp,wire_length_um,444186
