@@ -14,9 +14,9 @@ set repair_hold_margin 4.0
 # The global route of the top overflows beside u_resp, where the responses
 # turn into the hub, so the run goes on with the overflow to give the top a
 # routed database and a sign-off run, with the router's violations left
-# after six passes of the detailed router.
+# after four passes of the detailed router.
 set route_with_overflow 1
-set route_iterations 6
+set route_iterations 4
 
 # Channels between the partitions and the die edge stay under 10 um even after
 # place_macro moves a partition by up to a track pitch to put its pins on tracks.
