@@ -222,9 +222,16 @@ report_cts -out_file $stage_dir/clock.cts.rpt
 # Sign-off holds port registers to 5% of the period from the mean arrival.
 # This reading, on placed wires with the late derate, has come out above
 # sign-off's on the routed layout, so it is held to the same bound.
+# A level that routes with overflow goes on past this bound too, and leaves
+# the port skew to sign-off's clock check (port_skew_stops in flow/LEVEL.tcl).
 set port_skew [report_port_skew clock]
 if {$port_skew > 0.05 * $period} {
-    error "port registers clocked [format %.1f $port_skew] ps from the mean, over 5% of the period"
+    set message "port registers clocked [format %.1f $port_skew] ps from the mean, over 5% of the period"
+    if {[info exists port_skew_stops] && !$port_skew_stops} {
+        puts "clock: $message"
+    } else {
+        error $message
+    }
 }
 flow_checks clock 1
 hook clock

@@ -18,6 +18,12 @@ set repair_hold_margin 4.0
 set route_with_overflow 1
 set route_iterations 4
 
+# The builder clocks some gated branches of the top, the L2 output register
+# among them, up to 65 ps after the mean register arrival, over the 47 ps
+# that sign-off allows at port registers. The run goes on past the clock
+# stage's check, and sign-off's clock check judges the port skew.
+set port_skew_stops 0
+
 # Channels between the partitions and the die edge stay under 10 um even after
 # place_macro moves a partition by up to a track pitch to put its pins on tracks.
 set channel 9.8
