@@ -50,3 +50,16 @@ n3,l1_cache,global route (stopped on overflow),-24.9,-63.6,not measured,-45.9,77
 n4,l1_cache,placed (clock stage stopped, placed database routed),not reached,not reached,not measured,not reached,64863,not routed,4253,,23378,top_route.rst
 n5,l1_cache,global route (stopped on overflow),-29.2,-427.6,not measured,-5.4,75568,not routed,4948,,31598,top_route.rst
 b9,l1_bank,eco (sign-off run),+3.9,0.0,+3.9,+6.3,1,0,3781,59%,22757,bank_signoff_b9.rst
+b10,l1_bank,eco (sign-off run of slack),-3.2,-4.0,-3.2,+1.7,not kept,0,3769,59%,22268,partitions_pass_through.rst
+b11,l1_bank,eco (sign-off run),+4.2,0.0,+4.2,+6.4,7,0,4161,59%,24333,partitions_pass_through.rst
+b12,l1_bank,eco (sign-off run),-0.6,-0.6,-0.6,+8.8,7,0,4162,59%,24344,partitions_pass_through.rst
+r11,l1_resp,eco (sign-off run),+11.7,0.0,+11.7,-0.4,21427,0,6381,65%,39716,partitions_pass_through.rst
+r12,l1_resp,eco (sign-off run),+11.7,0.0,+11.7,+6.4,21427,0,6388,65%,39807,partitions_pass_through.rst
+q1,l1_cache,global route (overflow accepted),-106.3,-128.0,not measured,-6.4,54074,not routed,4811,,29623,top_pass_through.rst
+q2,l1_cache,global route (overflow accepted),-2.7,-3.4,not measured,-73.2,72160,not routed,4835,,29931,top_pass_through.rst
+q3,l1_cache,global route (overflow accepted),-244.6,-10572.8,not measured,-59.8,193626,not routed,4894,,30407,top_pass_through.rst
+q4,l1_cache,global route (overflow accepted),-1784.6,-318180.2,not measured,-493.8,549176,not routed,5143,,33621,top_pass_through.rst
+q5,l1_cache,global route (overflow accepted),-1408.5,-100822.5,not measured,-59.1,294259,not routed,4915,,31007,top_pass_through.rst
+q6,l1_cache,global route (overflow accepted),-93.0,-709.6,not measured,-69.1,11907,not routed,4790,,29457,top_pass_through.rst
+q7,l1_cache,global route (overflow accepted),-4.5,-4.5,not measured,-22.9,13094,not routed,4834,,29316,top_pass_through.rst
+t2,l1_cache,final (routed with overflow; router stopped at its time limit),-34.6,-53.5,not measured,-130.3,12752,117826,5815,,38974,top_pass_through.rst
