@@ -341,7 +341,11 @@ foreach name $touched {
     }
 }
 puts "eco: wires removed from [llength $touched] nets"
-global_route -end_incremental
+if {[info exists route_with_overflow] && $route_with_overflow} {
+    global_route -end_incremental -allow_congestion
+} else {
+    global_route -end_incremental
+}
 
 # The router can stop on a pin without an access point (DRT-1231) on nets
 # that the change did not touch. Then every signal wire is removed and the
