@@ -9,6 +9,8 @@ ROUTE_SECONDS ?= 3600
 route_seconds = $(or $(ROUTE_SECONDS_$(1)),$(ROUTE_SECONDS))
 
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# the top takes its partitions' layouts from their signed-off GDS
+block_gds = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/eco/$(p).gds))
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/checks.tcl
 VIEW_CORNERS := slow fast typical
 view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
@@ -48,11 +50,11 @@ $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/route/route.odb $(BACKEND_COMMON) $(
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/final/$(1).odb ;
 
 # the kit's cell layouts merged into the DEF; the SRAMs stay black boxes
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $(call block_gds,$(1))
 	$(STREAM) flow/gds.py -rd design=$(1) -rd def_file=$$< -rd out=$$@ \
 	    -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-	    -rd cells="$(CELL_GDS)" -rd blackboxes="$(MEMORIES)" \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call block_lefs,$(1))" \
+	    -rd cells="$(CELL_GDS) $(call block_gds,$(1))" -rd blackboxes="$(MEMORIES)" \
 	    2>&1 | tee $$(@D)/gds.log > /dev/null
 
 # views for the top from the signed-off database, one corner a session, from constraints without drivers
@@ -97,11 +99,11 @@ $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1
 	$(LOG_CHECK) $$(@D)/eco.log
 $(BUILD)/$(1)/eco/$(1).def $(BUILD)/$(1)/eco/$(1).v $(BUILD)/$(1)/eco/$(1).spef: $(BUILD)/$(1)/eco/$(1).odb ;
 
-$(BUILD)/$(1)/eco/$(1).gds: $(BUILD)/$(1)/eco/$(1).def flow/gds.py
+$(BUILD)/$(1)/eco/$(1).gds: $(BUILD)/$(1)/eco/$(1).def flow/gds.py $(call block_gds,$(1))
 	$(STREAM) flow/gds.py -rd design=$(1) -rd def_file=$$< -rd out=$$@ \
 	    -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-	    -rd cells="$(CELL_GDS)" -rd blackboxes="$(MEMORIES)" \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call block_lefs,$(1))" \
+	    -rd cells="$(CELL_GDS) $(call block_gds,$(1))" -rd blackboxes="$(MEMORIES)" \
 	    2>&1 | tee $$(@D)/gds.log > /dev/null
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_targets,$(level))))
