@@ -1,6 +1,9 @@
 include = "signoff/l1_cache.limits.toml"
 design = "designs/l1_cache.json"
 
+# the top holds about 150,000 cells with its partitions, three times the bank
+patience = 3
+
 # the partitions' routed views; an early run may point at the placed ones with -D views=abstract
 [vars]
 views = "views"
