@@ -56,6 +56,7 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $(call bl
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call block_lefs,$(1))" \
 	    -rd cells="$(CELL_GDS) $(call block_gds,$(1))" -rd blackboxes="$(MEMORIES)" \
 	    2>&1 | tee $$(@D)/gds.log > /dev/null
+	@test -s $$@ || { echo "no GDS written, see $$(@D)/gds.log"; exit 1; }
 
 # views for the top from the signed-off database, one corner a session, from constraints without drivers
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib ;
@@ -105,5 +106,6 @@ $(BUILD)/$(1)/eco/$(1).gds: $(BUILD)/$(1)/eco/$(1).def flow/gds.py $(call block_
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call block_lefs,$(1))" \
 	    -rd cells="$(CELL_GDS) $(call block_gds,$(1))" -rd blackboxes="$(MEMORIES)" \
 	    2>&1 | tee $$(@D)/gds.log > /dev/null
+	@test -s $$@ || { echo "no GDS written, see $$(@D)/gds.log"; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_targets,$(level))))
