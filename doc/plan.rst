@@ -1136,9 +1136,10 @@ columns, so each bank hands its returns straight across one channel.
        region at its east end
    * - L2 region
      - north-east corner
-     - the north channel above ``u_bank1`` and the top of ec: store data
-       queues, L2 request queues and arbiter, output register, fill buffer
-       and broadcast
+     - the L2 output register, fenced in the north channel under the L2
+       request pins; the store data queues, the L2 request queues and
+       arbiter and the fill buffer are placed freely, since fences around
+       the corner crowded it and pushed their repair cells down ec
    * - vc
      - 10 um
      - requests of ``u_bank1`` and ``u_bank3`` from the north and south

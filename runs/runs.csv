@@ -63,3 +63,4 @@ q5,l1_cache,global route (overflow accepted),-1408.5,-100822.5,not measured,-59.
 q6,l1_cache,global route (overflow accepted),-93.0,-709.6,not measured,-69.1,11907,not routed,4790,,29457,top_pass_through.rst
 q7,l1_cache,global route (overflow accepted),-4.5,-4.5,not measured,-22.9,13094,not routed,4834,,29316,top_pass_through.rst
 t2,l1_cache,final (routed with overflow; router stopped at its time limit),-34.6,-53.5,not measured,-130.3,12752,117826,5815,,38974,top_pass_through.rst
+t3,l1_cache,eco (sign-off run; routed with overflow),-176.0,not kept,not measured,-15.6,13465,140040,6199,,47906,top_pass_through.rst

@@ -122,3 +122,42 @@ Not run or not checked
 Each run was placed once. No run of this record reached sign-off. The cuts
 of ec and vc beside the pass-through were not counted separately. Whether a
 longer detailed route converges on q7's global route is untested.
+
+Run t3: make signoff from a clean checkout
+------------------------------------------
+
+Run t3 is ``make signoff`` on a clean checkout of commit b9f94db: the
+partitions from synthesis to their ECO databases, GDS and views, then the
+top on those views with four passes of the detailed router. Its GDS merge
+wrote no file and no error (the partitions' LEF views and GDS were not read
+in), so the top's GDS was merged again with commit f45f43b before the top's
+sign-off run, which ran with commit 27e9db6 (patience 3). Both partitions
+gave SIGNOFF PASS again (28 and 27 checks passed), and the top::
+
+    SIGNOFF FAIL l1_cache (not signed off): 21 passed; failed: routing, ir,
+        drc, lvs, parasitics, slack, clocks, electrical, record
+    fail setup/func/SS: -0.17603 ns, u_lane0.head_entry[59]$_DFF_P_/QN to
+        u_bank1/req_tag[31]; 291 of 17911 endpoints miss
+    fail hold/func/FF: -0.015575 ns, u_bank3/pass_data[254] to
+        u_bank2/fill_data[254]; 86 of 17903 endpoints miss
+    fail opens: 98 of 53242 signal nets open
+    fail drop/VSS: 2.1667 % (at most 1), 15.2 mV at u_resp
+    fail gds/cells: u_bank2 (l1_bank) is not at its place in the GDS,
+        u_bank3 (l1_bank) is not at its place in the GDS
+
+The global route ended 13,465 tracks over, the detailed router left
+89,649 violations after four passes, and the ECO stage (1,418 cells
+added, 7,770 resized) left 140,040. The mirrored banks land away from their
+DEF places in the GDS merge, which the DRC and LVS failures follow; the
+merge has not been corrected. The project's checks on the final layouts:
+
+=====================  ======  ===============================================
+check                  result  figure
+=====================  ======  ===============================================
+reset_x (RTL, netlist) PASS    12 control outputs known after rst_n, 2 after apb_rst_n
+scan_shift             PASS    12 chains, 42,834 flops
+slvt_share             PASS    top 18.7%, bank 7.0%, u_resp 4.4%
+flat_timing            FAIL    setup -212.0 ps (func, slow), hold -21.0 ps (shift, fast)
+clock_tree             FAIL    clk skew 125.0 ps over 47.2 ps (func, fast)
+outlines               FAIL    u_resp 64.8% placed, 64.0% allowed; channels pass
+=====================  ======  ===============================================
