@@ -932,12 +932,17 @@ The two clocks are asynchronous to each other in both modes. Uncertainty is
 28 ps for setup and 8 ps for hold on both. Timing uses 5% OCV derates, and
 10% on the SRAM macros, whose Liberty is typical only, so SRAM path figures
 are estimates. The top's clock tree drives each partition's ``clk`` pin and
-is to balance the partitions' insertion delay against its own registers. The
-SRAM clock pins hang on the register tree of their bank. The clock step of
-the top now hangs each partition's clock pin at the mean arrival of the
-top's registers, as for an SRAM, which in run g6 leaves the bank's
-registers clocked about 180 to 240 ps after the top's. No clock plan
-balances the two yet.
+balances the partitions' insertion delay against its own registers. The
+SRAM clock pins hang on the register tree of their bank. Each partition's
+clock pin is fed through two strong buffers from the tree net that brings
+the pin nearest the mean arrival of the top's registers less the
+partition's insertion delay, read from the max_clock_tree_path table of its
+timing view (254 ps for the bank and 308 ps for ``u_resp`` at the slow
+corner). The size of the buffer that drives the long wire takes up the 30
+to 50 ps between the levels of the tree. The partitions' registers then lie
+within about 25 ps of the top's mean. The top's own tree is about 500 ps
+deep at the slow corner, and its gated branches come up to 65 ps late, so
+the top's port registers miss the 5% port skew bound (run t3).
 
 Modes
 ~~~~~
