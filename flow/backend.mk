@@ -57,6 +57,7 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $(call bl
 	    -rd cells="$(CELL_GDS) $(call block_gds,$(1))" -rd blackboxes="$(MEMORIES)" \
 	    2>&1 | tee $$(@D)/gds.log > /dev/null
 	@test -s $$@ || { echo "no GDS written, see $$(@D)/gds.log"; exit 1; }
+	@! grep -q "dummy macro" $$(@D)/gds.log || { echo "a macro without its LEF in the GDS merge, see $$(@D)/gds.log"; rm -f $$@; exit 1; }
 
 # views for the top from the signed-off database, one corner a session, from constraints without drivers
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib ;
@@ -107,5 +108,6 @@ $(BUILD)/$(1)/eco/$(1).gds: $(BUILD)/$(1)/eco/$(1).def flow/gds.py $(call block_
 	    -rd cells="$(CELL_GDS) $(call block_gds,$(1))" -rd blackboxes="$(MEMORIES)" \
 	    2>&1 | tee $$(@D)/gds.log > /dev/null
 	@test -s $$@ || { echo "no GDS written, see $$(@D)/gds.log"; exit 1; }
+	@! grep -q "dummy macro" $$(@D)/gds.log || { echo "a macro without its LEF in the GDS merge, see $$(@D)/gds.log"; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_targets,$(level))))

@@ -1,11 +1,18 @@
 import fnmatch
+import os
 
 import pya
 
 # Settings come from the command line as -rd NAME=VALUE: design, def, out,
 # technology (the platform's .lyt), lefs, cells (the cell GDS files) and
 # blackboxes (patterns of macros that have no layout).
-lef_files = lefs.split()
+# KLayout takes relative LEF paths from the DEF's folder, and a LEF that it
+# does not find leaves a dummy macro without a size (a mirrored block then
+# lands a block's height away from its place): name every file in full.
+lef_files = [os.path.abspath(path) for path in lefs.split()]
+absent = [path for path in lef_files if not os.path.isfile(path)]
+if absent:
+    raise SystemExit(f"no LEF file {absent[0]}")
 cell_files = cells.split()
 empty_patterns = blackboxes.split()
 
