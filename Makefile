@@ -51,7 +51,12 @@ VIEWS_BUILD ?= $(BUILD)
 block_dir = $(if $(and $(filter routed,$(BLOCK_VIEWS)),$(wildcard $(VIEWS_BUILD)/$(1)/views/$(1).lef)),$(VIEWS_BUILD)/$(1)/views,$(BUILD)/$(1)/abstract)
 block_lefs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(call block_dir,$(p))/$(p).lef))
 block_libs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(call block_dir,$(p))/$(p)_slow.lib))
-level_env = FLOW_STAGE=layout LEVEL=$(1) SDC_FILE=$(call sdc,$(1)) BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))"
+# the fast corner times a partition by its fast view; a placed abstract has
+# only the slow one
+fast_view = $(if $(filter %/views,$(1)),$(1)/$(2)_fast.lib,$(1)/$(2)_slow.lib)
+block_fast_libs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(call fast_view,$(call block_dir,$(p)),$(p))))
+level_env = FLOW_STAGE=layout LEVEL=$(1) SDC_FILE=$(call sdc,$(1)) BLOCK_LEFS="$(call block_lefs,$(1))" \
+    BLOCK_LIBS="$(call block_libs,$(1))" BLOCK_FAST_LIBS="$(call block_fast_libs,$(1))"
 
 .PHONY: all synth floorplan place abstract pictures ci-flow clean-build
 all: place pictures
@@ -78,7 +83,7 @@ $(BUILD)/$(1)/synth/netlist.v: $(RTL_FILES) $(call sdc,$(1)) $(TOOLS_DIR)synth.t
 	    $(SYNTHESIZE) 2>&1 | tee $$(@D)/synth.log > /dev/null
 
 # floorplan, power grid and scan flops
-$(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/synth/netlist.v $(call block_lefs,$(1)) \
+$(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/synth/netlist.v $(call block_lefs,$(1)) $(call block_fast_libs,$(1)) \
         $(FLOW_COMMON) flow/$(1).tcl flow/floorplan.tcl flow/pdn.tcl
 	@mkdir -p $$(@D)
 	$(call level_env,$(1)) STAGE_DIR=$$(@D) NETLIST=$$< \

@@ -1,16 +1,34 @@
 # The slow libraries come from setup.tcl. The fast ones are read beside
 # them, and each scene then names its own set, so that repair sees setup
 # and hold at both corners in one session. The SRAMs have a typical view
-# only, which serves both.
+# only, which serves both. A partition's fast view (library NAME_fast)
+# times the fast corner; where the top is placed on abstracts, which have a
+# slow view only, that serves both.
 foreach lib $::env(FAST_LIBS) {
     read_liberty $lib
 }
+if {[info exists ::env(BLOCK_FAST_LIBS)]} {
+    foreach lib $::env(BLOCK_FAST_LIBS) {
+        if {$lib ni $::env(BLOCK_LIBS)} {
+            read_liberty $lib
+        }
+    }
+}
 
 proc corner_libraries {tag} {
+    set view [dict get {SS slow FF fast} $tag]
+    set loaded [lmap lib [get_libs *] {get_name $lib}]
     set names {}
-    foreach lib [get_libs *] {
-        set name [get_name $lib]
-        if {[string match *_${tag}_* $name] || ![string match asap7sc7p5t_* $name]} {
+    foreach name $loaded {
+        if {[string match asap7sc7p5t_* $name]} {
+            if {[string match *_${tag}_* $name]} {
+                lappend names $name
+            }
+        } elseif {[regexp {^(.*)_(slow|fast|typical)$} $name -> block corner]} {
+            if {$corner eq $view || ($corner eq "slow" && "${block}_$view" ni $loaded)} {
+                lappend names $name
+            }
+        } else {
             lappend names $name
         }
     }
