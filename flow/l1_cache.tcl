@@ -16,6 +16,12 @@ set repair_hold_margin 4.0
 # routed database and a sign-off run, with the router's violations left
 # after four passes of the detailed router.
 set route_with_overflow 1
+
+# Sign-off times the layout without crosstalk and has no noise limit, so
+# repairs buffer no net against its neighbours' switching. Left on, the
+# repair of the global route put about 8,800 buffers on the nets into and
+# over the partitions (run u4).
+set noise_repair 0
 set route_iterations 4
 
 # The builder clocks some gated branches of the top, the L2 output register
@@ -138,14 +144,16 @@ proc response_pins {} {
             -force_to_die_boundary
     }
 
-    # a pin every 0.065 um leaves one free M6 track between pins on M6
-    set step 0.065
+    # With M2, M4 and M6 in turn, a pin every 0.043 um leaves one free M6
+    # track between pins on M6, and the stacks stay near the channels
+    # between u_resp and the banks, whose rows the wires run along.
+    set step 0.043
     set north [lmap pin [lsort -real -index 1 $north] {lindex $pin 0}]
     set south [lmap pin [lsort -real -decreasing -index 1 $south] {lindex $pin 0}]
     set top [expr {$resp_north + 0.1 + $step * [llength $north]}]
     set bottom [expr {$resp_south - 0.1 - $step * [llength $south]}]
-    place_edge_pins $north west [expr {$resp_north + 0.1}] $top {M4 M6}
-    place_edge_pins $south west $bottom [expr {$resp_south - 0.1}] {M4 M6}
+    place_edge_pins $north west [expr {$resp_north + 0.1}] $top {M2 M4 M6}
+    place_edge_pins $south west $bottom [expr {$resp_south - 0.1}] {M2 M4 M6}
     list $bottom $top
 }
 

@@ -23,7 +23,7 @@ set shift_hold_margin 10.0
 source $::env(BUILD_DIR)/l1_bank/floorplan/outline.tcl
 set bank_width [lindex $outline(l1_bank) 0]
 set bank_channel 10.0
-set response_corner 20.0
+set response_corner 4.0
 
 proc block_outline {area} {
     global utilization bank_width bank_channel block_margin
@@ -138,7 +138,10 @@ proc block_pins {width height} {
 
     # Responses leave bit by bit with the lanes interleaved, over the west
     # edge and the west ends of the north and south edges, each part taking
-    # its share by the pins that its layers hold.
+    # its share by the pins that its layers hold. On the west edge a pin may
+    # take any M4 or M6 track, since each wire crosses the hub straight on
+    # its own track, so that few responses turn into the channels beside
+    # u_resp, which hold about 340 horizontal tracks.
     set lanes {}
     foreach lane {0 1 2 3} {
         lappend lanes [concat [ports_of resp${lane}_valid] [ports_of resp${lane}_ready] \
@@ -146,13 +149,13 @@ proc block_pins {width height} {
     }
     set order [interleave $lanes]
     set corner_share [expr {$response_corner * (1 / 0.096 + 1 / 0.072)}]
-    set edge_share [expr {$height * (1 / 0.096 + 1 / 0.128)}]
+    set edge_share [expr {$height * (1 / 0.048 + 1 / 0.064)}]
     set corner_count [expr {int(round([llength $order] * $corner_share / (2 * $corner_share + $edge_share)))}]
     set north [lrange $order 0 [expr {$corner_count - 1}]]
     set west [lrange $order $corner_count end-$corner_count]
     set south [lrange $order end-[expr {$corner_count - 1}] end]
     place_edge_pins [lreverse $north] north 0.5 $response_corner {M5 M3}
-    place_edge_pins [lreverse $west] west 0.5 [expr {$height - 0.5}] {M4 M6}
+    place_track_pins [lreverse $west] 0.5 [expr {$height - 0.5}] {M4 M6}
     place_edge_pins $south south 0.5 $response_corner {M5 M3}
 
     set east [concat [ports_of clk] [ports_of rst_n] [ports_of scan_en] [ports_of test_mode] \
@@ -160,6 +163,35 @@ proc block_pins {width height} {
     place_edge_pins $east east 2.0 [expr {$height - 2.0}] {M4}
 
     check_pins_placed
+}
+
+# Pins on the west edge, on tracks of the given layers between from and to,
+# spread evenly over all those tracks in the order given from the bottom.
+proc place_track_pins {names from to layers} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set block [ord::get_db_block]
+    set slots {}
+    foreach layer $layers {
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        foreach y [$grid getGridY] {
+            set y [expr {double($y) / $dbu}]
+            if {$y >= $from && $y <= $to} {
+                lappend slots [list $y $layer]
+            }
+        }
+    }
+    set slots [lsort -real -index 0 $slots]
+    set count [llength $names]
+    if {$count > [llength $slots]} {
+        error "$count pins do not fit on [llength $slots] tracks of $layers between $from and $to"
+    }
+    set i 0
+    foreach name $names {
+        lassign [lindex $slots [expr {int($i * double([llength $slots]) / $count)}]] y layer
+        set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $dbu}]
+        place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size [list 0.2 $width] -force_to_die_boundary
+        incr i
+    }
 }
 
 proc block_scan_chains {} {

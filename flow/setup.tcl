@@ -33,6 +33,8 @@ proc hook {name} {
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    # settings of the layout tool for this level, once a design is loaded
+    hook settings
 }
 
 proc write_stage {name} {

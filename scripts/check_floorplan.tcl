@@ -66,7 +66,7 @@ set outline_tolerance 1.0
 set growth_allowed 10.0
 
 # the west ends of u_resp's north and south edges carry responses this far
-set response_corner 20.0
+set response_corner 4.0
 
 # clear band in front of an SRAM's pin edge, and the reach within which its logic must stand
 set pin_band 4.0
