@@ -9,7 +9,8 @@ is open. R1 to R12 come from the first review and S1 to S4 from the second.
 M1 is a counterexample that the pipeline model found in the fill rule as
 first written. A1 is a later change of the architecture that the layout
 runs of the top called for, and A2 and A3 come from the review of that
-change. The rules that the fixes introduced are
+change. A4 is a later change of the floorplan that the same runs called
+for. The rules that the fixes introduced are
 specified in :doc:`the design plan <plan>` and
 :doc:`the interface specification <interface>`, and the models that check
 ordering and replay are described with
@@ -239,6 +240,19 @@ ordering and replay are described with
      - None: one hardened view serves all four copies, and a second view of
        the bank would cost a second closure of the partition.
      - not applicable
+   * - A4
+     - The responses that leave from the west 20 um of ``u_resp``'s north
+       and south edges, 307 wires at each corner, turn west along the
+       channel between ``u_resp`` and the banks. That channel has about 340
+       horizontal tracks, and the hub's logic spreads into it, so the top's
+       global route overflowed there in every run (13,012 tracks in run u1,
+       most of them beside the two corners).
+     - serious
+     - ``u_resp``'s west edge takes a response pin on any M4 or M6 track,
+       928 of them, and the corners 4 um, 64 pins each. The top stacks the
+       corner pins beside the channels on M2, M4 and M6.
+     - runs u4 and u6 (5,530 and 6,631 tracks of overflow at the top's
+       global route) and the sign-off run of ``u_resp``
 
 A test is a run of the top-level testbench (``+test=NAME``), run by
 ``make sim`` and by sign-off. A variant is a run of ``make model-variants``,

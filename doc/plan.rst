@@ -885,7 +885,7 @@ The ports of ``l1_resp``, from ``rtl/l1_resp.sv``:
      - out
      - ``respK_valid``, ``respK_data[255:0]``, ``respK_id[5:0]``
      - 4 x 263
-     - west, and the west 20 um of north and south
+     - west, on any M4 or M6 track, and the west 4 um of north and south
    * -
      - in
      - ``respK_ready``
@@ -1523,9 +1523,16 @@ layer. That gives 35.6 horizontal or 36.1 vertical tracks per um with cells,
      - 190%
 
 The response pins (4 x 264 = 1,056 wires with the readies) need about 58 um
-of edge at half the M4 and M6 tracks (18.2 per um). The west edge of
-``u_resp`` and the west 20 um of its north and south edges give about
-63 um. The
+of edge at half the M4 and M6 tracks (18.2 per um). The plan first gave
+them the west edge of ``u_resp`` and the west 20 um of its north and south
+edges, about 63 um. The layout runs of the top showed that the corners'
+share, 307 wires each, fills about 90% of the 340 or so horizontal tracks
+of the channel beside ``u_resp`` into which those wires turn, while the
+hub's logic spreads into the same channel (design review, A4; runs u1 to
+u4). The west edge of ``u_resp`` therefore takes a pin on any M4 or M6
+track (36.5 per um): each of those wires crosses the hub straight on its
+own track to the top's pin at the same height. It holds 928 pins, and the
+west 4 um of the north and south edges 64 each. The
 L2 pins (617) need about 34 um at the same density, on either edge of the
 north-east corner. These figures are estimates. The measured demand at the
 channel cuts is given under Open findings.
@@ -1604,6 +1611,14 @@ These runs led to the fill pass-through (Top, Fill broadcast), with which no
 fill bus runs in a horizontal channel. The fill register and the L2 request
 queues now sit at the north-east corner, and the L2 output register sits in
 the north channel under the L2 request pins.
+
+With the pass-through the overflow fell to about 13,000 tracks, most of it
+in the channels beside ``u_resp``'s west corners, where the corner
+responses turned (design review, A4). With most responses on the west edge
+of ``u_resp`` and no repairs against crosstalk, it is 6,631 tracks (run
+u6): about 2,700 in the channel below ``u_resp``, 2,500 in ec above
+``u_resp``'s north-east corner and 900 beside its north-west corner. The
+top still does not route clean.
 
 ECO revision
 ~~~~~~~~~~~~

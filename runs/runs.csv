@@ -64,3 +64,12 @@ q6,l1_cache,global route (overflow accepted),-93.0,-709.6,not measured,-69.1,119
 q7,l1_cache,global route (overflow accepted),-4.5,-4.5,not measured,-22.9,13094,not routed,4834,,29316,top_pass_through.rst
 t2,l1_cache,final (routed with overflow; router stopped at its time limit),-34.6,-53.5,not measured,-130.3,12752,117826,5815,,38974,top_pass_through.rst
 t3,l1_cache,eco (sign-off run; routed with overflow),-176.0,not kept,not measured,-15.6,13465,140040,6199,,47906,top_pass_through.rst
+t4,l1_cache,eco (sign-off run; routed with overflow),-176.0,not kept,not measured,-15.6,13465,140040,6199,,47906,signoff_t4.rst
+u1,l1_cache,global route (overflow accepted),-538.5,-199178.3,-538.5,-31.1,13012,not routed,6153,87.6%,47460,top_response_pins.rst
+u2,l1_cache,global route (overflow accepted),-232.0,-43848.2,-232.0,-36.6,12022,not routed,5866,87.3%,43641,top_response_pins.rst
+u3,l1_cache,global route (overflow accepted),-599.6,-157866.0,-599.6,-2.8,22164,not routed,6068,87.5%,47443,top_response_pins.rst
+u4,l1_resp,eco,7.9,0.0,0.0,9.7,27795,0,6405,65.0%,39703,top_response_pins.rst
+u4,l1_cache,route (three passes of the detailed router; overflow accepted),-345.3,-44319.6,-266.5,-12.7,5530,64071,5609,87.1%,40309,top_response_pins.rst
+u5,l1_cache,global route (overflow accepted),-374.1,-115388.7,-374.1,-71.0,23287,not routed,6652,88.1%,52636,top_response_pins.rst
+u6,l1_cache,global route (overflow accepted),-117.9,-2227.5,-117.9,-66.7,6631,not routed,5391,86.9%,37966,top_response_pins.rst
+u7,l1_cache,clock (stopped),-19.0,-19.0,0.0,-64.4,not routed,not routed,4749,86.2%,30000,top_response_pins.rst

@@ -1,0 +1,125 @@
+Top routability: fast views, response pins, crosstalk repair, runs u1 to u7
+===========================================================================
+
+These runs take ``l1_cache`` from the floorplan to the global route on the
+routed partitions of run t4 (``u_resp`` rebuilt where its pins changed),
+and are judged at global route, where the overflow decides whether the
+detailed router can finish. Timing rests on global-route parasitics, so
+every figure is an estimate. Congestion was read from the router's
+congestion report, summed by region and by direction, and the nets in the
+worst gcells were traced to the cells that they join.
+
+Starting point
+--------------
+
+In run t4 (and t3) the global route ended 13,465 tracks over. By region,
+about 12,200 tracks of the overflow summed over the report lay in the hub
+and the channel beside ``u_resp``'s south-west corner, 4,000 beside its
+north-west corner, 5,200 in the north-east corner and 2,500 in ec. At the
+clock stage the top held 6,253 hold cells (lanes 1,985, L2 request 931,
+fill 866), and the repair of the global route added 11,210 buffers
+("nets into or over blocks that need sharper edges", 9,083 of them) and
+5,698 hold cells, so that the top grew from 29,616 cells at the clock stage
+to 46,488.
+
+u1: the partitions' fast views at the fast corner
+-------------------------------------------------
+
+The top's flow read only the partitions' slow views, and its fast scene
+took them too, so the flow judged hold at partition ports with the slow
+insertion and clock-to-output, which sign-off does not (it loads the fast
+view at the fast corner). With the fast views the clock stage's fast hold
+went from -26.7 to -9.0 ps. The overflow at global route stayed at
+13,012 tracks. Kept (commit 3b9b89b).
+
+u2: the corner responses stacked beside the channels
+----------------------------------------------------
+
+The 307 responses of each corner of ``u_resp`` had top pins stacked 20 um
+down (and up) the west edge on M4 and M6, so half of them ran on past the
+channel beside ``u_resp`` and down the hub, where the vertical overflow
+lay (about 250 tracks a 3 x 4 um bin at y 116 to 144 um). Stacked on M2, M4
+and M6 at 0.043 um, the pins stay within about 13 um of the corner. The
+hub's vertical overflow there fell to about half, but the horizontal
+overflow in the channel beside ``u_resp`` remained: 12,022 tracks. Kept,
+with u4.
+
+u3: a corridor kept free of cells
+---------------------------------
+
+Soft placement blockages over the west 24 um of both channels beside
+``u_resp`` and over the hub beside the stacks sent the hub's logic further
+east along those channels, and their horizontal overflow spread with it:
+22,164 tracks. Dropped.
+
+What fills the channels beside u_resp
+-------------------------------------
+
+In u3 a column of the channel below ``u_resp`` at x = 20.5 um had about 340
+horizontal tracks and 479 nets across it: the 307 corner responses and the
+hub's own nets (lane logic, input buffers and their repair buffers) that
+the placer spreads into the channel. The corner responses alone take 90%
+of the channel, as the plan's west 20 um of each corner asks (Floorplan).
+
+u4: most responses on u_resp's west edge
+----------------------------------------
+
+``u_resp``'s west edge (38.3 um) now takes a pin on any M4 or M6 track
+(those wires cross the hub straight, each on its own track, to a top pin
+at the same height and layer), and the corners only 4 um: 928 response
+pins on the west edge and 64 on each corner, against 442 and 307. The
+partition routed with no violation, the ECO stage ended at setup +7.9 ps
+and hold +9.7 ps at 65.0% utilization, and a whole sign-off run passed
+every check but three (setup +14.4 ps, hold +7.0 ps): DRC and LVS could
+not run, since this run wrote no GDS, and the record check failed on the
+changed power (18.81 against 18.39 mW) and wire length. The top's global
+route: 5,530 tracks over, against 12,022. Three passes of the detailed router left 64,071
+violations. Kept (commit 8d9b854).
+
+u5: no cells in the channels beside u_resp
+------------------------------------------
+
+Soft blockages over both channels along their whole length pushed the hub
+logic into the hub and the north and south channels: the clock stage
+missed setup by 175.9 ps, and the first global route overflowed by 244,222
+tracks (23,287 at the end). The hub logic needs the room in these channels.
+Dropped.
+
+u6: no repairs against crosstalk
+--------------------------------
+
+The layout tool's repairs also buffer nets against their neighbours'
+switching, which no limit of the specification or of sign-off asks for. In
+u4 that put 8,783 buffers into 8,340 nets at global route; turned off for
+the top (commit 8d9b854, and the settings hook in tools/), it put 160. The
+top then ends global route at 37,966 cells (40,309 in u4), setup -117.9 ps
+(-321.1 in u4), and 6,631 tracks over (5,530 in u4). Hold repair on the
+global routes added 7,603 hold cells, about 4,600 more than in u4, where the
+crosstalk buffers had lengthened the short paths: the hold cells now take
+the place of those buffers. Kept.
+
+u7: clock gates hung on earlier nets
+------------------------------------
+
+At the clock stage the L2 output register's gate and most lane gates had
+their registers 10 to 65 ps after the mean register arrival (sign-off's
+clocks check fails the L2 output register at 56.9 ps in t4). Hanging each
+late gate on the ancestor net that brings its registers nearest the mean
+(43 gates) loaded those nets, so the mean moved up by 16 ps and the
+partitions' feeds, set before, came late (``u_resp`` +51.4 ps); hold at the
+clock stage then failed by 64.4 ps with 6,239 hold cells. The script would
+need the gates and the partition feeds to be set together. Stopped at the
+clock stage; not kept.
+
+Where u6 stands
+---------------
+
+- Overflow 6,631 tracks (6,938 summed over the report): the channel below
+  ``u_resp`` (about 2,700; in u4 its nets were mostly hub logic along it),
+  ec above ``u_resp``'s north-east corner (about 2,500, vertical, not yet
+  traced to its nets), and the north-west corner (about 900).
+- Hold cells: about 6,200 at the clock stage, most of them on the request
+  inputs of the lanes (two flops a bit) and the fill inputs, where the
+  request input's minimum delay of 0 ps against the reference register's
+  early arrival and the capture register's late arrival (5% derates on a
+  tree about 300 ps deep at the fast corner) asks for 20 to 40 ps a path.
