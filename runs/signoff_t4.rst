@@ -6,7 +6,7 @@ empty ``build/``, on four threads a step. It built both partitions to GDS
 and views, the top on their routed views to GDS, ran ``signoff run`` on
 ``l1_bank``, ``l1_resp`` and ``l1_cache`` (modes func and shift in each),
 and then the project's checks on the final layouts. It ran end to end with
-no step done by hand, in 61 minutes.
+no step done by hand, in 73 minutes.
 
 What it repeats
 ---------------
@@ -36,5 +36,7 @@ step repeats exactly at a fixed thread count:
   (setup -212.0 ps, hold -21.0 ps), the clock-tree check (skew 125.0 ps)
   and the outline check (``u_resp`` at 64.8%) fail, as in t3.
 
-Sign-off excerpts: ``runs/signoff/*_t3.txt`` hold the same lines, apart
-from the top's ``gds/cells`` item.
+Sign-off excerpt of the top: ``runs/signoff/l1_cache_t4.txt`` (notes left
+out, each pending reason shortened to a pointer). The partitions' checks
+and figures are those of ``runs/signoff/l1_bank_t3.txt`` and
+``runs/signoff/l1_resp_t3.txt``, apart from the times.
