@@ -123,6 +123,87 @@ foreach pin [get_pins -hierarchical */CLK] {
 set register_arrival [expr {$sum / $count}]
 puts "clock: mean register arrival [format %.1f $register_arrival]"
 
+# The builder balances a clock gate's registers against the free ones only
+# coarsely: the L2 output register came 65 ps after the mean (run t3), past
+# sign-off's bound of 47 ps for port registers. A gate whose registers come
+# more than late_gate ps after the mean (flow/LEVEL.tcl) is hung on an
+# earlier net among its ancestors, the one that brings them closest to the
+# mean. This comes before the partitions are fed, which aim at the mean.
+proc gated_clock_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            } elseif {[tree_cell $inst]} {
+                lappend nets [output_net $inst]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+if {[info exists late_gate]} {
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set pins [gated_clock_pins $gate]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        set mean [mean_arrival $pins]
+        if {$mean - $register_arrival <= $late_gate} {
+            continue
+        }
+        set before $mean
+        set best [list [expr {abs($mean - $register_arrival)}] $net $mean]
+        while {1} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || ![tree_cell $driver]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            estimate_parasitics -placement
+            set mean [mean_arrival $pins]
+            if {abs($mean - $register_arrival) < [lindex $best 0]} {
+                set best [list [expr {abs($mean - $register_arrival)}] $net $mean]
+            }
+            if {$mean < $register_arrival} {
+                break
+            }
+        }
+        lassign $best gap net mean
+        $clock_pin disconnect
+        $clock_pin connect $net
+        puts "clock: gate [$gate getName] on [$net getName], its registers from [format %.1f $before] to [format %.1f $mean]"
+    }
+    estimate_parasitics -placement
+    set register_arrival [mean_arrival [lmap pin [get_pins -hierarchical */CLK] {
+        if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set pin
+    }]]
+    puts "clock: mean register arrival [format %.1f $register_arrival] after the gates"
+}
+
 # A hardened partition at the top is hung on the tree through two strong
 # buffers, one on a tree net and one at its clock pin. The tree net is
 # picked among the ancestors of the nearest leaf, from the leaf upward, as

@@ -30,6 +30,10 @@ set route_iterations 4
 # stage's check, and sign-off's clock check judges the port skew.
 set port_skew_stops 0
 
+# clock gates whose registers come later than this after the mean are hung
+# on an earlier net of the tree (flow/clock.tcl)
+set late_gate 30.0
+
 # Channels between the partitions and the die edge stay under 10 um even after
 # place_macro moves a partition by up to a track pitch to put its pins on tracks.
 set channel 9.8
