@@ -73,3 +73,6 @@ u4,l1_cache,route (three passes of the detailed router; overflow accepted),-345.
 u5,l1_cache,global route (overflow accepted),-374.1,-115388.7,-374.1,-71.0,23287,not routed,6652,88.1%,52636,top_response_pins.rst
 u6,l1_cache,global route (overflow accepted),-117.9,-2227.5,-117.9,-66.7,6631,not routed,5391,86.9%,37966,top_response_pins.rst
 u7,l1_cache,clock (stopped),-19.0,-19.0,0.0,-64.4,not routed,not routed,4749,86.2%,30000,top_response_pins.rst
+u8,l1_cache,global route (overflow accepted),-190.4,-6095.7,-190.4,3.9,6757,not routed,5390,86.9%,38561,top_response_pins.rst
+u9,l1_cache,clock,-4.4,-4.4,not measured,-78.7,not routed,not routed,4690,86.2%,29651,top_response_pins.rst
+r13,l1_resp,eco (sign-off run),7.9,0.0,0.0,9.7,27795,0,6405,65.0%,39703,top_response_pins.rst

@@ -22,16 +22,16 @@ l1_resp,bench_hit_bytes_per_cycle,128
 l1_resp,bench_hit_latency_cycles,8
 l1_resp,bench_steady_end_ns,5115.8
 l1_resp,bench_steady_start_ns,2317
-l1_resp,cell_area_um2,6387.7
+l1_resp,cell_area_um2,6405.42
 l1_resp,core_area_um2,9899.5
 l1_resp,die_area_um2,10573.3
 l1_resp,excepted_endpoints,8
 l1_resp,exceptions,8
-l1_resp,hold_slack_ns,0.006418
+l1_resp,hold_slack_ns,0.006999
 l1_resp,multicycles,3
 l1_resp,period_ns,0.943
-l1_resp,power_mw,18.3854
-l1_resp,setup_slack_ns,0.011692
+l1_resp,power_mw,18.8144
+l1_resp,setup_slack_ns,0.014398
 l1_resp,synth_cells,26054
 l1_resp,timed_endpoints,41032
-l1_resp,wire_length_um,444186
+l1_resp,wire_length_um,456273

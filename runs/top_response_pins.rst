@@ -73,8 +73,12 @@ and hold +9.7 ps at 65.0% utilization, and a whole sign-off run passed
 every check but three (setup +14.4 ps, hold +7.0 ps): DRC and LVS could
 not run, since this run wrote no GDS, and the record check failed on the
 changed power (18.81 against 18.39 mW) and wire length. The top's global
-route: 5,530 tracks over, against 12,022. Three passes of the detailed router left 64,071
-violations. Kept (commit 8d9b854).
+route: 5,530 tracks over, against 12,022. Three passes of the detailed
+router left 64,071 violations. Kept (commit 8d9b854). Run r13 built
+``u_resp`` again from that commit to GDS and views, and its whole sign-off
+run gave SIGNOFF PASS (26 passed; setup +14.4 ps, hold +7.0 ps), recorded in
+``runs/signoff.csv`` with ``--record`` (excerpt
+``runs/signoff/l1_resp_r13.txt``).
 
 u5: no cells in the channels beside u_resp
 ------------------------------------------
@@ -110,6 +114,32 @@ partitions' feeds, set before, came late (``u_resp`` +51.4 ps); hold at the
 clock stage then failed by 64.4 ps with 6,239 hold cells. The script would
 need the gates and the partition feeds to be set together. Stopped at the
 clock stage; not kept.
+
+u8: only the L2 output register's gate, before the partitions are fed
+---------------------------------------------------------------------
+
+The same search, limited to gates whose registers come more than 30 ps
+after the mean and done before the partitions' feeds are set, moved one
+gate: the L2 output register came from 528.3 to 476.7 ps against a mean of
+477.1 ps. On u6's placement the clock stage then held the port registers
+within 36.1 ps of the mean (65.3 in u6), and the global route ended with
+hold +3.9 ps (-66.7 in u6), setup -190.4 ps (-117.9), 38,561 cells and
+6,757 tracks over (6,631). Kept (commit df14186).
+
+u9: input registers aimed 30 ps ahead of the mean
+-------------------------------------------------
+
+Each request and fill input asks for about 80 ps of hold delay at the slow
+corner: its minimum delay of 0 ps counts from the reference register's
+early arrival (0.95 of about 450 ps) and the capture register's late one
+(1.05 of about 490 ps). Aiming the gates of the registers that take inputs
+30 ps ahead of the mean moved 17 gates (lanes, fill tail, shootdown
+range), but the mean fell by 10 ps with them. At the end of the clock stage
+the worst hold path still ran into a register of ``u_lane0`` whose late
+arrival was 513.9 ps against the reference's early 424.7 ps, not 30 ps
+ahead as the search had measured before repair; why the tree moved was not
+found. Hold repair stopped at its cap of about 6,200 cells as before (hold
+-78.7 ps at the slow corner). Not kept.
 
 Where u6 stands
 ---------------
