@@ -11,10 +11,12 @@ set sync_first_stage *.meta*
 # pads hold again on the routed wires.
 set repair_hold_margin 4.0
 
-# The global route of the top overflows beside u_resp, where the responses
-# turn into the hub, so the run goes on with the overflow to give the top a
-# routed database and a sign-off run, with the router's violations left
-# after four passes of the detailed router.
+# The global route of the top still overflows, in the channel below u_resp,
+# in ec above it and beside its north-west corner, so the run goes on with
+# the overflow to give the top a routed database and a sign-off run, with
+# the violations that the detailed router leaves. With that overflow at
+# about 6,800 tracks the router takes the passes of the other levels: four
+# passes left 7,928 violations (run t5), the seventh 1,394 (run u10).
 set route_with_overflow 1
 
 # Sign-off times the layout without crosstalk and has no noise limit, so
@@ -22,7 +24,6 @@ set route_with_overflow 1
 # repair of the global route put about 8,800 buffers on the nets into and
 # over the partitions (run u4).
 set noise_repair 0
-set route_iterations 4
 
 # The builder clocks some gated branches of the top, the L2 output register
 # among them, up to 65 ps after the mean register arrival, over the 47 ps
