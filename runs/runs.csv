@@ -76,3 +76,6 @@ u7,l1_cache,clock (stopped),-19.0,-19.0,0.0,-64.4,not routed,not routed,4749,86.
 u8,l1_cache,global route (overflow accepted),-190.4,-6095.7,-190.4,3.9,6757,not routed,5390,86.9%,38561,top_response_pins.rst
 u9,l1_cache,clock,-4.4,-4.4,not measured,-78.7,not routed,not routed,4690,86.2%,29651,top_response_pins.rst
 r13,l1_resp,eco (sign-off run),7.9,0.0,0.0,9.7,27795,0,6405,65.0%,39703,top_response_pins.rst
+t5,l1_cache,eco (sign-off run; routed with overflow),-19.0,not kept,not measured,4.1,6757,9822,5415,86.9%,38910,top_response_pins.rst
+u10,l1_cache,route (seven passes of the detailed router; overflow accepted),-206.8,-7221.4,-206.8,1.2,6757,1394,5390,86.9%,38561,top_response_pins.rst
+u11,l1_cache,clock,7.3,0.0,not measured,-65.8,not routed,not routed,4878,86.4%,32006,top_response_pins.rst

@@ -141,6 +141,46 @@ ahead as the search had measured before repair; why the tree moved was not
 found. Hold repair stopped at its cap of about 6,200 cells as before (hold
 -78.7 ps at the slow corner). Not kept.
 
+t5: make signoff with u6 and u8
+-------------------------------
+
+Run t5 is ``make signoff`` from a fresh clone of commit 46e7519 (u_resp's
+pins, no crosstalk repair, the L2 output register's gate), 48 minutes in
+all. Both partitions give SIGNOFF PASS, ``u_resp``
+with its recorded figures. The top's detailed router left 7,928 violations
+after its four passes, 9,822 after the ECO stage, and the top's sign-off
+run came out far nearer than t4's: setup -19.0 ps on 3 endpoints (-176.0
+in t4), hold met (+4.1 ps), port skew met, 220 shorts in LVS (761), and no
+open net, so the parasitics row no longer applies. New misses: the clock
+pins of the L2 output register reach 66.7 ps of slew at the typical corner
+(at most 60; in t4 the tree's edges there were sharper), and 895 response
+ports meet ``u_resp``'s pins with no buffer of the top between them. Flat
+timing across the hierarchy: setup -14.0 ps, hold -2.7 ps (-212.0 and
+-21.0 in t4); the clock-tree check: skew 102.2 ps (125.0).
+
+u10: the router's passes of the other levels
+--------------------------------------------
+
+The top's detailed router had been held to four passes to keep the route
+and ECO stages within a sign-off run's time. With the overflow at about
+6,800 tracks, the passes of the other levels took t5's global route from
+18,818 violations to 1,394 in seven passes and 11 minutes, when the router
+stopped because the count fell too slowly; the worst places are in the hub
+at the north-west corner of ``u_bank2`` (x 2 to 10 um, y 139 to 144 um),
+where it reports more nets than tracks. Kept (commit 37659b7).
+
+u11: a buffer at every output
+-----------------------------
+
+The clock stage of a level that sets ``buffer_outputs`` puts a BUFx2 on each
+output after the tree: 1,453 at the top (the responses, the L2 requests,
+the shootdown and test outputs). On u8's placement the clock stage then
+ended at setup +7.3 ps. Kept (commit ec3ebf6). A strong buffer beside the
+re-hung gate was tried in the same run against the L2 register's clock
+slew, but the slew (126 ps at the slow corner) was the same as without it
+(124 ps in t5) and as in u6 (123 ps), which has no re-hung gate; with the
+crosstalk repairs on (u4) it was 97 ps and in t4 78 ps. Not kept.
+
 Where u6 stands
 ---------------
 
