@@ -941,8 +941,13 @@ timing view (254 ps for the bank and 308 ps for ``u_resp`` at the slow
 corner). The size of the buffer that drives the long wire takes up the 30
 to 50 ps between the levels of the tree. The partitions' registers then lie
 within about 25 ps of the top's mean. The top's own tree is about 500 ps
-deep at the slow corner, and its gated branches come up to 65 ps late, so
-the top's port registers miss the 5% port skew bound (run t3).
+deep at the slow corner. The tree builder balances gated branches only
+coarsely: the L2 output register, behind its clock gate, came 65 ps after
+the mean, past the 5% port skew bound (runs t3, t4). Before the partitions
+are fed, a clock gate whose registers come more than 30 ps after the mean
+is hung on the ancestor net that brings them nearest the mean; the L2
+output register then lies within 1 ps of it, and the port registers within
+36 ps (runs u8, t5).
 
 Modes
 ~~~~~
