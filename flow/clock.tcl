@@ -285,14 +285,6 @@ set_propagated_clock [all_clocks]
 # placement left some on gates and registers. Repairs keep these buffers.
 buffer_ports -inputs
 
-# An output that a partition or a register drives straight to the port gets
-# no buffer from the repairs, and sign-off asks for one at every port that
-# switches. A level that sets buffer_outputs (flow/LEVEL.tcl) gets one at
-# each output.
-if {[info exists buffer_outputs] && $buffer_outputs} {
-    buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_R
-}
-
 # Repair at both corners. Hold is repaired to repair_hold_margin beyond the
 # SDC's own uncertainty (flow/LEVEL.tcl).
 estimate_parasitics -placement

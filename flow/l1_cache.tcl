@@ -25,11 +25,6 @@ set route_with_overflow 1
 # over the partitions (run u4).
 set noise_repair 0
 
-# Without those repairs the responses ran from u_resp's pins straight to the
-# ports with no buffer of the top between (run t5, sign-off's port_buffers),
-# so every output gets one after the tree (flow/clock.tcl).
-set buffer_outputs 1
-
 # The builder clocks some gated branches of the top, the L2 output register
 # among them, up to 65 ps after the mean register arrival, over the 47 ps
 # that sign-off allows at port registers. The run goes on past the clock
