@@ -169,13 +169,19 @@ stopped because the count fell too slowly; the worst places are in the hub
 at the north-west corner of ``u_bank2`` (x 2 to 10 um, y 139 to 144 um),
 where it reports more nets than tracks. Kept (commit 37659b7).
 
-u11: a buffer at every output
------------------------------
+u11 and t6: a buffer at every output
+------------------------------------
 
-The clock stage of a level that sets ``buffer_outputs`` puts a BUFx2 on each
+The clock stage of a level that sets ``buffer_outputs`` put a BUFx2 on each
 output after the tree: 1,453 at the top (the responses, the L2 requests,
 the shootdown and test outputs). On u8's placement the clock stage then
-ended at setup +7.3 ps. Kept (commit ec3ebf6). A strong buffer beside the
+ended at setup +7.3 ps (u11, commit ec3ebf6). But in run t6, ``make
+signoff`` from a clone of that commit, the top's global route ended 18,168
+tracks over, against 6,757 in t5: the buffers stand among the 928 response
+wires that cross the hub straight from ``u_resp``'s west edge. t6 was
+stopped in its detailed route (14,895 violations after 15 passes), and the
+change was reverted (commit c5124ce); the response ports stay driven by
+``u_resp``'s pins, and sign-off's port_buffers item stays open. A strong buffer beside the
 re-hung gate was tried in the same run against the L2 register's clock
 slew, but the slew (126 ps at the slow corner) was the same as without it
 (124 ps in t5) and as in u6 (123 ps), which has no re-hung gate; with the
