@@ -80,3 +80,4 @@ t5,l1_cache,eco (sign-off run; routed with overflow),-19.0,not kept,not measured
 u10,l1_cache,route (seven passes of the detailed router; overflow accepted),-206.8,-7221.4,-206.8,1.2,6757,1394,5390,86.9%,38561,top_response_pins.rst
 u11,l1_cache,clock,7.3,0.0,not measured,-65.8,not routed,not routed,4878,86.4%,32006,top_response_pins.rst
 t6,l1_cache,route (stopped in the detailed router),-179.8,-7420.3,-179.8,-28.3,18168,14895,5437,,38271,top_response_pins.rst
+t7,l1_cache,eco (sign-off run; routed with overflow),-49.2,not kept,not measured,2.1,6757,7198,5417,86.9%,38912,top_response_pins.rst

@@ -187,6 +187,32 @@ slew, but the slew (126 ps at the slow corner) was the same as without it
 (124 ps in t5) and as in u6 (123 ps), which has no re-hung gate; with the
 crosstalk repairs on (u4) it was 97 ps and in t4 78 ps. Not kept.
 
+t7: make signoff with u10
+-------------------------
+
+Run t7 is ``make signoff`` from a fresh clone of commit c5124ce (t5's flow
+with the router's full passes at the top), 67 minutes in all. Both
+partitions give SIGNOFF PASS with t5's figures. The top's route stage ended
+at 1,394 violations, but the ECO stage's reroute of the nets that it
+touched (setup repair and 352 hold ends) went back up to 6,064 in its 20
+passes, where the router stopped (sign-off counts 7,198). The top's sign-off
+run (excerpt ``runs/signoff/l1_cache_t7.txt``):
+
+- slack: setup -49.2 ps on 2 endpoints (``u_lane1.store_taken[1]`` to
+  ``u_store_register.store_data[40]``), hold met (+2.1 ps);
+- routing: no open net, 7,198 router violations; LVS: 140 shorts (220 in
+  t5); DRC: about 1,100 spacing faults, most in the hub at y 130 to 140 um;
+- clocks: port skew met, clock-pin slew 66.7 ps at typical on 47 pins of
+  the L2 output register (at most 60);
+- electrical: slew up to 660 ps on 26 pins of detoured nets, and the 895
+  response ports without a buffer of the top;
+- IR drop 2.09% (VDD) and 2.22% (VSS) against the top's 1% share.
+
+Project checks: flat timing setup -24.4 ps and hold -2.3 ps (func), the
+clock-tree check's skew 108.7 ps at the slow corner, SLVT share 12.3% at
+the top; reset, scan shift, SLVT and channels pass, and ``u_resp``'s
+utilization (65.0%) fails the outline check as before.
+
 Where u6 stands
 ---------------
 
