@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.028]
 [power]
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram_32x46 = 0.6
+
+# outline fixed at RTL freeze: 132.894 x 132.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 17653.7

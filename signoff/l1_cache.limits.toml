@@ -79,3 +79,8 @@ min = 127.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 10.0
+
+# outline fixed at RTL freeze: 295.164 x 343.170 um
+[[goal]]
+figure = "die_area_um2"
+max = 101291.5

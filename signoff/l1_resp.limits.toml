@@ -20,3 +20,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.943
 uncertainty_ns = [0.008, 0.028]
+
+# outline fixed at RTL freeze: 275.778 x 38.340 um
+[[goal]]
+figure = "die_area_um2"
+max = 10573.4
