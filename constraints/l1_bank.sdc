@@ -55,12 +55,16 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 10 [all_outputs]
 
+# The returns of the north banks run about 150 um down to u_resp on M7 over
+# the bank below, with no repeater, so every copy drives that wire's load.
+set_load 23 [get_ports {ret_valid ret_lane* ret_id* ret_offset* ret_data*}]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # budgets, derived from the paths of the top
 set request_in 705
-set return_out 565
+set return_out 585
 set credit_in 270
 set register_out 665
 set fill_in 450

@@ -54,7 +54,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # budgets, derived from the paths of the top
-set return_in 370
+set return_in 390
 set credit_out 665
 set response_out 575
 set ready_in 530

@@ -55,13 +55,14 @@ proc block_regions {x0 y0 x1 y1} {
     }
     fence_cells lane_outputs $boxes [concat [fan_in_cone $drivers] [cells_named g_lane?*?.u_lane.resp_*]]
 
+    # both banks of a column return over the north edge, so the credit
+    # registers of a column share one box beside their pins
     set from [lindex [return_pin_span $bank_width] 0]
     set shift [expr {$bank_width + $bank_channel}]
-    foreach bank {0 1 2 3} {
-        set left [expr {$from - 2.0 + ($bank % 2) * $shift}]
-        set box [expr {$bank < 2 ? [list $left [expr {$y1 - 6.0}] [expr {$left + 8.0}] $y1] \
-                                  : [list $left $y0 [expr {$left + 8.0}] [expr {$y0 + 6.0}]]}]
-        fence credit$bank $box [list g_bank?${bank}?.u_skid.credit*]
+    foreach column {0 1} {
+        set left [expr {$from - 2.0 + $column * $shift}]
+        fence credit$column [list $left [expr {$y1 - 6.0}] [expr {$left + 10.0}] $y1] \
+            [list g_bank?${column}?.u_skid.credit* g_bank?[expr {$column + 2}]?.u_skid.credit*]
     }
 }
 
@@ -128,13 +129,14 @@ proc bank_returns {bank} {
 proc block_pins {width height} {
     global bank_width bank_channel response_corner
 
-    # returns: each bank's pins lie right across the channel from its own
+    # Returns: every bank returns over the north edge, each column under its
+    # own two banks. The south bank's wires cross one channel straight on
+    # M5, and the north bank's come down over it on M7, so the two banks'
+    # pins alternate, M5 for the south bank and M3 for the north one.
     lassign [return_pin_span $bank_width] from to
     set shift [expr {$bank_width + $bank_channel}]
-    place_edge_pins [bank_returns 0] north $from $to {M5}
-    place_edge_pins [bank_returns 1] north [expr {$from + $shift}] [expr {$to + $shift}] {M5}
-    place_edge_pins [bank_returns 2] south $from $to {M5}
-    place_edge_pins [bank_returns 3] south [expr {$from + $shift}] [expr {$to + $shift}] {M5}
+    place_edge_pins [interleave [list [bank_returns 2] [bank_returns 0]]] north $from $to {M5 M3}
+    place_edge_pins [interleave [list [bank_returns 3] [bank_returns 1]]] north [expr {$from + $shift}] [expr {$to + $shift}] {M5 M3}
 
     # Responses leave bit by bit with the lanes interleaved, over the west
     # edge and the west ends of the north and south edges, each part taking
