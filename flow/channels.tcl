@@ -39,29 +39,40 @@ set dy1 [expr {double([$die yMax]) / $dbu}]
 
 # A cut is a line across a channel: x for a cut through a horizontal
 # channel, y for one through a vertical channel, with the span of the
-# channel along it. Cuts through u_resp count M7 alone.
+# channel along it, and the layers that cross it. A band over a partition
+# counts M7 alone.
+set horizontal {M2 M4 M6}
+set vertical {M3 M5 M7}
 set quarter [expr {($b1x1 - $b1x0) / 4}]
 set cuts [list \
-    [list north_bank1_west  x [expr {$b1x0 + $quarter}] $b1y1 $dy1] \
-    [list north_bank1_mid   x [expr {$b1x0 + 2 * $quarter}] $b1y1 $dy1] \
-    [list north_bank1_east  x [expr {$b1x1 - $quarter}] $b1y1 $dy1] \
-    [list north_bank0_mid   x [expr {($b0x0 + $b0x1) / 2}] $b0y1 $dy1] \
-    [list resp_north_bank0  x [expr {($b0x0 + $b0x1) / 2}] $ry1 $b0y0] \
-    [list resp_north_bank1  x [expr {($b1x0 + $b1x1) / 2}] $ry1 $b1y0] \
-    [list resp_south_bank2  x [expr {($b2x0 + $b2x1) / 2}] $b2y1 $ry0] \
-    [list resp_south_bank3  x [expr {($b3x0 + $b3x1) / 2}] $b3y1 $ry0] \
-    [list south_bank2_mid   x [expr {($b2x0 + $b2x1) / 2}] $dy0 $b2y0] \
-    [list south_bank3_mid   x [expr {($b3x0 + $b3x1) / 2}] $dy0 $b3y0] \
-    [list hub_bank0         y [expr {($b0y0 + $b0y1) / 2}] $dx0 $b0x0] \
-    [list hub_resp          y [expr {($ry0 + $ry1) / 2}] $dx0 $rx0] \
-    [list hub_bank2         y [expr {($b2y0 + $b2y1) / 2}] $dx0 $b2x0] \
-    [list vc_bank0          y [expr {($b0y0 + $b0y1) / 2}] $b0x1 $b1x0] \
-    [list vc_over_resp      y [expr {($ry0 + $ry1) / 2}] $b0x1 $b1x0] \
-    [list vc_bank2          y [expr {($b2y0 + $b2y1) / 2}] $b2x1 $b3x0] \
-    [list over_resp_all     y [expr {($ry0 + $ry1) / 2}] $rx0 $rx1] \
-    [list ec_bank1          y [expr {($b1y0 + $b1y1) / 2}] $b1x1 $dx1] \
-    [list ec_resp           y [expr {($ry0 + $ry1) / 2}] $rx1 $dx1] \
-    [list ec_bank3          y [expr {($b3y0 + $b3y1) / 2}] $b3x1 $dx1]]
+    [list north_bank0_mid      x [expr {($b0x0 + $b0x1) / 2}] $b0y1 $dy1 $horizontal] \
+    [list north_bank1_west     x [expr {$b1x0 + $quarter}] $b1y1 $dy1 $horizontal] \
+    [list north_bank1_mid      x [expr {$b1x0 + 2 * $quarter}] $b1y1 $dy1 $horizontal] \
+    [list north_bank1_east     x [expr {$b1x1 - $quarter}] $b1y1 $dy1 $horizontal] \
+    [list rows_hub_overflow    x [expr {$b0x0 + 20.0}] $b2y1 $b0y0 $horizontal] \
+    [list rows_bank0_mid       x [expr {($b0x0 + $b0x1) / 2}] $b2y1 $b0y0 $horizontal] \
+    [list rows_bank1_mid       x [expr {($b1x0 + $b1x1) / 2}] $b3y1 $b1y0 $horizontal] \
+    [list rows_bank1_east      x [expr {$b1x1 - $quarter}] $b3y1 $b1y0 $horizontal] \
+    [list above_resp_bank2     x [expr {($b2x0 + $b2x1) / 2}] $ry1 $b2y0 $horizontal] \
+    [list above_resp_bank3     x [expr {($b3x0 + $b3x1) / 2}] $ry1 $b3y0 $horizontal] \
+    [list south_west           x [expr {(3 * $rx0 + $rx1) / 4}] $dy0 $ry0 $horizontal] \
+    [list south_east           x [expr {($rx0 + 3 * $rx1) / 4}] $dy0 $ry0 $horizontal] \
+    [list response_exit        x [expr {($dx0 + $rx0) / 2}] [expr {$ry0 - 4.0}] [expr {$ry1 + 4.0}] $horizontal] \
+    [list hub_bank0_upper      y [expr {$b0y0 + 3 * ($b0y1 - $b0y0) / 4}] $dx0 $b0x0 $vertical] \
+    [list hub_bank0_lower      y [expr {$b0y0 + ($b0y1 - $b0y0) / 4}] $dx0 $b0x0 $vertical] \
+    [list hub_bank2_upper      y [expr {$b2y0 + 3 * ($b2y1 - $b2y0) / 4}] $dx0 $b2x0 $vertical] \
+    [list hub_bank2_lower      y [expr {$b2y0 + ($b2y1 - $b2y0) / 4}] $dx0 $b2x0 $vertical] \
+    [list vc_bank0             y [expr {($b0y0 + $b0y1) / 2}] $b0x1 $b1x0 $vertical] \
+    [list vc_bank2_upper       y [expr {$b2y0 + 3 * ($b2y1 - $b2y0) / 4}] $b2x1 $b3x0 $vertical] \
+    [list vc_bank2_lower       y [expr {$b2y0 + ($b2y1 - $b2y0) / 4}] $b2x1 $b3x0 $vertical] \
+    [list ec_bank1_upper       y [expr {$b1y0 + 3 * ($b1y1 - $b1y0) / 4}] $b1x1 $dx1 $vertical] \
+    [list ec_bank1_lower       y [expr {$b1y0 + ($b1y1 - $b1y0) / 4}] $b1x1 $dx1 $vertical] \
+    [list ec_bank3             y [expr {($b3y0 + $b3y1) / 2}] $b3x1 $dx1 $vertical] \
+    [list m7_over_bank2        y [expr {($b2y0 + $b2y1) / 2}] $b2x0 $b2x1 {M7}] \
+    [list m7_over_bank3        y [expr {($b3y0 + $b3y1) / 2}] $b3x0 $b3x1 {M7}] \
+    [list m7_band_bank1        y [expr {($b1y0 + $b1y1) / 2}] [expr {$b1x1 - 45.0}] [expr {$b1x1 - 20.0}] {M7}] \
+    [list m7_over_bank1        y [expr {($b1y0 + $b1y1) / 2}] $b1x0 $b1x1 {M7}] \
+    [list m7_over_resp         y [expr {($ry0 + $ry1) / 2}] $rx0 $rx1 {M7}]]
 
 # tracks of a layer across a cut, less those under the supply straps
 proc layer_tracks {layer direction from to} {
@@ -199,20 +210,14 @@ foreach net [$block getNets] {
     }
 }
 
-set horizontal {M2 M4 M6}
-set vertical {M3 M5 M7}
+# the router's share of each layer, after the global route's adjustment
+set router_share {M2 0.75 M3 0.75 M4 0.75 M5 0.75 M6 0.75 M7 1.0}
+
 set report [open $stage_dir/channels.rpt w]
 puts $report [format "%-18s %-4s %8s %7s %7s %7s %7s %7s" cut layer position tracks straps usable nets use%]
 set crossings {}
 foreach cut $cuts {
-    lassign $cut name direction position from to
-    if {$name in {vc_over_resp over_resp_all}} {
-        set layers {M7}
-    } elseif {$direction eq "x"} {
-        set layers $horizontal
-    } else {
-        set layers $vertical
-    }
+    lassign $cut name direction position from to layers
     set demand {}
     foreach layer $layers {
         dict set demand $layer {}
@@ -238,7 +243,7 @@ foreach cut $cuts {
         set tech_layer [$tech findLayer $layer]
         set tracks [layer_tracks $tech_layer $direction $from $to]
         set straps [strap_tracks $tech_layer $direction $position $from $to]
-        set usable [expr {$tracks - $straps}]
+        set usable [expr {int(($tracks - $straps) * [dict get $router_share $layer])}]
         set nets [lsort -unique [dict get $demand $layer]]
         incr total_usable $usable
         lappend total_nets {*}$nets
@@ -252,7 +257,7 @@ foreach cut $cuts {
 }
 
 # the buses behind the nets of the crowded cuts
-foreach name {north_bank1_west north_bank1_mid north_bank1_east resp_north_bank1 resp_south_bank3 hub_resp vc_over_resp ec_bank1 ec_resp} {
+foreach name {north_bank1_east rows_hub_overflow rows_bank1_east above_resp_bank3 response_exit hub_bank2_upper vc_bank2_upper ec_bank1_lower m7_over_bank2 m7_band_bank1} {
     set buses {}
     set examples {}
     foreach net_name [dict get $crossings $name] {

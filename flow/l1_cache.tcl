@@ -39,6 +39,9 @@ set late_gate 30.0
 # place_macro moves a partition by up to a track pitch to put its pins on tracks.
 set channel 9.8
 
+# the response pins stacked above and below u_resp's west end reach this far
+set response_stack 4.0
+
 proc partition_size {pattern} {
     set names [instances_of $pattern]
     if {[llength $names] == 0} {
@@ -47,8 +50,10 @@ proc partition_size {pattern} {
     macro_size [lindex $names 0]
 }
 
-# Two bank rows with u_resp between them, the hub on the west and vc and
-# ec beside the banks; every region of the top is a channel.
+# Rows from the north: the two upper banks, the two lower banks and u_resp,
+# with a channel above each row and one below u_resp. The hub is the west
+# channel, vc and ec run beside the banks, and every region of the top is a
+# channel.
 proc block_outline {area} {
     global channel block_margin
     lassign [partition_size l1_bank] bank_width bank_height
@@ -65,16 +70,16 @@ proc block_macros {x0 y0 x1 y1} {
 
     set west [expr {$x0 + [snap_down [expr {$channel - $block_margin}] $site_width]}]
     set east [expr {$west + [snap_down [expr {$bank_width + $channel}] $site_width]}]
-    set south [expr {$y0 + [snap_down [expr {$channel - $block_margin}] $row_height]}]
-    set middle [expr {$south + [snap_down [expr {$bank_height + $channel}] $row_height]}]
-    set north [expr {$middle + [snap_down [expr {$resp_height + $channel}] $row_height]}]
+    set resp_row [expr {$y0 + [snap_down [expr {$channel - $block_margin}] $row_height]}]
+    set lower [expr {$resp_row + [snap_down [expr {$resp_height + $channel}] $row_height]}]
+    set upper [expr {$lower + [snap_down [expr {$bank_height + $channel}] $row_height]}]
 
-    # banks 2 and 3 are mirrored so that their returns face u_resp too
-    place_macro -macro_name u_bank0 -location [list $west $north] -orientation R0
-    place_macro -macro_name u_bank1 -location [list $east $north] -orientation R0
-    place_macro -macro_name u_resp -location [list $west $middle] -orientation R0
-    place_macro -macro_name u_bank2 -location [list $west $south] -orientation MX
-    place_macro -macro_name u_bank3 -location [list $east $south] -orientation MX
+    # every bank returns south; the upper banks' returns cross the lower banks on M7
+    place_macro -macro_name u_bank0 -location [list $west $upper] -orientation R0
+    place_macro -macro_name u_bank1 -location [list $east $upper] -orientation R0
+    place_macro -macro_name u_bank2 -location [list $west $lower] -orientation R0
+    place_macro -macro_name u_bank3 -location [list $east $lower] -orientation R0
+    place_macro -macro_name u_resp -location [list $west $resp_row] -orientation R0
 }
 
 proc instance_box {name} {
@@ -86,7 +91,7 @@ proc instance_box {name} {
 # The shootdown handshake registers sit under their pins in the south channel.
 # The range registers stay free, since they drive all four banks.
 proc block_regions {x0 y0 x1 y1} {
-    global channel block_margin macro_halo
+    global channel block_margin macro_halo response_stack
     set band [expr {$channel - $block_margin - 1.0}]
     lassign [shootdown_pin_span [expr {$x1 + $block_margin}]] from to
     fence shootdown_handshake [list $from $y0 $to [expr {$y0 + $band}]] \
@@ -102,6 +107,72 @@ proc block_regions {x0 y0 x1 y1} {
     fence l2_output [list [expr {$from - 10.0}] [expr {$bank1_north + $macro_halo}] [expr {$to + 10.0}] $y1] \
         {u_l2_request.l2req_* u_l2_request.u_out_gate.*}
     absorb_glue 4
+
+    keep_returns
+    lassign [instance_box u_resp] resp_west resp_south - resp_north
+    response_buffers [list $x0 [expr {$resp_south - $response_stack}] [expr {$resp_west - $macro_halo}] \
+        [expr {$resp_north + $response_stack}]]
+}
+
+# The returns run from each bank's pins to u_resp's with no cell between:
+# the upper banks' returns cross the lower banks on M7, where no repeater
+# can stand, and the bank drives that wire's load (its constraints). A
+# repeater would stand in a channel and take the wire round through it.
+proc keep_returns {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match u_bank* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match ret_* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            $net setDoNotTouch 1
+            incr count
+        }
+    }
+    puts "returns: $count nets kept free of repeaters"
+}
+
+# Every response that u_resp drives straight to a port gets a buffer of the
+# top, in the west channel beside u_resp, which holds no other logic.
+proc response_buffers {box} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set region [odb::dbRegion_create $block response_exit]
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    set group [odb::dbGroup_create $region response_exit]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match resp* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set net [$bterm getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[$driver getInst] getName] ne "u_resp"} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $master response_buffer_$count]
+        set inner [odb::dbNet_create $block response_exit_$count]
+        $driver disconnect
+        $driver connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+        $group addInst $buffer
+        incr count
+    }
+    if {$count == 0} {
+        error "no response port is driven by u_resp"
+    }
+    puts "response exit: $count port buffers"
 }
 
 proc lane_ports {pattern} {
@@ -163,18 +234,22 @@ proc response_pins {} {
 }
 
 proc block_pins {width height} {
-    # West: responses facing u_resp, clock and reset just below them, and
-    # the requests over about 150 um around those, every bus with the four
-    # lanes interleaved bit by bit.
+    # West, from the south: the responses beside u_resp, then the request
+    # fields of the four lanes up to the channel between the bank rows, the
+    # clock and reset at that channel, and the store data and masks above
+    # them up to the north channel, which takes the store data east. Every
+    # bus has the four lanes interleaved bit by bit.
     lassign [response_pins] bottom top
-    place_edge_pins [ports_of rst_n] west [expr {$bottom - 0.6}] [expr {$bottom - 0.1}] {M4}
-    place_edge_pins [ports_of clk] west [expr {$bottom - 1.2}] [expr {$bottom - 0.7}] {M4}
-    set requests [concat [lane_ports req@_valid] [lane_ports req@_ready] [lane_ports req@_store] \
-        [lane_ports req@_id*] [lane_ports req@_ctx*] [lane_ports req@_va*] [lane_ports req@_mask*] \
-        [lane_ports req@_data*]]
-    set half [expr {[llength $requests] / 2}]
-    place_edge_pins [lreverse [lrange $requests 0 [expr {$half - 1}]]] west [expr {$bottom - 74.5}] [expr {$bottom - 1.5}] {M4 M6}
-    place_edge_pins [lrange $requests $half end] west [expr {$top + 0.5}] [expr {$top + 73.5}] {M4 M6}
+    lassign [instance_box u_bank2] - - - lower_north
+    lassign [instance_box u_bank0] - upper_south - -
+    set middle [expr {($lower_north + $upper_south) / 2}]
+    place_edge_pins [ports_of clk] west [expr {$middle - 0.6}] [expr {$middle - 0.1}] {M4}
+    place_edge_pins [ports_of rst_n] west [expr {$middle + 0.1}] [expr {$middle + 0.6}] {M4}
+    set fields [concat [lane_ports req@_valid] [lane_ports req@_ready] [lane_ports req@_store] \
+        [lane_ports req@_id*] [lane_ports req@_ctx*] [lane_ports req@_va*]]
+    place_edge_pins $fields west [expr {$top + 1.0}] [expr {$middle - 1.5}] {M4 M6}
+    set data [concat [lane_ports req@_mask*] [lane_ports req@_data*]]
+    place_edge_pins $data west [expr {$middle + 1.5}] [expr {$height - 2.0}] {M4 M6}
 
     # North: the fill port at the east end, over ec, and the L2 requests
     # west of it, over the output register, which sits under them.

@@ -160,8 +160,13 @@ proc block_pins {width height} {
     place_track_pins [lreverse $west] 0.5 [expr {$height - 0.5}] {M4 M6}
     place_edge_pins $south south 0.5 $response_corner {M5 M3}
 
-    set east [concat [ports_of clk] [ports_of rst_n] [ports_of scan_en] [ports_of test_mode] \
-        [ports_of scan_in*] [ports_of scan_out*]]
+    # The clock and reset enter in the middle of the north edge, between the
+    # two columns' returns, so that the top's tree reaches them down vc and
+    # the partition's own tree is half as long as from one end.
+    set middle [expr {($to + $from + $shift) / 2.0}]
+    place_edge_pins [concat [ports_of clk] [ports_of rst_n]] north [expr {$middle - 0.5}] [expr {$middle + 0.5}] {M5}
+
+    set east [concat [ports_of scan_en] [ports_of test_mode] [ports_of scan_in*] [ports_of scan_out*]]
     place_edge_pins $east east 2.0 [expr {$height - 2.0}] {M4}
 
     check_pins_placed

@@ -23,10 +23,9 @@ set targets {
         top_layer M6
         own_chains {0 clk 1 clk}
         pins {
-            {ret0_* north}
-            {ret1_* north}
-            {ret2_* south}
-            {ret3_* south}
+            {ret?_* north}
+            {clk north}
+            {rst_n north}
             {resp* {west north_west south_west}}
         }
     }
