@@ -182,6 +182,7 @@ signoff:
 	@echo "PASS sign-off of $(SIGNOFF_LEVELS) and the project checks"
 
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/ci.mk
 
 clean-build:

@@ -1,238 +1,620 @@
-Integration notes
-=================
+l1_cache integration
+====================
 
-``l1_cache`` is delivered to the shader core as one hardened block. Its
-four bank partitions (``u_bank0`` to ``u_bank3``) and its response
-partition (``u_resp``) are placed and routed inside it, so the shader core
-sees a single macro with a rectangular outline that routes on M1 to M7. The
-outline is 295.164 x 343.170 um. It was fixed at RTL freeze from the
-scan-mapped cell areas, as derived in :doc:`the design plan <plan>`, section
-RTL freeze. Two revisions are delivered. The base revision has its L2 pins
-on the north edge, and the ECO revision moves them to the east edge for the
-next shader-core floorplan. Everything else at the boundary is the same in
+``l1_cache`` is delivered to the shader core as one hardened block. Its four
+bank partitions (``u_bank0`` to ``u_bank3``) and its response partition
+(``u_resp``) are placed and routed inside it, so the shader core sees a
+single rectangular macro of 295.164 x 343.170 um that routes on M1 to M7 and
+leaves M8 and above free. The outline was fixed at RTL freeze (see
+:doc:`the design plan <plan>`, section RTL freeze).
+
+Two revisions are delivered. The base revision has its L2 pins on the north
+edge. The I/O ECO revision moves them to the east edge and meets wider port
+budgets for the next shader-core floorplan. It is made on the routed base
+top with the clock tree frozen, and its partitions are those of the base
+revision. Everything not listed under Port budgets and Pins is the same in
 both.
 
-Hand-off views
---------------
-
-No hand-off target exists yet. A target that builds both revisions from a
-clean checkout and gathers their views in one place is still to be written,
-and the ECO revision is not built yet. Until then each level's views are
-build output, written by the targets below and not kept in the repository.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - target
-     - result
-   * - ``make gds-LEVEL``
-     - the level from synthesis to the routed, filled database, with
-       ``LEVEL.odb``, ``LEVEL.def``, the netlist ``LEVEL.v``, the
-       parasitics ``LEVEL.spef`` and the merged ``LEVEL.gds`` in
-       ``build/LEVEL/final/``
-   * - ``make views-LEVEL``
-     - the abstract ``LEVEL.lef`` and the timing models
-       ``LEVEL_slow.lib``, ``LEVEL_fast.lib`` and ``LEVEL_typical.lib``
-       in ``build/LEVEL/views/``
-   * - ``make signoff``
-     - GDS and views of both partitions and GDS of the top from a clean
-       build, then sign-off of every level and the project's own checks
-   * - ``make sim``
-     - every testbench run in the four-state simulator
-   * - ``make model``, ``make model-variants``
-     - the two protocol models, and each rule switched off with its
-       expected counterexample
-
-LEVEL is ``l1_bank``, ``l1_resp`` or ``l1_cache``. One ``l1_bank`` netlist
-serves all four copies. ASAP7 has one set of extraction rules, so one SPEF
-file serves every corner. The constraints are ``constraints/LEVEL.sdc``, one
-file for both modes. The SRAM macros have no GDS in the kit and stay black
-boxes in the merged layout. The top does not route yet (see
-:doc:`the design plan <plan>`, section Open findings), so no views of
-``l1_cache`` have been written.
-
-Each timing model is written with its corner loaded alone, from
-constraints without a driving cell at the inputs, so that the shader core's
-drivers and loads apply. The SRAM macros have typical Liberty only, so the
-arcs through them are estimates at every corner. The partition budgets that
-the top was built against are given with :doc:`the budgets <budgets>`.
-
-Port budgets
-------------
-
-The input and output delays that the block meets at each port, in both
-revisions, together with the drivers and loads assumed, are given in
-:doc:`the budgets <budgets>`. The shader core must keep its paths to and
-from the ports within the remainder of each cycle. What is seen at the ports
-and APB registers is specified in
-:doc:`the interface specification <interface>`.
+The partitions give SIGNOFF PASS. The top does not sign off yet. In run t7
+it routes with 7,198 router violations and 140 LVS shorts, misses setup by
+49.2 ps at the slow corner and exceeds its IR-drop share (see
+:doc:`the design plan <plan>`, section Open findings). Views of the top are
+therefore fit for floorplanning and timing trials of the shader core, not
+for tape-out.
 
 Pins
 ----
 
+Positions are measured on the abstract of the base revision from run t7,
+along the edge from its south or west end.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 34 10 14 28
 
    * - edge
      - pins
+     - count
+     - layers
+     - span
    * - west
-     - requests and responses of the four lanes, ``clk`` and ``rst_n``
-       about 40 um below the middle of the edge. Response pins sit around
-       ``u_resp``, each facing the partition pin that drives it, and the
-       request pins spread over about 150 um around them, ordered bit by
-       bit with the four lanes interleaved.
-   * - north, east end
-     - ``l2req`` and ``l2fill`` (base revision)
-   * - east, north end
-     - ``l2req`` and ``l2fill`` (ECO revision)
+     - ``reqK_*`` (K = 0 to 3), interleaved bit by bit over the lanes
+     - 1,408
+     - M4, M6
+     - 74.9 to 266.9 um
+   * - west
+     - ``respK_*``, each facing the ``u_resp`` pin that drives it
+     - 1,056
+     - M2, M4, M6
+     - 149.4 to 196.3 um
+   * - west
+     - ``clk``, ``rst_n``
+     - 2
+     - M4
+     - 148.5 and 149.1 um
+   * - north (base)
+     - ``l2req_*``
+     - 349
+     - M5, M7
+     - 229.2 to 271.1 um
+   * - north (base)
+     - ``l2fill_*``
+     - 268
+     - M5, M7
+     - 273.2 to 294.1 um
+   * - east (ECO)
+     - ``l2req_*`` and ``l2fill_*`` at the north end
+     - 617
+     -
+     - as the abstract of the ECO revision gives them
    * - south
-     - shootdown, APB, ``apb_clk``, ``apb_rst_n``, ``scan_en``,
-       ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 26
+     - M5
+     - 20.7 to 58.6 um
+   * - south
+     - APB with ``apb_clk`` and ``apb_rst_n``
+     - 83
+     - M5
+     - 60.2 to 184.4 um
+   * - south
+     - shootdown
+     - 81
+     - M5
+     - 185.7 to 274.6 um
 
-Clocks and resets
------------------
+That is 3,273 signal pins. The supply pins are described under Power.
+
+Port budgets
+------------
+
+Each budget is an input or output delay that the shader core keeps outside
+the block. It is counted from the mean clock arrival at the registers of the
+top, not from the edge at the ``clk`` pin (see Clock). The hold side of
+every budget is 0 ps. Each input is assumed driven by a
+``BUFx4_ASAP7_75t_R`` and each output loaded with 10 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 20 44
+   :widths: 40 12 16 16 16
+
+   * - ports
+     - direction
+     - base
+     - ECO
+     - clock
+   * - ``reqK_valid``, ``reqK_store``, ``reqK_va``, ``reqK_ctx``,
+       ``reqK_data``, ``reqK_mask``, ``reqK_id``
+     - in
+     - 380 ps
+     - 470 ps
+     - ``clk``
+   * - ``reqK_ready``
+     - out
+     - 420 ps
+     - 515 ps
+     - ``clk``
+   * - ``respK_valid``, ``respK_data``, ``respK_id``
+     - out
+     - 420 ps
+     - 515 ps
+     - ``clk``
+   * - ``respK_ready``
+     - in
+     - 380 ps
+     - 470 ps
+     - ``clk``
+   * - ``l2fill_*``, ``l2req_ready``
+     - in
+     - 420 ps
+     - 420 ps
+     - ``clk``
+   * - ``l2req_*``, ``l2fill_ready``
+     - out
+     - 420 ps
+     - 420 ps
+     - ``clk``
+   * - ``sd_valid``, ``sd_start``, ``sd_end``, ``sd_ctx``
+     - in
+     - 380 ps
+     - 380 ps
+     - ``clk``
+   * - ``sd_ready``, ``sd_ack``
+     - out
+     - 420 ps
+     - 420 ps
+     - ``clk``
+   * - APB
+     - both
+     - 5,000 ps
+     - 5,000 ps
+     - ``apb_clk``, half its period
+   * - ``scan_en``, ``test_mode``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - both
+     - 471.5 ps over two cycles
+     - 471.5 ps over two cycles
+     - ``clk``, half its period
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - both
+     - 5,000 ps
+     - 5,000 ps
+     - ``apb_clk``, half its period
+
+In mode ``shift`` every port takes half of the 10 ns shift period. The
+resets have no budget, because they are asynchronous. The derivation of
+the budgets and the reason for the two cycles on the scan ports are given in
+:doc:`the budgets <budgets>`.
+
+Partition budgets
+-----------------
+
+The top gives each partition these budgets, counted from the mean clock
+arrival like those of the block. Both partitions are signed off against them,
+and the top times the partitions by their routed views.
+
+.. list-table:: ``l1_bank`` (every copy)
+   :header-rows: 1
+   :widths: 46 12 21 21
+
+   * - ports
+     - direction
+     - ``func``
+     - ``shift``
+   * - ``req_*``
+     - in
+     - 705 ps
+     - 5,000 ps
+   * - ``req_credit``, ``fill_credit``, ``l2_*``, ``sd_done``,
+       ``init_done``, ``olt_count``, ``ev_hit``, ``ev_miss``
+     - out
+     - 665 ps
+     - 5,000 ps
+   * - ``ret_*``
+     - out
+     - 565 ps
+     - 5,000 ps
+   * - ``ret_credit``
+     - in
+     - 270 ps
+     - 5,000 ps
+   * - ``fill_valid``, ``fill_pass``, ``fill_index``, ``fill_sector``,
+       ``fill_data``
+     - in
+     - 450 ps
+     - 5,000 ps
+   * - ``pass_*``
+     - out
+     - 503 ps
+     - 5,000 ps
+   * - ``l2_credit``, ``sd_*``, ``enable``, ``rst_n``
+     - in
+     - 400 ps
+     - 5,000 ps
+   * - ``scan_in``, ``scan_out``
+     - both
+     - 1,021.5 ps over two cycles
+     - 5,550 ps
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1,221.5 ps over two cycles
+     - 5,750 ps
+
+.. list-table:: ``l1_resp``
+   :header-rows: 1
+   :widths: 46 12 21 21
+
+   * - ports
+     - direction
+     - ``func``
+     - ``shift``
+   * - ``retK_*``
+     - in
+     - 370 ps
+     - 5,000 ps
+   * - ``retK_credit``
+     - out
+     - 665 ps
+     - 5,000 ps
+   * - ``respK_valid``, ``respK_data``, ``respK_id``
+     - out
+     - 575 ps
+     - 5,000 ps
+   * - ``respK_ready``
+     - in
+     - 530 ps
+     - 5,000 ps
+   * - ``rst_n``
+     - in
+     - 400 ps
+     - 5,000 ps
+   * - ``scan_in``, ``scan_out``
+     - both
+     - 1,021.5 ps over two cycles
+     - 5,550 ps
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1,221.5 ps over two cycles
+     - 5,750 ps
+
+The response ports of ``u_resp`` are budgeted from the ECO column, so both
+revisions use the same partition.
+
+Clock
+-----
+
+``clk`` runs at 943 ps in mode ``func`` and 10 ns in mode ``shift``.
+``apb_clk`` runs at 10 ns in both and is asynchronous to ``clk``. Both enter
+through the pins given above and are buffered inside the block. Every
+budget counts from the mean clock arrival at the registers of the top, so
+the shader core must clock the registers at the far end of each port path
+at that latency, as the top does with its partitions. At the slow corner
+an input of budget 380 ps must then be valid about 851 ps after the edge at
+the ``clk`` pin. A parent timed with the Liberty views of the block gets
+this latency from their clock-tree arcs.
+
+The figures below come from run t7. They will change with the top's second
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure (run t7)
+     - slow
+     - typical
+     - fast
+     - source
+   * - ``clk``, mean arrival at the registers of the top
+     - 470.7 ps
+     - 339.7 ps
+     - 265.4 ps
+     - sign-off
+   * - ``apb_clk``, mean arrival at the registers of the top
+     - 168.5 ps
+     - 117.3 ps
+     - 88.4 ps
+     - sign-off
+   * - ``clk``, port registers furthest from the mean (limit 47.2 ps)
+     - 34.5 ps
+     - 32.2 ps
+     - 34.0 ps
+     - sign-off
+   * - ``clk`` insertion delay in the timing view of the top, shortest and
+       longest, sharpest input edge
+     - 393.2, 521.4 ps
+     - 291.2, 402.5 ps
+     - 223.2, 330.7 ps
+     - hand-off views
+   * - ``apb_clk`` insertion delay in the same view
+     - 123.8, 142.5 ps
+     - 89.0, 103.0 ps
+     - 68.8, 80.2 ps
+     - hand-off views
+   * - ``clk`` at every register of the hierarchy, earliest and latest
+     - 457.8, 566.5 ps
+     -
+     - 254.3, 355.8 ps
+     - project's clock-tree check
+   * - ``clk`` skew over the whole hierarchy (limit 47.2 ps)
+     - 108.7 ps
+     -
+     - 101.6 ps
+     - project's clock-tree check
+
+At the slow corner the registers of the top lie between 457.8 and 553.4 ps,
+those of the banks between 467.2 and 540.0 ps and those of ``u_resp``
+between 528.3 and 566.5 ps. The clock-pin slew reaches 66.7 ps at the
+typical corner on the L2 output register, over the 60 ps limit. The skew and
+the slew are open items of the top.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously at the pin and released
+through a two-flop synchronizer and a register in their own domain. Both
+clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 28 40
 
    * - pin
-     - functional
-     - scan shift
-     - notes
-   * - ``clk``
-     - 943 ps (1.06 GHz)
-     - 10 ns
-     - core clock, must run during ``rst_n``
-   * - ``apb_clk``
-     - 10 ns
-     - 10 ns
-     - asynchronous to ``clk`` in both modes, must run during
-       ``apb_rst_n``
+     - clock
+     - minimum length
+     - after release
    * - ``rst_n``
-     - at least 8 ``clk`` cycles low
-     -
-     - core reset, active low
+     - ``clk``
+     - 8 rising edges low
+     - the reset sweep writes every line invalid, and all core ports are
+       ready again by release edge 64
    * - ``apb_rst_n``
-     - at least 4 ``apb_clk`` cycles low
-     -
-     - APB reset, active low
+     - ``apb_clk``
+     - 4 rising edges low
+     - ``apb_pready`` is high again by release edge 6
 
-Both resets may be asserted and released asynchronously. Each is
-synchronized inside the block by two flops and one register, and all
-registers of the block are reset synchronously. The minimum lengths cover
-that delay and the settling of the synchronizers between the two domains.
-After ``rst_n`` is released, each bank writes all its tags invalid before
-the core ports open. The cycle-level behaviour of each reset at the ports is
-given in :doc:`the interface specification <interface>`, section Resets.
-
-At power-up both clocks must be running and both resets asserted, each for
-at least its minimum length, and neither reset may be released before the
-other has been asserted. The outputs of a domain are known only once that
-domain has been reset since power-up. The order in which the two resets are
-released is free. While ``apb_rst_n`` is low the core ignores the APB side
-and runs with enable at 1. The L2 stop and the shootdown initiator of this
-cache are reset with ``rst_n`` (see Core reset).
-
-The reset pins feed only their synchronizers, whose flops are in the scan
-chains, so a scan test controls reset through the chains. With ``test_mode``
-high only the distribution register behind each synchronizer is bypassed.
-
-Core reset
-~~~~~~~~~~
-
-A core reset discards all requests in flight inside the cache. Loads
-accepted before it are not answered, and stores whose write-through had not
-been taken at ``l2req`` are lost. Line requests already sent to L2 keep
-their tags, and the first misses after the reset reuse those tags. The
-shader core must therefore reset these parts with ``rst_n``:
-
-* The L2 stop's queues for this cache. While ``rst_n`` is low the L2 stop
-  holds ``l2fill_valid`` and ``l2req_ready`` low and drops all fill beats
-  still owed to this cache, so that no beat of a request taken before the
-  reset arrives after it. Write-throughs that L2 has already taken stay
-  applied.
-* The shootdown initiator of this cache. While ``rst_n`` is low it holds
-  ``sd_valid`` low and stops waiting for an ``sd_ack`` that is owed. The
-  cache holds no line after a core reset, so the initiator can count such a
-  shootdown as complete.
-* The lanes' record of their outstanding loads, which will get no
-  response.
-
-An APB reset alone does not disturb the core, and a core reset alone does
-not disturb the APB registers.
-
-ECO revision
-------------
-
-The next shader-core floorplan moves the L2 stop to the east side and the
-operand collectors farther from the block. The ECO revision is made on the
-routed base database with the clock tree frozen, and differs from the base
-revision in these points only:
-
-* The ``l2req`` and ``l2fill`` pins sit at the north end of the east edge,
-  with the same 420 ps budgets in both directions.
-* Request inputs meet 470 ps and ``reqK_ready`` 515 ps, against 380 and
-  420 ps in the base revision.
-* Response outputs meet 515 ps and ``respK_ready`` 470 ps, against 420 and
-  380 ps in the base revision.
-
-The outline, the other pins, the partitions' outlines and pins, the power
-pins and the scan chains are those of the base revision. The ECO revision
-is proved equivalent to the frozen RTL and signed off again, so its
-function at the ports is unchanged.
+At power-up both resets must be asserted, each for at least its minimum
+length, and neither may be released before the other has been asserted.
+The order of release is free. The L2 stop and the shootdown initiator of
+this cache must be reset with ``rst_n``, because a core reset discards the
+cache's line requests and shootdowns. The edges at which the ports close and
+open, and what each reset leaves behind, are given in
+:doc:`the interface specification <interface>`, section Resets.
 
 Power
 -----
 
-The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, which run
-vertically over the whole outline. The shader core's grid connects to them
-from M8 and above, which the block leaves free. The block's static IR
-drop is at most 2% of the supply from its M7 pins to any cell or macro pin,
-shared as 1% in the top and 1% in the partitions, so the shader core's
-grid must budget its drop down to the M7 pins on top of that. The 32 SRAM
-macros are budgeted at 49.6 mW together (2.5 mW for each data macro and
-0.6 mW for each tag macro), and the block's total power at the sustained
-workload is recorded in the run records.
+The supply pins of the block are its M7 straps, 30 of ``VDD`` and 30 of
+``VSS``. Each strap is 0.544 um wide, and a ``VDD`` and a ``VSS`` strap
+stand side by side every 10.8 um across the block. Twenty-seven pairs run
+the full height of the core, from y = 1.071 to 342.099 um, and the
+easternmost pair is made of three shorter pieces.
 
-Scan
-----
-
-The block has 12 scan chains, each within one clock domain.
+The static IR-drop limit is 2% of the supply from the M7 pins to any cell or
+macro pin. It is shared as 1% in the top and 1% in the partitions, because
+their drops add. The grid of the shader core must budget its drop down to the
+M7 pins on top of these 2%. Sign-off analyses each level with every one of
+its supply pins held at the ideal supply.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 40 20 20 20
 
-   * - ``scan_in`` and ``scan_out`` bits
-     - chains
+   * - level (run t7)
+     - share
+     - ``VDD``
+     - ``VSS``
+   * - ``l1_bank``
+     - 1%
+     - 0.93%
+     - 0.88%
+   * - ``l1_resp``
+     - 1%
+     - 0.31%
+     - 0.28%
+   * - ``l1_cache``, from the M7 straps to the partitions' pins
+     - 1%
+     - 2.09%
+     - 2.22%
+
+The top is over its share, worst at ``u_resp``, and its grid has not been
+reworked for it.
+
+Connection from the parent grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Incomplete.** This subsection will give the layer, pitch and via arrays by
+which the grid of the shader core lands on the M7 straps, and the number
+of straps that must be contacted for the figures above to hold.
+
+Scan and test controls
+----------------------
+
+The block has 12 scan chains, each within one clock domain, built from
+ASAP7 scan flops (``SDFHx1``), which have only an inverted output. A chain
+that passes an odd number of inversions delivers the complement of what was
+shifted in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 20 26
+
+   * - ``scan_in``, ``scan_out`` bit
+     - level
      - clock
-   * - [7:0]
-     - two in each bank partition, ``u_bank0`` first
+     - flops (run t7)
+     - ``scan_out`` shows
+   * - 0 and 1
+     - ``u_bank0``
      - ``clk``
-   * - [9:8]
+     - 3,199 each
+     - the complement
+   * - 2 and 3
+     - ``u_bank1``
+     - ``clk``
+     - 3,199 each
+     - the complement
+   * - 4 and 5
+     - ``u_bank2``
+     - ``clk``
+     - 3,199 each
+     - the complement
+   * - 6 and 7
+     - ``u_bank3``
+     - ``clk``
+     - 3,199 each
+     - the complement
+   * - 8
      - ``u_resp``
      - ``clk``
-   * - [10]
+     - 4,857
+     - the complement
+   * - 9
+     - ``u_resp``
+     - ``clk``
+     - 4,856
+     - the value
+   * - 10
      - top
      - ``clk``
-   * - [11]
+     - 7,346
+     - the value
+   * - 11
      - top
      - ``apb_clk``
+     - 183
+     - the complement
 
-In scan shift both ``scan_en`` and ``test_mode`` are held high, and ``clk``
-and ``apb_clk`` run as 10 ns shift clocks, asynchronous to each other.
-``scan_en`` also opens
-all clock gates, so gated flops shift. The ASAP7 scan flop (SDFHx1) has
-only an inverted output, so each chain inverts at each stage, and the
-chain lengths and the polarity of each chain are recorded with the
-stitched netlist.
+That is 42,834 scan flops. The chains are stitched by location after the
+first placement, so their lengths change with each layout. The project's
+scan check shifts a pattern and its complement through every chain of the
+final netlists.
 
-In functional operation ``scan_en`` and ``test_mode`` must be held low, and
-``scan_out`` is undefined and must not be used. The block's functional
-timing depends on this rule. It is signed off with both pins at 0, and its
-scan ports are timed over two cycles in that mode, which holds only because
-nothing entering at ``scan_in`` is captured while ``scan_en`` is low (see
-:doc:`the budgets <budgets>`, section Scan paths).
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - control
+     - ``func``
+     - ``shift``
+     - effect when high
+   * - ``scan_en``
+     - 0
+     - 1
+     - every scan flop loads from its chain, and every clock gate opens
+   * - ``test_mode``
+     - 0
+     - 1
+     - the reset distribution register behind each synchronizer is
+       bypassed, so scan controls reset through the synchronizers' flops
+
+In mode ``shift`` both clocks run as 10 ns shift clocks, asynchronous to
+each other. In functional operation both controls must be held low, and
+``scan_out`` is undefined and must not be read. The functional timing of the
+block depends on this rule, since its scan ports are timed over two cycles
+in mode ``func``.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both revisions and gathers their files in
+``build/handoff/base`` and ``build/handoff/eco``, one folder a level.
+``make handoff-base`` and ``make handoff-eco`` build one revision, on
+layouts that are already built. The partitions are built first and the top
+by a second make, so that the top stands on their routed views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file (LEVEL is ``l1_bank``, ``l1_resp`` or ``l1_cache``)
+     - contents
+   * - ``LEVEL.gds``
+     - the merged layout, with the kit's cell layouts and, at the top, the
+       partitions' layouts
+   * - ``LEVEL.lef``
+     - the abstract, every layer in use blocked over the whole outline
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - the timing views (library ``LEVEL_slow`` and so on)
+   * - ``LEVEL.v``
+     - the routed gate netlist
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the parasitics, the same file three times (see below)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode, resolved and self-contained
+   * - ``SHA256SUMS``
+     - the checksum of every file of the revision
+
+Each timing view is written from the routed database with its corner loaded
+alone, since with several corners loaded every view takes the slow
+clock-to-output, which hides hold at the top. The views are written from
+the constraints without their input drivers, so that the shader core's
+drivers and loads apply. The views of the top are written with the partitions'
+routed views of the same corner loaded as macros. The timing views leave
+out path exceptions given with ``-to`` or ``-through``, so the views of
+every level time ``scan_out`` in one cycle where mode ``func`` allows two.
+Like every layout step, they read mode ``func`` with ``scan_en`` free.
+
+The constraints of each level source sign-off's helper
+(``/opt/signoff/sdc.tcl``), which picks the reference register of every
+port delay from the clock tree. The hand-off constraints are therefore
+written by the timer after it has read the constraints of the level with its
+routed database and parasitics at the slow corner, with ``SIGNOFF_MODE`` set
+to the mode. Every value, case analysis and exception is then written out
+resolved, the port delays carry their reference register with
+``-reference_pin``, and the file sources nothing. The drivers and loads of
+the block-level sign-off are kept. A second session reads the written file
+alone and must find the same number of timed ends and the same slack
+figures as the first, or the build stops. Sign-off picks the reference
+register at each corner from its own extraction. At the slow corner of
+run t7 its pick and that of the hand-off are 3.8 ps apart in arrival.
+
+ASAP7 has one set of extraction rules, which holds a single corner. Each
+level is therefore extracted once, and its three SPEF files are copies of
+that one extraction. Sign-off of run t7 also reads the same wire
+capacitance at every corner (124.0 pF at the top).
+
+The ECO revision is built from the products of the I/O ECO, which the hand-off
+rules name and require: ``build/l1_cache/io_eco/l1_cache.odb``, ``.v``,
+``.spef`` and ``.gds``, and the constraints ``constraints/l1_cache_eco.sdc``.
+A missing one stops ``make handoff-eco`` at the first file that needs it. The
+views of the ECO top are written to ``build/l1_cache/io_eco_views``. The
+partitions' files in ``build/handoff/eco`` are those of the base revision.
+
+After the files are gathered, the project's hand-off check confirms for each
+level that every file is present, that the GDS is a stream, that the
+abstract, the netlist, each Liberty library and each SPEF file name the
+level, that the three SPEF files are equal, and that each constraints file
+names the level and ``clk`` and reads no other file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - constraints (slow corner, t7 layout)
+     - mode
+     - timed ends, setup and hold
+     - worst setup slack
+     - worst hold slack
+   * - ``l1_bank_func.sdc``
+     - ``func``
+     - 14,251 and 14,251
+     - 4.3 ps
+     - 19.2 ps
+   * - ``l1_resp_func.sdc``
+     - ``func``
+     - 20,516 and 20,516
+     - 8.7 ps
+     - 11.7 ps
+   * - ``l1_cache_func.sdc``
+     - ``func``
+     - 19,501 and 19,356
+     - -24.4 ps
+     - 8.8 ps
+   * - ``l1_cache_shift.sdc``
+     - ``shift``
+     - 19,501 and 19,356
+     - 350.9 ps
+     - 8.8 ps
+
+These figures come from the extraction of the layout flow and the routed
+views of the partitions, and the written constraints reproduce them exactly.
+They differ from those of sign-off, which extracts each layout itself. The
+setup slack that sign-off gave at the slow corner in run t7 is 4.2 ps for
+the bank, 14.4 ps for ``u_resp`` and -49.2 ps for the top.
+
+SRAM views
+----------
+
+The kit's SRAM macros (``fakeram_256x128`` for data, ``fakeram_32x46`` for
+tags) have an abstract and a typical Liberty view, and no layout. These
+rest on them:
+
+* The slow and fast views of ``l1_bank`` and of the top use the typical
+  SRAM arcs at every corner. The constraints derate the SRAM cells by 10%
+  early and late, against 5% for every other cell, so every figure on a path
+  through an SRAM is an estimate.
+* The SRAM power, 36.4 mW of the 41.9 mW of each bank in sign-off of run
+  t7, is a typical figure.
+* The 32 SRAMs are empty cells in every GDS, with their pins only in the
+  abstract. The shader core must replace them with real memories, whose
+  timing and layout must then be checked again.

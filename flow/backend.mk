@@ -59,18 +59,47 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $(call bl
 	@test -s $$@ || { echo "no GDS written, see $$(@D)/gds.log"; exit 1; }
 	@! grep -q "dummy macro" $$(@D)/gds.log || { echo "a macro without its LEF in the GDS merge, see $$(@D)/gds.log"; rm -f $$@; exit 1; }
 
-# views for the top from the signed-off database, one corner a session, from constraints without drivers
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib ;
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_target,$(1),$(corner))))
+# views from the signed-off database, one corner a session, from constraints without drivers
+$(call views_targets,$(1),$(BUILD)/$(1)/eco,$(BUILD)/$(1)/views,$(call sdc,$(1)))
+endef
+
+# The top's views and constraints stand on the partitions' routed views,
+# never on their placed abstracts.
+view_block_lefs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef))
+view_block_libs = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(2).lib))
+
+# level, folder of its routed database, folder of its views, constraints
+define views_targets
+$(3)/$(1).lef: $(3)/$(1)_slow.lib ;
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_target,$(1),$(corner),$(2),$(3),$(4))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_target,$(1),$(mode),$(2),$(3),$(4))))
 endef
 
 define view_target
-$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/eco/$(1).odb $(BUILD)/$(1)/eco/$(1).spef $(call sdc,$(1)) flow/views.tcl
+$(4)/$(1)_$(2).lib: $(3)/$(1).odb $(3)/$(1).spef $(5) flow/views.tcl $(call view_block_lefs,$(1)) $(call view_block_libs,$(1),$(2))
 	@mkdir -p $$(@D)
-	$(call level_env,$(1)) FLOW_STAGE=views STAGE_DIR=$$(@D) INPUT_DB=$$< SPEF=$(BUILD)/$(1)/eco/$(1).spef \
+	FLOW_STAGE=views LEVEL=$(1) SDC_FILE=$(5) STAGE_DIR=$$(@D) INPUT_DB=$$< SPEF=$(3)/$(1).spef \
 	    CORNER=$(2) CORNER_LIBS="$(call view_libs,$(2))" TIMING_VIEW=1 \
+	    BLOCK_LEFS="$(call view_block_lefs,$(1))" BLOCK_LIBS="$(call view_block_libs,$(1),$(2))" \
 	    $(LAYOUT) flow/views.tcl 2>&1 | tee $$(@D)/$(2).log > /dev/null
 	$(LOG_CHECK) $$(@D)/$(2).log
+endef
+
+# Constraints for the hand-off, one file a mode, read at the slow corner and
+# written back resolved, then read alone in a second session, which must
+# time the level as the first did.
+HANDOFF_MODES := func shift
+define handoff_sdc_target
+$(4)/$(1)_$(2).sdc: $(3)/$(1).odb $(3)/$(1).spef $(5) flow/handoff_sdc.tcl $(call view_block_lefs,$(1)) $(call view_block_libs,$(1),slow)
+	@mkdir -p $$(@D)
+	SIGNOFF_MODE=$(2) LEVEL=$(1) SDC_FILE=$(5) HANDOFF_SDC=$$@ INPUT_DB=$$< SPEF=$(3)/$(1).spef \
+	    CORNER_LIBS="$(SLOW_LIBS)" BLOCK_LEFS="$(call view_block_lefs,$(1))" BLOCK_LIBS="$(call view_block_libs,$(1),slow)" \
+	    $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $$(@D)/$(1)_$(2).sdc.log > /dev/null
+	$(LOG_CHECK) $$(@D)/$(1)_$(2).sdc.log
+	CHECK_SDC=1 LEVEL=$(1) HANDOFF_SDC=$$@ INPUT_DB=$$< SPEF=$(3)/$(1).spef \
+	    CORNER_LIBS="$(SLOW_LIBS)" BLOCK_LEFS="$(call view_block_lefs,$(1))" BLOCK_LIBS="$(call view_block_libs,$(1),slow)" \
+	    $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $$(@D)/$(1)_$(2).sdc.check.log | grep -E '^(PASS|FAIL) '
+	$(LOG_CHECK) $$(@D)/$(1)_$(2).sdc.check.log
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_targets,$(level))))

@@ -215,4 +215,8 @@ checks-selftest:
 	scripts/expect_fail.sh outlines_unread 'FAIL outlines: .*l1_cache: the floorplan script stopped' \
 	    $(check) check-outlines OUTLINE_INPUTS=l1_cache=$(CASES)/outlines/wide_channel_top.def \
 	    OUTLINE_BLOCK_LEFS= OUTLINE_OUT=$(SELFTEST)/outlines_unread || status=1; \
+	for fault in 'tiny/tiny.gds is no GDS' 'tiny/tiny_fast.spef differs' 'tiny/tiny_func.sdc reads outside' \
+	    'small/small.lef is missing'; do \
+	    scripts/expect_fail.sh handoff "FAIL handoff: $$fault" scripts/handoff_check.sh $(CASES)/handoff tiny small || status=1; \
+	done; \
 	exit $$status

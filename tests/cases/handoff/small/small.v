@@ -1,0 +1,3 @@
+module small (clk);
+  input clk;
+endmodule

@@ -1,0 +1,4 @@
+library (small_fast) {
+  cell ("small") {
+  }
+}

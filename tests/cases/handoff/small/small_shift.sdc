@@ -1,0 +1,2 @@
+current_design small
+create_clock -name clk -period 10000 [get_ports {clk}]

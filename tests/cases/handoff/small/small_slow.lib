@@ -1,0 +1,4 @@
+library (small_slow) {
+  cell ("small") {
+  }
+}

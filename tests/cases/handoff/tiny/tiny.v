@@ -1,0 +1,3 @@
+module tiny (clk);
+  input clk;
+endmodule

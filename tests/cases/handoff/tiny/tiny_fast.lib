@@ -1,0 +1,4 @@
+library (tiny_fast) {
+  cell ("tiny") {
+  }
+}

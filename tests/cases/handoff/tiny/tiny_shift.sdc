@@ -1,0 +1,2 @@
+current_design tiny
+create_clock -name clk -period 10000 [get_ports {clk}]

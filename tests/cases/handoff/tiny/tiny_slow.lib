@@ -1,0 +1,4 @@
+library (tiny_slow) {
+  cell ("tiny") {
+  }
+}
