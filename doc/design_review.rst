@@ -10,7 +10,10 @@ M1 is a counterexample that the pipeline model found in the fill rule as
 first written. A1 is a later change of the architecture that the layout
 runs of the top called for, and A2 and A3 come from the review of that
 change. A4 is a later change of the floorplan that the same runs called
-for. The rules that the fixes introduced are
+for. T1 to T7 come from the review of the top's second floorplan revision,
+made after the first full pass, and T8 to T15 from a second read of that
+revision as the plan then stood, by a reviewer who had only the requirements
+and the plan. The rules that the fixes introduced are
 specified in :doc:`the design plan <plan>` and
 :doc:`the interface specification <interface>`, and the models that check
 ordering and replay are described with
@@ -253,6 +256,134 @@ ordering and replay are described with
        corner pins beside the channels on M2, M4 and M6.
      - runs u4 and u6 (5,530 and 6,631 tracks of overflow at the top's
        global route) and the sign-off run of ``u_resp``
+   * - T1
+     - About 2,500 of run u6's 6,631 tracks of overflow lie in ec beside the
+       south end of ``u_bank1``. Its cut carries the fill bus to
+       ``u_bank3`` (about 267 wires) and the L2 requests of ``u_bank2`` and
+       ``u_bank3`` (2 x 57), 381 wires against about 485 usable tracks.
+     - serious
+     - The L2 region's queues, which spilled down ec, are kept out of ec
+       below its top 40 um, and the upper banks' returns no longer take ec
+       or vc. Repeaters that would have sent the fill bus over
+       ``u_bank1`` on M7 were tried and dropped (run v4).
+     - runs v3 to v6, ``flow/channels.tcl``
+   * - T2
+     - The revised hub (275 um by 7.7 um of rows, about 2,100 um2) holds
+       about 1,300 um2 at the top's placement density, and the lane
+       cluster alone is about 1,250 um2 before any hold cell.
+     - serious
+     - The hub's spill is kept out of the mouth of the channel between the
+       bank rows, which the requests of ``u_bank1`` and the clock trunk
+       cross, and the store data pins start 30 um below that channel (T10).
+     - runs v2 and v3 (the channel's cut at 111% and then 61%)
+   * - T3
+     - One flop per input bit, loaded with no added latency, would put a
+       2:1 multiplexer of the two lane entries on the request path, which
+       missed by 176 ps in run t3 (``u_lane0.head_entry`` to
+       ``u_bank1/req_tag``).
+     - serious
+     - One flop per bit from the pins for store data and mask only, whose
+       slots are read through a multiplexer a cycle after the pop; the
+       head entry stays loaded from the pins.
+     - testbench and mutants after the change, the top's hold cell count
+   * - T4
+     - At full density the ECO's 617 L2 pins take about 17 um of the east
+       edge, and about 260 of them land beside ec, whose cut would carry
+       about 700 wires with the fill bus.
+     - serious
+     - The ECO's pin span enters the wire budget, and those wires reach the
+       L2 region at the north-east corner, which both revisions keep.
+     - the ECO revision's global route and channel report
+   * - T5
+     - The north channel over ``u_bank1`` carries the store data bus (about
+       295 wires) and ``u_bank0``'s L2 requests (57), 80% of its usable
+       tracks.
+     - serious
+     - Open: the global route still takes ``u_bank0``'s L2 requests along
+       the north channel (71 to 85% at its cuts over ``u_bank1``, runs v2
+       to v4), below overflow but above the 70% bar.
+     - ``flow/channels.tcl`` on each run
+   * - T6
+     - About 152 um of M7 with no repeater is about 1.9 kOhm and 22 fF,
+       17 ps of wire, and 20 to 37 ps more in return drivers closed against
+       10 fF.
+     - minor
+     - The bank's returns are closed against 23 fF, and 20 ps of the bank's
+       and of ``u_resp``'s return budgets went to the wire.
+     - the bank's sign-off, flat timing
+   * - T7
+     - Sign-off already feeds the top over its M7 block pins along their
+       length, so a sentence on feeding the grid changed nothing.
+     - minor
+     - The top's grid is reworked from sign-off's voltage map.
+     - the top's ir check
+   * - T8
+     - The fill beats and L2 queues of the lower banks (380 wires) do not
+       fit a 25 um M7 band over ``u_bank1`` (338 usable tracks), and
+       ``u_bank3``'s pins face ec, so its wires run east in the channel
+       between the bank rows anyway.
+     - serious
+     - The band repeaters were dropped after run v4, in which they made a
+       new hot spot in that channel. ec is relieved instead by keeping the
+       L2 region's spill out of it.
+     - runs v4 to v6
+   * - T9
+     - ``u_bank0``'s L2 queue (57 wires) is missing from the plan's cuts
+       after vc, and its only horizontal route is the north channel over
+       ``u_bank1``.
+     - serious
+     - The wire budget counts it at the north channel cuts.
+     - ``flow/channels.tcl`` (the north cuts by source)
+   * - T10
+     - The store half of the lane cluster (2,592 flops, about 1,700 um2 at
+       the placement density) needs 120% of the hub above the channel
+       between the bank rows, and spills into that channel's mouth.
+     - serious
+     - The store data pins start 30 um below the channel between the bank
+       rows, and the mouth is kept free of the spill.
+     - runs v5 and v6
+   * - T11
+     - The hub beside ``u_bank2`` is planned at 73% (lane heads and the
+       shootdown bus), against the claim that only the M7 band exceeds 70%.
+     - minor
+     - The claim is withdrawn and the cut is tracked. Open: it measures 74
+       to 98% in runs v2 to v4.
+     - ``flow/channels.tcl``
+   * - T12
+     - The upper banks' returns are kept free of repair cells without
+       showing that they meet slew, load and hold: ``u_resp``'s
+       ``ret0_credit`` and ``ret1_credit`` drive the same wire, and hold on
+       these 542 nets cannot be repaired at the top.
+     - serious
+     - The partitions close the returns against the wire's load, and the
+       top's clock tree brings ``u_resp`` and the banks to the mean
+       register arrival, so that their own hold margins hold. Flat timing
+       checks hold across them.
+     - flat timing, the top's clock check, the sign-off electrical item
+   * - T13
+     - ``u_resp``'s port table put the lower banks' returns on its south
+       edge, which now faces the south channel, and its clock and test
+       pins on its west edge, behind the response exit.
+     - serious
+     - Every return enters on ``u_resp``'s north edge, and its clock and
+       reset enter in the middle of that edge, between the columns; the
+       test pins are on its east edge.
+     - the floorplan check, ``u_resp``'s sign-off
+   * - T14
+     - The clock pin's place, the strip order of the outline table and the
+       bank's MX copies were stale in the plan.
+     - minor
+     - The plan was brought to the new row order.
+     - not applicable
+   * - T15
+     - The L2 region needs about 2,444 um2 against 2,260 um2 offered, so it
+       spills into the top 50 um of vc and ec.
+     - serious
+     - The spill is kept out of ec below the region (T1). Fencing the store
+       data queues in the north channel west of the region was tried and
+       dropped: their four heads then crossed the channel to the output
+       register and the global route overflowed by 186,506 tracks (run v5).
+     - runs v5 and v6
 
 A test is a run of the top-level testbench (``+test=NAME``), run by
 ``make sim`` and by sign-off. A variant is a run of ``make model-variants``,

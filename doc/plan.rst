@@ -718,8 +718,8 @@ A return credit is held for the whole E2 to E7 loop, so a lane that holds
 ``respK_ready`` low, or two banks that return to one lane together, slow the
 bank's loads until the skid buffer drains.
 
-The ports of ``l1_bank``, from ``rtl/l1_bank.sv``, with the edge of an R0
-copy (an MX copy swaps north and south):
+The ports of ``l1_bank``, from ``rtl/l1_bank.sv``, with their edges. Every
+copy is placed R0.
 
 .. list-table::
    :header-rows: 1
@@ -874,8 +874,8 @@ The ports of ``l1_resp``, from ``rtl/l1_resp.sv``:
      - ``retK_valid``, ``retK_lane[1:0]``, ``retK_id[5:0]``,
        ``retK_offset[4:0]``, ``retK_data[255:0]``
      - 4 x 270
-     - north under ``u_bank0`` and ``u_bank1``, south over ``u_bank2``
-       and ``u_bank3``
+     - north, each column under its own two banks, the lower bank's pins
+       on M5 and the upper bank's on M3 between them
    * -
      - out
      - ``retK_credit``
@@ -891,16 +891,21 @@ The ports of ``l1_resp``, from ``rtl/l1_resp.sv``:
      - ``respK_ready``
      - 4 x 1
      - as the responses
-   * - clock, reset, test
+   * - clock, reset
      - in
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]``
-     - 6
-     - west
+     - ``clk``, ``rst_n``
+     - 2
+     - north, between the two columns' returns
+   * - test
+     - in
+     - ``scan_en``, ``test_mode``, ``scan_in[1:0]``
+     - 4
+     - east
    * -
      - out
      - ``scan_out[1:0]``
      - 2
-     - west
+     - east
 
 That is 2,148 signal pins. The response ports of ``u_resp`` connect to the
 top's response ports through the hub without a register.
@@ -922,7 +927,8 @@ Clocks
    * - ``clk``
      - 943 ps
      - 10 ns
-     - west edge, about 40 um below the middle. All partitions and the top except the APB side.
+     - west edge, at the channel between the bank rows, about 24 um above
+       the middle. All partitions and the top except the APB side.
    * - ``apb_clk``
      - 10 ns
      - 10 ns
@@ -1099,33 +1105,44 @@ Levels and regions
 
 The partitions route on M1 to M6 and the top on M1 to M7. The partitions are
 tiled with top channels of at most 10 um (9.8 um as built, see Sizes), and
-the top's logic lives in the channels.
-Horizontal top wiring uses the channels. Vertical top wiring may also cross
-a partition on M7, the one layer above it. ``u_resp`` spans both bank
-columns, so each bank hands its returns straight across one channel.
+the top's logic lives in the channels. Horizontal top wiring uses the
+channels. Vertical top wiring may also cross a partition on M7, the one
+layer above it.
+
+The rows run from the north: the north channel, ``u_bank0`` and
+``u_bank1``, the channel between the bank rows, ``u_bank2`` and
+``u_bank3``, the channel above ``u_resp``, ``u_resp``, and the south
+channel. Every bank is placed R0 with its return pins on its south edge.
+The lower banks hand their returns across the channel above ``u_resp``,
+and the upper banks send theirs straight down on M7 over the bank below
+(271 wires, about 15% of the M7 tracks over a bank, about 150 um long).
+These wires have no repeater, since none can stand over a bank, so the bank
+drives the wire's load (23 fF) and the top keeps them free of repair
+cells. ``u_resp`` takes every return on its north edge, each column under
+its own two banks.
 
 ::
 
               north edge: L2 pins (base revision), east end
    +-----+-------------------------------------------------+-----+
-   |     | north channel: store data, u_bank1 requests     |     |
-   |     |                            L2 region            |  L2 | <- L2 (ECO)
-   |     +-----------------------+----+--------------------+     |
-   |     | u_bank0  R0           | vc | u_bank1  R0        |  ec |
+   |     | north channel: store data          L2 region    |     |
+   |     +-----------------------+----+---------------+----+     | <- L2 (ECO)
+   |     | u_bank0  R0           | vc | u_bank1  R0   | M7 |  ec |
+   |     |                       |    |               |band|     |
+   |  h  +-----------------------+----+---------------+----+     |
+   |  u  | channel: u_bank1 requests, L2 requests, hub        |  |
+   |  b  +-----------------------+----+--------------------+     |
+   |     | u_bank2  R0           | vc | u_bank3  R0        |     |
    |     |                       |    |                    |     |
-   |  h  +-----------------------+----+--------------------+     |
-   |  u  | channel: returns                                |     |
-   |  b  +-------------------------------------------------+     |
-   |     | u_resp: crossbar and rotation at the west end   |     |
+   +-----+-----------------------+----+--------------------+     |
+   | out | channel: returns, u_bank3 requests              |     |
+   | buf +-------------------------------------------------+     |
+   |     | u_resp: returns in on its north edge            |     |
    |     +-------------------------------------------------+     |
-   |     | channel: returns                                |     |
-   |     +-----------------------+----+--------------------+     |
-   |     | u_bank2  MX           | vc | u_bank3  MX        |     |
-   |     |                       |    |                    |     |
-   |     +-----------------------+----+--------------------+     |
-   |     | south channel: shootdown, APB, u_bank3 requests |     |
+   |     | south channel: shootdown, APB                   |     |
    +-----+-------------------------------------------------+-----+
-    west edge: requests, responses, clk, rst_n
+    west edge: responses beside u_resp, requests above, clk and rst_n
+    at the channel between the bank rows
     south edge: shootdown, APB, apb_clk, apb_rst_n, test
 
 .. list-table::
@@ -1136,50 +1153,58 @@ columns, so each bank hands its returns straight across one channel.
      - width
      - holds
    * - hub
-     - 10 um, full height
+     - 10 um, from above the response exit to the north edge
      - lane buffers, allocators, request crossbar, store data multiplexer
        and register, and the shootdown signals of ``u_bank0`` and
-       ``u_bank2``, whose west edges face it
+       ``u_bank2``, whose west edges face it; its logic may spill into the
+       west 40 um of the channel between the bank rows and of the channel
+       above ``u_resp``
+   * - response exit
+     - 10 um beside ``u_resp``
+     - one buffer for each response port, fenced, and nothing else
    * - north channel
      - 10 um
-     - store data bus and ``u_bank1`` requests going east, and the L2
-       region at its east end
+     - store data bus going east, and the L2 region at its east end
    * - L2 region
      - north-east corner
      - the L2 output register, fenced in the north channel under the L2
        request pins; the store data queues, the L2 request queues and
-       arbiter and the fill buffer are placed freely, since fences around
-       the corner crowded it and pushed their repair cells down ec
+       arbiter and the fill buffer are placed freely
+   * - channel between the bank rows
+     - 10 um
+     - requests of ``u_bank1`` going east, the L2 requests of ``u_bank2``
+       going east to the M7 band, the clock trunk
+   * - M7 band over ``u_bank1``
+     - east 20 to 45 um of ``u_bank1``
+     - vertical wires between the L2 region and the channel between the
+       bank rows
    * - vc
      - 10 um
-     - requests of ``u_bank1`` and ``u_bank3`` from the north and south
-       channels, their shootdown signals, the east-edge signals of
-       ``u_bank0`` and ``u_bank2``, and the fill beats passed straight
-       across from ``u_bank1`` to ``u_bank0`` and from ``u_bank3`` to
-       ``u_bank2``. The control signals of ``u_bank0`` cross ``u_resp`` on
-       M7.
+     - requests of ``u_bank3`` going down, shootdown signals of ``u_bank1``
+       and ``u_bank3``, the east-edge signals of ``u_bank0`` and
+       ``u_bank2``, and the fill beats passed straight across from
+       ``u_bank1`` to ``u_bank0`` and from ``u_bank3`` to ``u_bank2``
    * - ec
      - 10 um, full height
      - fill bus down from the L2 region to ``u_bank1`` and ``u_bank3``, L2
-       requests up to it, and the control signals of ``u_bank1`` and
-       ``u_bank3``
-   * - channels beside ``u_resp``
+       requests of ``u_bank1`` and ``u_bank3`` up to it, and the status
+       signals of the east banks
+   * - channel above ``u_resp``
      - 10 um
-     - returns crossing into ``u_resp``
+     - returns of the lower banks crossing into ``u_resp`` on M5, and the
+       M7 returns of the upper banks coming down to their pins
    * - south channel
      - 10 um
-     - ``u_bank3`` requests going east, shootdown control and APB
-       registers under their pins
+     - shootdown control and APB registers under their pins; their wires to
+       the banks cross ``u_resp`` on M7
 
-No fill bus runs in a horizontal channel. The fill register and the four
-L2 request queues sit at the north-east corner, under the fill pins of the
-die. The fill bus runs down ec to the fill pins of ``u_bank1``, at the north
-end of its east edge, and on to those of ``u_bank3`` at the south end of
-its east edge. The beats of ``u_bank0`` and ``u_bank2`` leave the pass
-outputs of ``u_bank1`` and ``u_bank3`` and cross vc straight into their fill
-pins (Top, Fill broadcast). The north channel above ``u_bank1`` has no room
-for a fill bus beside the store data bus, and a fill bus turned west through
-the channels beside ``u_resp`` overloaded ec (see Open findings).
+The fill register and the four L2 request queues sit at the north-east
+corner, under the fill pins of the die, in both revisions, so the I/O ECO
+moves pins without moving logic. The fill bus runs down ec to the fill pins
+of ``u_bank1`` and ``u_bank3``, each at the north end of its bank's east
+edge. The beats of ``u_bank0`` and ``u_bank2`` leave the pass outputs of
+their east neighbours and cross vc straight into their fill pins (Top,
+Fill broadcast).
 
 Pins
 ~~~~
@@ -1190,12 +1215,16 @@ Pins
 
    * - edge of the die
      - pins
-   * - west
-     - requests and responses, ``clk`` and ``rst_n`` about 40 um below the
-       middle of the edge. Each response pin faces the ``u_resp`` pin that drives
-       it, so the responses sit around ``u_resp``, and the request pins spread over
-       about 150 um around them, ordered bit by bit with the four lanes
-       interleaved.
+   * - west, beside ``u_resp``
+     - responses and their readies. Each pin on ``u_resp``'s west edge
+       faces a top pin at the same height on the same layer, and the pins
+       of the west ends of ``u_resp``'s north and south edges are stacked
+       just above and below it.
+   * - west, above the responses
+     - the request fields (valid, ready, store, id, context, address) up to
+       the channel between the bank rows, ``clk`` and ``rst_n`` at that
+       channel, and the store data and masks above them up to the north
+       edge. Every bus has the four lanes interleaved bit by bit.
    * - north, east end
      - L2 request and fill ports (base revision)
    * - east, north end
@@ -1205,11 +1234,14 @@ Pins
        ``test_mode``, ``scan_in``, ``scan_out``
 
 Each interface of a bank sits on one edge, as given in the port table of
-``l1_bank``. The banks are placed R0 (``u_bank0``, ``u_bank1``) or MX
-(``u_bank2``, ``u_bank3``), so that each copy faces ``u_resp`` with its
-return pins, the hub or vc with its request pins, and vc or ec with its east
-pins. The fill pins of ``u_bank0`` and ``u_bank2`` face the pass pins of
-their neighbours across vc.
+``l1_bank``. Every bank faces the hub or vc with its request pins at the
+south end of its west edge, and vc or ec with its east pins. The request
+fields lie between the two places where the crossbar hands requests to the
+banks: the south-west corners of ``u_bank0`` and ``u_bank1`` at the channel
+between the bank rows, and those of ``u_bank2`` and ``u_bank3`` at the
+channel above ``u_resp``. ``u_bank3`` takes its requests along the channel
+above ``u_resp``, which carries little else horizontally. The store data
+pins lie above, nearest the north channel that takes the store data east.
 
 The hub's lane cluster is interleaved because each 4:1 multiplexer then sits
 beside its four lane flops, and the store data and bank request buses leave
@@ -1449,16 +1481,16 @@ grid and adds the margins again.
      - south channel
      - 9.8 um
    * -
-     - ``u_bank2`` and ``u_bank3``
-     - 132.840 um
-   * -
-     - channel below ``u_resp``
-     - 9.8 um
-   * -
      - ``u_resp``
      - 38.340 um
    * -
      - channel above ``u_resp``
+     - 9.8 um
+   * -
+     - ``u_bank2`` and ``u_bank3``
+     - 132.840 um
+   * -
+     - channel between the bank rows
      - 9.8 um
    * -
      - ``u_bank0`` and ``u_bank1``
@@ -1481,70 +1513,205 @@ The project's outline check measures the channels on the final layout.
 Routing capacity
 ~~~~~~~~~~~~~~~~
 
-Track demand is checked at each cut through a channel or strip that a bus
-crosses. On the ASAP7 routing grid M2 has 7 tracks in a 0.27 um row (25.9
-per um), M3 has 27.8 per um, M4 and M5 have 20.8, and M6 and M7 have 15.6.
-In a region with cells only a quarter of the lowest
-layer (M2 or M3) is counted, because pin access and the rails take the
-rest, and 80% of each higher layer is counted, which leaves room for the
-power straps and vias. A region with repeaters only counts 80% of each
-layer. That gives 35.6 horizontal or 36.1 vertical tracks per um with cells,
-49.9 or 51.4 with repeaters only, and 12.5 per um on M7 over a partition.
+Track demand is checked at each cut through a channel or band that a bus
+crosses. On the ASAP7 routing grid M2 has 25.9 tracks per um, M3 27.8, M4
+and M5 20.8, and M6 and M7 15.6. The global router keeps a quarter of each
+layer from M2 to M6 for pin access and detours, so three quarters of those
+tracks count, less the tracks under the supply straps, and all of M7 less
+its straps. A 9.8 um channel then gives about 435 horizontal or 480
+vertical tracks, and M7 over a bank about 1,860. No cut may be planned above
+70% of its usable tracks.
+
+The table is the wire budget of the second revision. The estimate counts
+the buses that the plan routes through the cut, from the port widths: a
+bank's returns 271 wires, its requests 64, its fill beats 267, its L2 queue
+57 and its shootdown signals 97 (shared by the four banks), the store data
+bus 295, the responses with their readies 1,056. ``flow/channels.tcl``
+measures the nets that the global route takes across each cut (make
+channels-l1_cache), named by the cell that drives them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 38 10 12 10
+   :widths: 26 34 10 10 10 10
 
    * - cut
-     - wires crossing it
-     - demand
-     - usable tracks
-     - use
-   * - inside ``u_resp``, west of where ``u_bank1`` returns enter
-     - returns and credits of banks 1 and 3
-     - 542
-     - 742 (20.8 um core, cells)
-     - 73%
-   * - hub, at the north end of the lane cluster
-     - store data, mask and queue credits, ``u_bank1`` requests
-     - 359
-     - 611 (361 in the hub, 250 on M7 over the west 20 um of ``u_bank0``)
-     - 59%
-   * - north channel above ``u_bank0``
-     - store data bus, ``u_bank1`` requests
-     - 359
-     - 499 (repeaters)
-     - 72%
-   * - north channel above ``u_bank1`` (L2 region)
-     - store data bus
+     - buses planned across it
+     - estimate
+     - usable
+     - plan
+     - v2
+   * - north channel over ``u_bank0``
+     - store data
      - 295
-     - 356 (cells)
-     - 83%
-   * - same cut, had the fill bus and the L2 requests of banks 0 and 2 run
-       there
-     - store data bus, fill bus, L2 requests of banks 0 and 2
-     - 677
-     - 356 (cells)
-     - 190%
+     - 442
+     - 67%
+     - 34%
+   * - north channel over ``u_bank1``, west quarter
+     - store data
+     - 295
+     - 442
+     - 67%
+     - 71%
+   * - north channel over ``u_bank1``, middle
+     - store data, L2 output register to its pins
+     - 295
+     - 442
+     - 67%
+     - 81%
+   * - north channel over ``u_bank1``, east quarter
+     - L2 region
+     - 280
+     - 442
+     - 63%
+     - 64%
+   * - channel between the bank rows, 20 um from the hub
+     - ``u_bank1`` requests, clock trunk, hub overflow
+     - 170
+     - 435
+     - 39%
+     - 111%
+   * - channel between the bank rows, under ``u_bank0``
+     - ``u_bank1`` requests, clock trunk
+     - 90
+     - 435
+     - 21%
+     - 71%
+   * - channel between the bank rows, under ``u_bank1``
+     - ``u_bank2`` L2 queue
+     - 60
+     - 435
+     - 14%
+     - 38%
+   * - channel between the bank rows, under the M7 band
+     - ``u_bank2`` L2 queue, ``u_bank3`` fill and L2 queue
+     - 380
+     - 435
+     - 87% (spread over 25 um of band, 40% at the cut)
+     - 40%
+   * - channel above ``u_resp``, under ``u_bank2``
+     - ``u_bank3`` requests, response corner pins
+     - 130
+     - 426
+     - 31%
+     - 59%
+   * - channel above ``u_resp``, under ``u_bank3``
+     - none
+     - 10
+     - 426
+     - 2%
+     - 17%
+   * - south channel
+     - shootdown and APB
+     - 100
+     - 432
+     - 23%
+     - 14%
+   * - response exit, beside ``u_resp``
+     - responses and readies
+     - 1,056
+     - 2,040
+     - 52%
+     - 54%
+   * - hub beside ``u_bank0``, upper quarter
+     - merged store data going north
+     - 210
+     - 480
+     - 44%
+     - 44%
+   * - hub beside ``u_bank0``, lower quarter
+     - merged store data, shootdown to ``u_bank0``
+     - 180
+     - 480
+     - 38%
+     - 76%
+   * - hub beside ``u_bank2``, upper quarter
+     - lane heads to the two crossbar sites, shootdown
+     - 350
+     - 480
+     - 73%
+     - 74%
+   * - hub beside ``u_bank2``, lower quarter
+     - lane heads, shootdown to ``u_bank2``
+     - 300
+     - 480
+     - 63%
+     - 55%
+   * - vc beside ``u_bank0``
+     - ``u_bank0`` L2 queue, shootdown to ``u_bank1``
+     - 160
+     - 484
+     - 33%
+     - 77%
+   * - vc beside ``u_bank2``, upper quarter
+     - ``u_bank2`` L2 queue, shootdown to ``u_bank1`` and ``u_bank3``
+     - 160
+     - 484
+     - 33%
+     - 47%
+   * - vc beside ``u_bank2``, lower quarter
+     - shootdown to ``u_bank3``
+     - 100
+     - 484
+     - 21%
+     - 25%
+   * - ec beside ``u_bank1``, upper quarter
+     - fill beats of ``u_bank1``, ``u_bank1`` L2 queue
+     - 320
+     - 480
+     - 67%
+     - 86%
+   * - ec beside ``u_bank1``, lower quarter
+     - status of ``u_bank1``
+     - 20
+     - 480
+     - 4%
+     - 98%
+   * - ec beside ``u_bank3``
+     - status of ``u_bank3``
+     - 20
+     - 481
+     - 4%
+     - 2%
+   * - M7 over ``u_bank2``
+     - ``u_bank0`` returns
+     - 271
+     - 1,872
+     - 14%
+     - 15%
+   * - M7 over ``u_bank3``
+     - ``u_bank1`` returns
+     - 271
+     - 1,856
+     - 15%
+     - 15%
+   * - M7 band over the east of ``u_bank1``
+     - ``u_bank3`` fill beats and L2 queue, ``u_bank2`` L2 queue
+     - 380
+     - 338 (25 um)
+     - 112%, so the band widens over the L2 region's 45 um where needed
+     - 0%
+   * - M7 over ``u_resp``
+     - shootdown and APB to the banks
+     - 200
+     - 3,867
+     - 5%
+     - 4%
 
-The response pins (4 x 264 = 1,056 wires with the readies) need about 58 um
-of edge at half the M4 and M6 tracks (18.2 per um). The plan first gave
-them the west edge of ``u_resp`` and the west 20 um of its north and south
-edges, about 63 um. The layout runs of the top showed that the corners'
-share, 307 wires each, fills about 90% of the 340 or so horizontal tracks
-of the channel beside ``u_resp`` into which those wires turn, while the
-hub's logic spreads into the same channel (design review, A4; runs u1 to
-u4). The west edge of ``u_resp`` therefore takes a pin on any M4 or M6
-track (36.5 per um): each of those wires crosses the hub straight on its
-own track to the top's pin at the same height. It holds 928 pins, and the
-west 4 um of the north and south edges 64 each. The
-L2 pins (617) need about 34 um at the same density, on either edge of the
-north-east corner. These figures are estimates. The measured demand at the
-channel cuts is given under Open findings.
+The hub cut columns of this table replace the first floorplan's hub, which
+had about 150 um of request pins around the response pins; there the
+response wires crossed the lane cluster and the lane cluster spilled into
+the channels beside ``u_resp``. In the second revision the response exit
+holds no logic, and no cut that the plan names is above 70% except the M7
+band, which the fill beats of ``u_bank3`` share with the 25 um band's
+neighbours over the L2 region.
 
-With the fill pass-through the fill bus runs only down ec, and the passed
-beats cross vc straight from the pass pins to the fill pins. The cuts of ec
-and vc in this arrangement have no estimate yet.
+Run v2 (the second revision's first global route) measured two faults of
+the plan: the upper banks' returns were buffered by the top's repair, and
+the buffers, which can stand only in the channels, took the returns down
+the hub and vc; and the lane cluster spilled from the hub into the mouth of
+the channel between the bank rows. The returns are now kept free of
+repeaters (M7 over ``u_bank2``: 67 nets in v1, 270 in v2). The spill and
+the fill bus in ec are the subject of run v3 (runs/top_second_floorplan.rst).
 
 Open findings
 ~~~~~~~~~~~~~

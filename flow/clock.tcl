@@ -285,6 +285,79 @@ set_propagated_clock [all_clocks]
 # placement left some on gates and registers. Repairs keep these buffers.
 buffer_ports -inputs
 
+# Hold at an input counts the early reference arrival against the late
+# capture arrival, with no common path to credit, so at the top every input
+# that loads registers asks for about 50 to 80 ps, and a bus between far
+# branches of the tree asks for the skew between them. Repair pads each load
+# on its own, so an input that loads two registers, or a store data bit that
+# loads eight, takes two or eight chains. A level that sets pad_drivers
+# (flow/LEVEL.tcl) first gives each net whose every path misses hold delay
+# cells right after its driver, ahead of the fanout, as many as the miss
+# asks for, where the setup slack keeps pad_setup_reserve after them. Repair
+# then takes what is left.
+proc pad_driver {driver count} {
+    set block [ord::get_db_block]
+    set net [$driver getNet]
+    regexp {_ASAP7_75t_[A-Z]+$} [[[$driver getInst] getMaster] getName] flavour
+    if {![info exists flavour]} {
+        set flavour _ASAP7_75t_R
+    }
+    set master [[ord::get_db] findMaster HB4xp67$flavour]
+    set loads [lmap iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        set iterm
+    }]
+    set ports [$net getBTerms]
+    set input $net
+    for {set i 0} {$i < $count} {incr i} {
+        set name pad_hold_[incr ::pad_index]
+        set cell [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block $name]
+        [$cell findITerm A] connect $input
+        [$cell findITerm Y] connect $output
+        $cell setLocation {*}[[$driver getInst] getLocation]
+        $cell setPlacementStatus PLACED
+        set input $output
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+}
+
+if {[info exists pad_drivers] && $pad_drivers} {
+    estimate_parasitics -placement
+    set ::pad_index 0
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]] || [string match TAP* [$master getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set hold [get_property $pin slack_min]
+            if {$hold >= -$pad_hold_floor || [get_property $pin slack_max] < $pad_setup_reserve} {
+                continue
+            }
+            lappend candidates [list $iterm [expr {min(3, int(ceil(-$hold / $pad_cell_delay)))}]]
+        }
+    }
+    foreach candidate $candidates {
+        pad_driver {*}$candidate
+    }
+    detailed_placement
+    puts "clock: [llength $candidates] drivers padded with $::pad_index delay cells"
+}
+
+
 # Repair at both corners. Hold is repaired to repair_hold_margin beyond the
 # SDC's own uncertainty (flow/LEVEL.tcl).
 estimate_parasitics -placement

@@ -31,6 +31,15 @@ set noise_repair 0
 # stage's check, and sign-off's clock check judges the port skew.
 set port_skew_stops 0
 
+# Nets that miss hold on every path take delay cells after their driver,
+# ahead of the fanout (flow/clock.tcl): one for each pad_cell_delay ps of the
+# miss at most three, where the setup slack keeps pad_setup_reserve ps after
+# them, and only for misses beyond pad_hold_floor ps.
+set pad_drivers 1
+set pad_setup_reserve 250.0
+set pad_cell_delay 70.0
+set pad_hold_floor 10.0
+
 # clock gates whose registers come later than this after the mean are hung
 # on an earlier net of the tree (flow/clock.tcl)
 set late_gate 30.0
@@ -38,6 +47,12 @@ set late_gate 30.0
 # Channels between the partitions and the die edge stay under 10 um even after
 # place_macro moves a partition by up to a track pitch to put its pins on tracks.
 set channel 9.8
+
+# The store half of the lane cluster (two slots of data and mask for each
+# lane, and the store register) needs about 1,700 um2 of hub at the top's
+# placement density, 120% of the hub above the channel between the bank
+# rows, so its pins start this far below that channel.
+set store_reach 30.0
 
 # the response pins stacked above and below u_resp's west end reach this far
 set response_stack 4.0
@@ -106,9 +121,31 @@ proc block_regions {x0 y0 x1 y1} {
     lassign [l2_request_pin_span [expr {$x1 + $block_margin}]] from to
     fence l2_output [list [expr {$from - 10.0}] [expr {$bank1_north + $macro_halo}] [expr {$to + 10.0}] $y1] \
         {u_l2_request.l2req_* u_l2_request.u_out_gate.*}
+
     absorb_glue 4
 
     keep_returns
+
+    # The lane cluster fills the hub to the placement density, and what it
+    # spilled into the mouth of the channel between the bank rows overflowed
+    # that channel (run v2), which the requests of u_bank1 and the clock
+    # trunk cross. Global placement keeps out of the mouth, so the spill
+    # goes to the hub's quieter ends, and repairs may still use it.
+    lassign [instance_box u_bank2] - - - lower_north
+    lassign [instance_box u_bank0] upper_west upper_south - -
+    set mouth [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value \
+        [list $x0 $lower_north [expr {$upper_west + 60.0}] $upper_south] {expr {round($value * 1000)}}]]
+    $mouth setSoft 1
+
+    # The L2 region's queues spilled from the north-east corner down ec
+    # beside u_bank1, whose wires then overflowed ec with the fill bus of
+    # u_bank3 (runs v3, v4). Global placement keeps out of ec below the
+    # region's top 40 um, so the spill goes west along the north channel.
+    lassign [instance_box u_bank1] - bank1_south bank1_east bank1_north
+    set ec_lane [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value \
+        [list $bank1_east $bank1_south $x1 [expr {$bank1_north - 40.0}]] {expr {round($value * 1000)}}]]
+    $ec_lane setSoft 1
+
     lassign [instance_box u_resp] resp_west resp_south - resp_north
     response_buffers [list $x0 [expr {$resp_south - $response_stack}] [expr {$resp_west - $macro_halo}] \
         [expr {$resp_north + $response_stack}]]
@@ -234,6 +271,7 @@ proc response_pins {} {
 }
 
 proc block_pins {width height} {
+    global store_reach
     # West, from the south: the responses beside u_resp, then the request
     # fields of the four lanes up to the channel between the bank rows, the
     # clock and reset at that channel, and the store data and masks above
@@ -247,9 +285,12 @@ proc block_pins {width height} {
     place_edge_pins [ports_of rst_n] west [expr {$middle + 0.1}] [expr {$middle + 0.6}] {M4}
     set fields [concat [lane_ports req@_valid] [lane_ports req@_ready] [lane_ports req@_store] \
         [lane_ports req@_id*] [lane_ports req@_ctx*] [lane_ports req@_va*]]
-    place_edge_pins $fields west [expr {$top + 1.0}] [expr {$middle - 1.5}] {M4 M6}
+    place_edge_pins $fields west [expr {$top + 1.0}] [expr {$lower_north - $store_reach}] {M4 M6}
     set data [concat [lane_ports req@_mask*] [lane_ports req@_data*]]
-    place_edge_pins $data west [expr {$middle + 1.5}] [expr {$height - 2.0}] {M4 M6}
+    set below [lrange $data 0 [expr {int([llength $data] * $store_reach / ($height - $upper_south + $store_reach)) - 1}]]
+    set above [lrange $data [llength $below] end]
+    place_edge_pins $below west [expr {$lower_north - $store_reach + 1.0}] [expr {$lower_north - 1.0}] {M4 M6}
+    place_edge_pins $above west [expr {$upper_south + 1.0}] [expr {$height - 2.0}] {M4 M6}
 
     # North: the fill port at the east end, over ec, and the L2 requests
     # west of it, over the output register, which sits under them.
