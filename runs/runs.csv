@@ -81,3 +81,11 @@ u10,l1_cache,route (seven passes of the detailed router; overflow accepted),-206
 u11,l1_cache,clock,7.3,0.0,not measured,-65.8,not routed,not routed,4878,86.4%,32006,top_response_pins.rst
 t6,l1_cache,route (stopped in the detailed router),-179.8,-7420.3,-179.8,-28.3,18168,14895,5437,,38271,top_response_pins.rst
 t7,l1_cache,eco (sign-off run; routed with overflow),-49.2,not kept,not measured,2.1,6757,7198,5417,86.9%,38912,top_response_pins.rst
+b30,l1_bank,eco (built for the second top floorplan; returns closed against 23 fF),7.8,0.0,0.0,6.7,not recorded,0,4166,59.4%,24294,top_second_floorplan.rst
+r30,l1_resp,eco (returns all on the north edge; clock mid-north),13.1,0.0,0.0,10.0,not recorded,0,6481,65.8%,41014,top_second_floorplan.rst
+v1,l1_cache,global route (placed abstracts),-108.1,-3200.7,-108.1,-15.6,23590,not routed,5817,,42334,top_second_floorplan.rst
+v2,l1_cache,global route (placed abstracts),-54.1,-406.3,-54.1,-179.3,9660,not routed,5025,86.5%,32790,top_second_floorplan.rst
+v3,l1_cache,global route (placed abstracts),not kept,not kept,not kept,not kept,5301,not routed,,,,top_second_floorplan.rst
+v4,l1_cache,global route (placed abstracts),not kept,not kept,not kept,not kept,18026,not routed,,,,top_second_floorplan.rst
+v5,l1_cache,global route (placed abstracts),-1108.7,-355332.7,-1108.7,-562.1,186506,not routed,5551,,38458,top_second_floorplan.rst
+v6,l1_cache,global route (placed abstracts),-86.3,-1077.1,-83.5,-210.2,1065,not routed,5512,,39289,top_second_floorplan.rst

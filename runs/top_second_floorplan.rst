@@ -1,0 +1,180 @@
+Top, second floorplan revision: runs v1 to v6
+==============================================
+
+The second revision puts ``u_resp`` in its own row at the south, all four
+banks R0 above it, the responses out beside ``u_resp`` through fenced port
+buffers, and the hub on the west edge above the response exit. Runs v1 and
+v2 were built on the partitions' placed abstracts in the main build, and v3
+to v6 in an experiment build on the same abstracts, each from the floorplan
+to the global route. They are judged at global route, where the overflow
+decides whether the detailed router can finish. The abstracts carry no
+clock tree, so the top's clock stage hangs the partitions on the mean
+register arrival with no insertion delay, and every hold figure that
+involves a partition port (the returns into ``u_resp`` among them) is not
+meaningful in these runs. The channel figures come from
+``flow/channels.tcl`` (make channels-l1_cache), and the congestion from the
+router's congestion report summed over 10 um bins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 14 26
+
+   * - run
+     - change
+     - overflow (tracks)
+     - worst place
+   * - t7
+     - first floorplan (reference, routed views)
+     - 6,757
+     - hub beside ``u_bank2``, channel below ``u_resp``, ec
+   * - v1
+     - second revision as planned
+     - 23,590
+     - channel between the bank rows (x 10 to 60 um and 110 to 170 um)
+   * - v2
+     - returns kept free of repeaters
+     - 9,660
+     - mouth of the channel between the bank rows, hub and vc beside it
+   * - v3
+     - mouth kept free of global placement (soft blockage), request and
+       store pins kept off the mouth, repeaters for the fill and L2 queue of
+       ``u_bank3`` under an M7 band over ``u_bank1``
+     - 5,301
+     - ec beside ``u_bank1`` (about 10,000 tracks of vertical demand over
+       capacity summed over its bins)
+   * - v4
+     - v3 with the band repeaters kept (placement had replaced them), and
+       inputs padded at the port
+     - 18,026
+     - channel between the bank rows under the band, ec
+   * - v5
+     - band repeaters dropped, store data queues fenced in the north channel
+       west of the L2 region, store pins 30 um lower
+     - 186,506
+     - north channel and the banks beside it
+   * - v6
+     - store queue fence dropped, L2 region's spill kept out of ec below
+       its top 40 um (soft blockage)
+     - 1,065
+     - channel between the bank rows under ``u_bank0``, hub beside
+       ``u_bank2``
+
+v1: repair buffered the M7 returns
+----------------------------------
+
+The global route ended 23,590 tracks over. The channel script found 90
+return nets of ``u_bank0`` crossing the channel between the bank rows 20 um
+from the hub, and only 67 nets on M7 over ``u_bank2``, where the plan puts
+271. One traced return net ran from ``u_bank0`` down M7 to a buffer in vc:
+repair had put repeaters on the returns, and a repeater can stand only in a
+channel, so the returns went down the hub and vc. The returns are now kept
+free of repeaters (``keep_returns``), since the bank drives the wire's
+23 fF. In v2 M7 over ``u_bank2`` carried 270 returns.
+
+v2 and v3: the hub's spill
+--------------------------
+
+In v2 the overflow was 9,660 tracks, 12,000 of the summed horizontal
+demand over capacity in the first 60 um of the channel between the bank
+rows. 700 cells stood there, 466 of them lane flops (``SDFHx1``), with
+109 ``OA332x1`` of the crossbar: the lane cluster fills the hub to the
+placement density (44 to 48% of the 9.8 um strip above the channel) and
+spilled sideways into the channel's mouth, where the clock and reset pins
+also stand. A soft blockage keeps global placement out of the first 60 um
+of that channel, and the request and store pins now end 1 um short of it.
+The cut 20 um into the channel went from 111% to 61% of its usable tracks.
+
+v3 and v4: ec beside u_bank1
+----------------------------
+
+In v3 ec beside ``u_bank1`` carried 539 nets at its lower cut against 480
+usable tracks: the fill bus (257), and the L2 request queues of all four
+banks (123) with their inputs, since about 900 flops of the L2 region stood
+in ec down to the channel between the bank rows. Repeaters for the fill
+beats and L2 queue of ``u_bank3`` and the L2 queue of ``u_bank2``, in a
+fenced box under the east of ``u_bank1``, were meant to send those wires
+over ``u_bank1`` on M7 (design review, T1). Timing-driven global placement
+removed 267 of the 381 repeaters and put its own where it liked; kept
+(v4), they made a hot spot of about 7,500 tracks in the channel between
+the bank rows, where their wires turn east to ``u_bank3``'s pins in ec,
+as design review T8 found. They were dropped.
+
+v5: store data queues in the north channel
+------------------------------------------
+
+The store data queues (2,328 cells) were fenced in the north channel west
+of the L2 region, where the store data bus arrives (design review, T15).
+Their four heads then all crossed the north channel to the L2 output
+register, and the route overflowed by 186,506 tracks, over the banks
+beside the channel. Dropped.
+
+v6
+--
+
+A soft blockage keeps global placement out of ec beside ``u_bank1`` below
+the L2 region's top 40 um, so that the region spills west along the north
+channel instead. The overflow fell to 1,065 tracks: about 1,300 of summed
+horizontal demand over capacity in the channel between the bank rows under
+``u_bank0`` and 460 of vertical demand in the hub beside ``u_bank2``. The
+cuts at global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cut
+     - nets
+     - usable
+     - use
+   * - north channel over ``u_bank1``, middle
+     - 395
+     - 442
+     - 89%
+   * - channel between the bank rows, 20 um from the hub
+     - 294
+     - 435
+     - 68%
+   * - hub beside ``u_bank2``, upper quarter
+     - 474
+     - 480
+     - 99%
+   * - vc beside ``u_bank0``
+     - 447
+     - 484
+     - 92%
+   * - ec beside ``u_bank1``, lower quarter
+     - 427
+     - 480
+     - 89%
+   * - response exit
+     - 1,137
+     - 2,040
+     - 56%
+   * - M7 over ``u_bank2`` (returns of ``u_bank0``)
+     - 296
+     - 1,872
+     - 16%
+
+Hold
+----
+
+In these runs the top took about 6,100 hold cells at the clock stage and
+7,400 more at global route (v6). Of the nets that the hold cells join, the
+L2 region's registers (store and request queues, 6,626 pins) and the lanes
+(5,896) lead. A traced store data path (store register in the hub to a
+store queue at the north-east corner) met hold with 18.8 ps at the fast
+corner after repair, with the capture clock 42 ps after the launch clock
+and 13.9 ps of common path credited: each store data bit loads eight queue
+flops, and repair pads each load with a chain of its own. A traced request
+input missed by about 55 ps at the fast corner before repair, because the
+input delay counts from the early arrival of a reference register while
+the capture register is taken late, with no common path to credit. Inputs
+were then padded once at the port (v4, v6: 1,683 ports), and the flow now
+pads once after any driver whose every path misses, ahead of its fanout
+(``pad_drivers``), which run w1 is the first to use.
+
+What was not checked
+--------------------
+
+None of these runs went past the global route, and their timing rests on
+placed abstracts of the partitions.
