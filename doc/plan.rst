@@ -432,6 +432,14 @@ Each lane has a two-entry buffer in the hub. Its ready is registered and
 means that at most one entry is full, so a lane can move one request a cycle
 with a registered ready. A request is accepted into the buffer at E0.
 
+The request fields (store, VA, context and ID) sit in a head and a tail
+entry, and both load from the request pins. The head drives the allocator
+and the crossbar to the banks' request pins with no register between, and
+that path kept 46.1 ps of setup slack in run t7, too little for a
+multiplexer behind the head. Store data and mask take 288 of the 350 bits of
+an entry and are kept apart from the head and tail, as described under Store
+data path.
+
 Allocator and request crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -468,16 +476,22 @@ bank registers it at E1.
 Store data path
 ~~~~~~~~~~~~~~~
 
-A lane buffer keeps store data and mask in two slots written in turn, so a
-store popped at its grant keeps its data in its slot for the next cycle. The
-store register registers the granted bank at the grant edge and takes the
-data a cycle later from the lane that popped a store, so the 288-bit
-multiplexer is fed from registers and not from the grant logic. Data and
-push reach the store data queue of the bank (``STORE_DEPTH`` = 2 in
-``l1_pkg``, in the L2 region) two edges after the grant, well ahead of the
-bank's write-through token. Because the order of the pushes is the order of
-the grants, each queue holds its bank's store data in the order of the
-bank's write-through tokens.
+A lane buffer keeps store data and mask in a newer and an older slot. On
+every push the older slot takes the newer slot's contents and the newer slot
+loads the pins, so each data and mask pin loads one flop and needs hold
+repair on one path only. A store popped at its grant
+keeps its data for the next cycle. It is in the older slot when the buffer
+held two entries or a request was pushed in the same cycle, and in the newer
+slot otherwise. The lane registers which slot it is at the pop, and a slot
+is shifted again only at the end of that next cycle, so the data is still
+there when the store register takes it. The store register registers the
+granted bank at the grant edge and takes the data a cycle later from the
+lane that popped a store, so the 288-bit multiplexer is fed from registers
+and not from the grant logic. Data and push reach the store data queue of
+the bank (``STORE_DEPTH`` = 2 in ``l1_pkg``, in the L2 region) two edges
+after the grant, well ahead of the bank's write-through token. Because the
+order of the pushes is the order of the grants, each queue holds its bank's
+store data in the order of the bank's write-through tokens.
 
 L2 region
 ~~~~~~~~~
@@ -519,9 +533,14 @@ Fill broadcast
 head goes to bank ``l2fill_tag[7:6]`` as ``fill_valid`` with ``fill_index``
 = ``l2fill_tag[5:0]`` and ``fill_sector``, on a fill credit of that bank.
 ``fill_index``, ``fill_sector`` and ``fill_data`` are one bus, broadcast to
-``u_bank1`` and ``u_bank3`` alone. A beat for bank 0 or 2 is offered to its
-neighbour in the east column with ``fill_pass`` high, and the neighbour
-hands it on one cycle later (Bank, Fill pass-through).
+``u_bank1`` and ``u_bank3`` alone. The bus is driven by the head register
+with no logic between. The head and the tail both load from the ``l2fill``
+pins, so each fill data pin loads two flops. A shifting pair as in the lane
+buffers would put a multiplexer on the bus, and the paths from the head to
+``u_bank3``'s fill inputs kept only 33.8 ps of setup slack in run t7. A beat
+for bank 0 or 2 is offered to its neighbour in the east column with
+``fill_pass`` high, and the neighbour hands it on one cycle later (Bank,
+Fill pass-through).
 
 .. list-table::
    :header-rows: 1
@@ -1362,7 +1381,8 @@ The cell counts of each level, with the flops behind them, are these:
      - 26,037, 58% (p7)
      - 36,969, 67% (r7, routed)
    * - ``l1_cache``
-     - 15,169 (7,525), frozen RTL. 17,065 (7,420) for run p5.
+     - 16,359 (7,521) with the shifting store slots of the lane buffers.
+       15,169 (7,525) at the freeze. 17,065 (7,420) for run p5.
      - 26,093, 24% (p11)
      - 31,331, 27% (g2, global route only)
 

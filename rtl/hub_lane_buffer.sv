@@ -38,11 +38,13 @@ module hub_lane_buffer
   logic                   head_free;
   logic                   head_clk;
   logic                   tail_clk;
-  logic                   write_slot;
-  logic                   read_slot;
+  logic                   held_older;
   logic [1:0]             store_taken;
-  logic [SECTOR_BITS-1:0] slot_data [2];
-  logic [MASK_BITS-1:0]   slot_mask [2];
+  logic                   slot_clk;
+  logic [SECTOR_BITS-1:0] newer_data;
+  logic [MASK_BITS-1:0]   newer_mask;
+  logic [SECTOR_BITS-1:0] older_data;
+  logic [MASK_BITS-1:0]   older_mask;
 
   assign in_entry = {in_store, in_va, in_ctx, in_id};
   assign push = in_valid && in_ready;
@@ -89,48 +91,36 @@ module hub_lane_buffer
 
   assign {head_store, head_va, head_ctx, head_id} = head_entry;
 
-  // Store data and mask stay in two slots written in turn, so a popped store
-  // keeps its data for one more cycle, in which the store register takes it.
-  // A slot is written again no earlier than the cycle after its pop, because a
-  // push is taken only while at most one entry is held.
+  // Store data and mask shift from the newer slot to the older on every push,
+  // so each pin loads one flop and needs hold repair once, not twice. A popped
+  // store's data sits in the older slot when the buffer held two entries or a
+  // push came with the pop, and in the newer slot otherwise.
+  assign held_older = tail_valid || push;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
       store_taken <= '0;
     end else begin
-      store_taken <= {pop && head_store && read_slot, pop && head_store && !read_slot};
-      if (push) begin
-        write_slot <= !write_slot;
-      end
-      if (pop) begin
-        read_slot <= !read_slot;
-      end
+      store_taken <= {pop && head_store && held_older, pop && head_store && !held_older};
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic                   slot_clk;
-    logic [SECTOR_BITS-1:0] data;
-    logic [MASK_BITS-1:0]   mask;
+  // one gate for both slots keeps their clocks close, since the older loads from the newer
+  clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(scan_en),
+    .gclk       (slot_clk)
+  );
 
-    clock_gate u_slot_gate (
-      .clk        (clk),
-      .enable     (push && write_slot == 1'(slot)),
-      .test_enable(scan_en),
-      .gclk       (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      data <= in_data;
-      mask <= in_mask;
-    end
-
-    assign slot_data[slot] = data;
-    assign slot_mask[slot] = mask;
+  always_ff @(posedge slot_clk) begin
+    newer_data <= in_data;
+    newer_mask <= in_mask;
+    older_data <= newer_data;
+    older_mask <= newer_mask;
   end
 
-  assign popped_data = ({SECTOR_BITS{store_taken[0]}} & slot_data[0]) | ({SECTOR_BITS{store_taken[1]}} & slot_data[1]);
-  assign popped_mask = ({MASK_BITS{store_taken[0]}} & slot_mask[0]) | ({MASK_BITS{store_taken[1]}} & slot_mask[1]);
+  assign popped_data = ({SECTOR_BITS{store_taken[0]}} & newer_data) | ({SECTOR_BITS{store_taken[1]}} & older_data);
+  assign popped_mask = ({MASK_BITS{store_taken[0]}} & newer_mask) | ({MASK_BITS{store_taken[1]}} & older_mask);
 
 endmodule

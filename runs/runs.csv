@@ -89,3 +89,4 @@ v3,l1_cache,global route (placed abstracts),not kept,not kept,not kept,not kept,
 v4,l1_cache,global route (placed abstracts),not kept,not kept,not kept,not kept,18026,not routed,,,,top_second_floorplan.rst
 v5,l1_cache,global route (placed abstracts),-1108.7,-355332.7,-1108.7,-562.1,186506,not routed,5551,,38458,top_second_floorplan.rst
 v6,l1_cache,global route (placed abstracts),-86.3,-1077.1,-83.5,-210.2,1065,not routed,5512,,39289,top_second_floorplan.rst
+h1,l1_cache,global route (overflow accepted),-110.1,-5089.3,-110.1,-31.1,9914,not routed,5489,87.0%,39757,hold_rtl.rst
