@@ -225,6 +225,7 @@ foreach pin $block_pins {
     place_at $near $x $y
 
     set best ""
+    set early ""
     set net [[$nearest findITerm A] getNet]
     while {$net ne "NULL"} {
         [$far findITerm A] disconnect
@@ -243,6 +244,7 @@ foreach pin $block_pins {
             set best [list $gap $net $anchor]
         }
         if {$arrival < $target} {
+            set early [list $net $anchor]
             break
         }
         set driver [driver_of $net]
@@ -269,7 +271,48 @@ foreach pin $block_pins {
         }
     }
     $far swapMaster [[ord::get_db] findMaster [lindex $best 1]$flavour]
-    puts "clock: $partition fed from [$net getName] through [lindex $best 1] at [format %.1f [lindex $best 2]]"
+    lassign $best gap size arrival
+
+    # Where no net comes within 15 ps, the latest net that is early feeds
+    # the partition through added buffers, one at a time, up to the target.
+    if {$gap > 15.0 && $early ne ""} {
+        lassign $early early_net early_anchor
+        [$far findITerm A] disconnect
+        [$far findITerm A] connect $early_net
+        place_at $far {*}[$early_anchor getLocation]
+        $far swapMaster [[ord::get_db] findMaster BUFx12f$flavour]
+        set delays {}
+        estimate_parasitics -placement
+        set late [get_property [get_pins $partition/clk] arrival_max_rise]
+        while {$late < $target - 10.0 && [llength $delays] < 8} {
+            set input [[$near findITerm A] getNet]
+            set delay [new_cell [[ord::get_db] findMaster BUFx6f$flavour] block_clock_delay${index}_[llength $delays] $input]
+            [$near findITerm A] disconnect
+            [$near findITerm A] connect [[$delay findITerm Y] getNet]
+            place_at $delay {*}[$far getLocation]
+            lappend delays $delay
+            estimate_parasitics -placement
+            set late [get_property [get_pins $partition/clk] arrival_max_rise]
+        }
+        if {abs($late - $target) < $gap} {
+            set net $early_net
+            set size "BUFx12f and [llength $delays] delay buffers"
+            set arrival $late
+        } else {
+            [$near findITerm A] disconnect
+            [$near findITerm A] connect [[$far findITerm Y] getNet]
+            foreach delay $delays {
+                set delay_net [[$delay findITerm Y] getNet]
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $delay_net
+            }
+            [$far findITerm A] disconnect
+            [$far findITerm A] connect $net
+            place_at $far {*}[$anchor getLocation]
+            $far swapMaster [[ord::get_db] findMaster $size$flavour]
+        }
+    }
+    puts "clock: $partition fed from [$net getName] through $size at [format %.1f $arrival]"
     incr index
 }
 global_connect

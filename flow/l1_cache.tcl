@@ -345,8 +345,42 @@ proc block_scan_chains {} {
                 lappend flops $inst
             }
         }
-        set units [order_by_location [scan_units $flops $sync_first_stage] 10.0]
+        set units [order_by_clock [scan_units $flops $sync_first_stage] 10.0]
         lappend chains [list $scan_in $scan_out [concat {*}$units]]
     }
     return $chains
+}
+
+# Shift hold between two flops of a chain asks for the skew between their
+# branches of the tree, and the top's branches part at the clock gates. A
+# chain ordered by location alone crossed between gates at most links, and
+# those links took about as many hold cells as the lanes' inputs (run t7).
+# The flops of one gate are kept together, in serpentine order, and the
+# gates follow one another in serpentine order of their flops' centre.
+proc order_by_clock {units band} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set groups {}
+    foreach unit $units {
+        set net [[[lindex $unit 0] findITerm CLK] getNet]
+        dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $unit
+    }
+    set keyed {}
+    dict for {clock members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach unit $members {
+            lassign [inst_center [lindex $unit 0]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        set row [expr {int($y / ($band * $dbu))}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [order_by_location $members $band]]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend ordered {*}[lindex $item 2]
+    }
+    return $ordered
 }
