@@ -363,11 +363,14 @@ open, and what each reset leaves behind, are given in
 Power
 -----
 
-The supply pins of the block are its M7 straps, 30 of ``VDD`` and 30 of
-``VSS``. Each strap is 0.544 um wide, and a ``VDD`` and a ``VSS`` strap
-stand side by side every 10.8 um across the block. Twenty-seven pairs run
-the full height of the core, from y = 1.071 to 342.099 um, and the
-easternmost pair is made of three shorter pieces.
+The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, which run
+vertically over the whole outline (y = 1.071 to 342.099 um). They come in
+pairs of a ``VSS`` and a ``VDD`` strap, each 0.544 um wide with 0.16 um
+between them, every 10.8 um from x = 2.808 um, the west edge of the first
+``VSS`` strap. Three pairs are moved off that pitch so that they are
+centred on the partitions' middles, at x = 76.239, 147.681 and 218.895 um.
+All 27 pairs run the full height, and shorter pieces near the east edge go
+round ``u_resp``.
 
 The static IR-drop limit is 2% of the supply from the M7 pins to any cell or
 macro pin. It is shared as 1% in the top and 1% in the partitions, because
@@ -396,15 +399,25 @@ its supply pins held at the ideal supply.
      - 2.09%
      - 2.22%
 
-The top is over its share, worst at ``u_resp``, and its grid has not been
-reworked for it.
+In run t7 the top was over its share, worst at ``u_resp``. Sign-off draws a
+partition's current at the middle of each of its M6 supply pins, and most
+of the drop was along those pins to the nearest M7 strap. With a pair of
+M7 straps on each partition's middle and 21 cuts in each M6 to M7 join, the
+top's drop on t7's database is 0.52% on ``VDD`` and 0.51% on ``VSS`` (run
+ir4). The figures of the signed-off layout are in the README.
 
 Connection from the parent grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-**Incomplete.** This subsection will give the layer, pitch and via arrays by
-which the grid of the shader core lands on the M7 straps, and the number
-of straps that must be contacted for the figures above to hold.
+The shader core's grid connects to the M7 pins from M8 and above, which the
+block leaves free. Its M8 straps must cross and join every M7 pin of their
+net, because the block's drop is signed off with each M7 pin held at the
+supply along its whole length. The block draws 281 mA on each rail at its
+sustained workload (197 mW in run t7), about 9.4 mA a pin. An analysis that
+draws that current at the middle of each pin, as the block's own sign-off
+does with its partitions, needs an M8 pair across y = 171.585 um, because
+0.544 um of M7 has 0.74 ohm a micron. The 32 SRAM macros are budgeted at
+49.6 mW together (2.5 mW for each data macro and 0.6 mW for each tag macro).
 
 Scan and test controls
 ----------------------
