@@ -962,10 +962,13 @@ SRAM clock pins hang on the register tree of their bank. Each partition's
 clock pin is fed through two strong buffers from the tree net that brings
 the pin nearest the mean arrival of the top's registers less the
 partition's insertion delay, read from the max_clock_tree_path table of its
-timing view (254 ps for the bank and 308 ps for ``u_resp`` at the slow
-corner). The size of the buffer that drives the long wire takes up the 30
-to 50 ps between the levels of the tree. The partitions' registers then lie
-within about 25 ps of the top's mean. The top's own tree is about 500 ps
+timing view (about 290 ps for the bank and for ``u_resp`` at the slow
+corner, since ``u_resp``'s clock enters in the middle of its north edge).
+The size of the buffer that drives the long wire takes up the 30 to 50 ps
+between the levels of the tree, and where no net comes within 15 ps the
+latest early net feeds the partition through added buffers up to its
+target. The partitions' registers then lie within about 25 ps of the top's
+mean. The top's own tree is about 500 ps
 deep at the slow corner. The tree builder balances gated branches only
 coarsely: the L2 output register, behind its clock gate, came 65 ps after
 the mean, past the 5% port skew bound (runs t3, t4). Before the partitions
@@ -973,6 +976,19 @@ are fed, a clock gate whose registers come more than 30 ps after the mean
 is hung on the ancestor net that brings them nearest the mean; the L2
 output register then lies within 1 ps of it, and the port registers within
 36 ps (runs u8, t5).
+
+Hold at the top follows from the depth of this tree. An input's delay
+counts from the early arrival of a reference register at the mean, and
+its capture register is taken late, with no common path to credit, so each
+input that loads registers asks for about 50 to 80 ps at the slow corner.
+A bus between far branches of the tree, such as the store data from the hub
+to the L2 region, asks for the skew between them. Repair pads each load on
+its own, so the flow first pads once after each driver whose every path
+misses, ahead of its fanout, with the library's HB4 delay cells, where
+setup keeps 250 ps after them (run w1: 2,147 drivers, 2,933 cells, against
+about 6,100 hold cells that repair alone put in at the clock stage in v6).
+Scan chains keep the flops of one clock gate together, since a shift link
+between gates asks for the skew between their branches.
 
 Modes
 ~~~~~

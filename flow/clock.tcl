@@ -336,8 +336,10 @@ buffer_ports -inputs
 # loads eight, takes two or eight chains. A level that sets pad_drivers
 # (flow/LEVEL.tcl) first gives each net whose every path misses hold delay
 # cells right after its driver, ahead of the fanout, as many as the miss
-# asks for, where the setup slack keeps pad_setup_reserve after them. Repair
-# then takes what is left.
+# asks for, where the setup slack keeps pad_setup_reserve after them and
+# the net's pins lie within pad_reach um, since a delay cell is a weak
+# driver (run w1: one that drove a fill pin's two far loads made a 572 ps
+# edge and missed setup by 274 ps). Repair then takes what is left.
 proc pad_driver {driver count} {
     set block [ord::get_db_block]
     set net [$driver getNet]
@@ -368,6 +370,22 @@ proc pad_driver {driver count} {
     }
 }
 
+# half the perimeter of the box round a net's pins, in um
+proc net_span {net} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} {
+        return 0.0
+    }
+    expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}
+}
+
 if {[info exists pad_drivers] && $pad_drivers} {
     estimate_parasitics -placement
     set ::pad_index 0
@@ -383,6 +401,9 @@ if {[info exists pad_drivers] && $pad_drivers} {
             }
             set net [$iterm getNet]
             if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]} {
+                continue
+            }
+            if {[net_span $net] > $pad_reach} {
                 continue
             }
             set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]

@@ -84,13 +84,19 @@ proc hold_path {pin} {
 }
 
 # load pins of a path, nearest the end first, with their setup slack
+# load pins of a path that may take a cell: none on a net kept free of cells
 proc load_pins {path} {
     set pins {}
     foreach point [lreverse [get_property $path points]] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "input" && [string first / [get_full_name $pin]] >= 0} {
-            lappend pins [list $pin [get_property $pin slack_max]]
+        if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
+            continue
         }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            continue
+        }
+        lappend pins [list $pin [get_property $pin slack_max]]
     }
     return $pins
 }

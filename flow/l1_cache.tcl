@@ -39,6 +39,7 @@ set pad_drivers 1
 set pad_setup_reserve 250.0
 set pad_cell_delay 70.0
 set pad_hold_floor 10.0
+set pad_reach 20.0
 
 # clock gates whose registers come later than this after the mean are hung
 # on an earlier net of the tree (flow/clock.tcl)
@@ -145,6 +146,23 @@ proc block_regions {x0 y0 x1 y1} {
     set ec_lane [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value \
         [list $bank1_east $bank1_south $x1 [expr {$bank1_north - 40.0}]] {expr {round($value * 1000)}}]]
     $ec_lane setSoft 1
+
+    # Each bank's fill and L2 pins, 320 on 56 um of its east edge, and the
+    # facing pass pins across vc, leave the router no room to reach them
+    # with cells packed against them: the route of run w1 ended with 882
+    # violations, most at u_bank1's fill pins in ec. Global placement keeps
+    # 3 um in front of those spans free.
+    foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+        lassign [instance_box $bank] west south east north
+        foreach {left right} [list [expr {$east}] [expr {$east + 3.0}] [expr {$west - 3.0}] $west] {
+            if {$right > $x1 || $left < $x0 + 9.0} {
+                continue
+            }
+            set keep [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value \
+                [list $left [expr {$north - 56.0}] $right $north] {expr {round($value * 1000)}}]]
+            $keep setSoft 1
+        }
+    }
 
     lassign [instance_box u_resp] resp_west resp_south - resp_north
     response_buffers [list $x0 [expr {$resp_south - $response_stack}] [expr {$resp_west - $macro_halo}] \
