@@ -1,6 +1,11 @@
 set block_margin 1.08
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The clock routes on M5 to M7. On M4 the store register's gated tree, which
+# runs the length of the hub, took detours round the hub's congestion, and a
+# stage of it read 148 ps on global routes against 41 ps estimated on
+# placement (run w3), so that hold repair on the global route put in 6,687
+# cells.
+set clock_layers M5-M7
 set supply_pin_layer M7
 set macro_halo 1.0
 set place_density 0.62
