@@ -178,3 +178,68 @@ What was not checked
 
 None of these runs went past the global route, and their timing rests on
 placed abstracts of the partitions.
+
+Runs w1 to w3: on the routed partitions
+---------------------------------------
+
+From w1 on, the top reads the partitions' routed views (builds b30 and r30:
+the bank with its returns closed against 23 fF, ``u_resp`` with every
+return on its north edge and its clock entering in the middle of that
+edge), so the clock stage aims each partition's clock pin at the top's
+mean register arrival less the partition's insertion delay (288 ps for the
+bank, 293 ps for ``u_resp``, against 334 ps with the clock at its east end).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 13 13 13 13
+
+   * - run
+     - change
+     - clock stage setup / hold (ps)
+     - global route overflow
+     - router violations
+     - final setup / hold (ps)
+   * - w1
+     - v6 with delay cells after each driver whose every path misses hold
+     - -9.8 / +7.2
+     - 2,125
+     - 882 (stopped)
+     - -274.2 / -15.2
+   * - w2
+     - lane store data in one flop a bit, partition feeds with added
+       buffers, chains by clock gate
+     - +3.5 / +8.8
+     - 2,737
+     - not routed
+     - not routed
+   * - w3
+     - delay cells only on nets within 20 um, cells kept 3 um clear of the
+       banks' fill, pass and L2 pin spans
+     - -8.1 / +8.0
+     - 2,148
+     - 0
+     - -109.4 / -1.2
+
+In w1 the router stopped after six rounds with 882 violations, because the
+count fell too slowly; the worst places were at ``u_bank1``'s fill pins in
+ec, where it found more nets than tracks over 50 flops of the L2 region.
+In w3 the 3 um in front of each bank's fill, pass and L2 pin spans was kept
+free of global placement, and the router ended with 0 violations.
+
+In w1 the worst setup path (-274.2 ps) ran from ``l2fill_data[52]``
+through a delay cell that drove the input's two far loads (44.8 fF, a
+572 ps edge). Delay cells now pad only nets whose pins lie within 20 um. The
+clock stage of w2 and w3 hung every partition within 10 ps of its target
+(in w1 ``u_bank0`` and ``u_bank2`` were 51 and 56 ps late, since no tree net
+came close), and put in 4,309 (w2) and 4,338 (w3) delay and hold cells
+against about 6,650 in w1.
+
+The repair of w3's global route put in 7,537 hold cells, because the
+global route made the hold at the store register miss by 134 ps: one stage
+of the store register's gated tree, whose flops run the length of the hub,
+read 148 ps on global routes against 41 ps on placement, its net taking
+detours on M4. The top's clock now routes on M5 to M7 (run w4).
+
+Hold at the top, counted at the end of w3's global route: 2,007 delay
+cells after drivers and about 9,900 hold cells from repair, against the
+goal of 3,000; the top holds 37,019 cells against the goal of 25,000.
