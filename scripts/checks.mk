@@ -52,6 +52,8 @@ require = for file in $(1); do \
 done
 
 SIM_MODELS := $(wildcard tb/models/*.sv)
+# port list and instance shared by the two check benches
+BENCH_INCLUDE := tb/l1_cache_dut.svh
 KIT_MODELS := $(CHECKS_DIR)/models/models.f
 
 $(KIT_MODELS): scripts/cell_models.sh
@@ -76,9 +78,9 @@ RESET_OUT ?= $(CHECKS_DIR)/reset_x
 RESET_RTL_FILES = $(RESET_RTL)/l1_pkg.sv $(filter-out %/l1_pkg.sv,$(sort $(wildcard $(RESET_RTL)/*.sv)))
 
 check-reset-x:
-	@$(call require,$(RESET_RTL_FILES) tb/reset_x_tb.sv,reset_x)
+	@$(call require,$(RESET_RTL_FILES) tb/reset_x_tb.sv $(BENCH_INCLUDE),reset_x)
 	@mkdir -p $(RESET_OUT)
-	@printf '%s\n' $(RESET_RTL_FILES) $(SIM_MODELS) tb/reset_x_tb.sv > $(RESET_OUT)/rtl.f
+	@printf '%s\n' +incdir+tb $(RESET_RTL_FILES) $(SIM_MODELS) tb/reset_x_tb.sv > $(RESET_OUT)/rtl.f
 	@echo "reset_x: RTL in $(RESET_RTL)"
 	@$(call simulate_rtl,$(RESET_OUT)/rtl.f,reset_x_tb) > $(RESET_OUT)/rtl.log 2>&1; \
 	    scripts/verdict.sh reset_x $(RESET_OUT)/rtl.log $$?
@@ -87,9 +89,9 @@ check-reset-x:
 RESET_NETLISTS ?= $(LAYOUT_NETLISTS)
 
 check-reset-x-netlist: $(KIT_MODELS)
-	@$(call require,$(RESET_NETLISTS) tb/reset_x_tb.sv,reset_x)
+	@$(call require,$(RESET_NETLISTS) tb/reset_x_tb.sv $(BENCH_INCLUDE),reset_x)
 	@mkdir -p $(RESET_OUT)
-	@printf '%s\n' -f $(KIT_MODELS) $(filter tb/models/fakeram%,$(SIM_MODELS)) $(RESET_NETLISTS) \
+	@printf '%s\n' +incdir+tb -f $(KIT_MODELS) $(filter tb/models/fakeram%,$(SIM_MODELS)) $(RESET_NETLISTS) \
 	    tb/reset_x_tb.sv > $(RESET_OUT)/netlist.f
 	@echo "reset_x: netlists $(RESET_NETLISTS)"
 	@$(call simulate_netlist,$(RESET_OUT)/netlist.f,reset_x_tb) > $(RESET_OUT)/netlist.log 2>&1; \
@@ -102,14 +104,14 @@ SCAN_OWNERS ?= u_bank0 u_bank0 u_bank1 u_bank1 u_bank2 u_bank2 u_bank3 u_bank3 u
 SCAN_OUT ?= $(CHECKS_DIR)/scan_shift
 
 check-scan-shift: $(KIT_MODELS)
-	@$(call require,$(SCAN_NETLISTS) tb/scan_shift_tb.sv,scan_shift)
+	@$(call require,$(SCAN_NETLISTS) tb/scan_shift_tb.sv $(BENCH_INCLUDE),scan_shift)
 	@mkdir -p $(SCAN_OUT)
 	@echo "scan_shift: netlists $(SCAN_NETLISTS)"
 	@CHAIN_TOP=$(CHECK_TOP) CHAIN_COUNT=$(SCAN_CHAINS) CHAIN_OWNERS="$(SCAN_OWNERS)" CHAIN_LIBERTY="$(LIBERTY_slow)" \
 	    CHAIN_NETLISTS="$(SCAN_NETLISTS)" CHAIN_ARGS=$(SCAN_OUT)/chains.args \
 	    $(CHAIN_TRACER) scripts/scan_chains.tcl > $(SCAN_OUT)/chains.log 2>&1; \
 	    scripts/verdict.sh scan_chains $(SCAN_OUT)/chains.log $$?
-	@printf '%s\n' -f $(KIT_MODELS) $(filter tb/models/fakeram%,$(SIM_MODELS)) $(SCAN_NETLISTS) \
+	@printf '%s\n' +incdir+tb -f $(KIT_MODELS) $(filter tb/models/fakeram%,$(SIM_MODELS)) $(SCAN_NETLISTS) \
 	    tb/scan_shift_tb.sv -f $(SCAN_OUT)/chains.args > $(SCAN_OUT)/netlist.f
 	@$(call simulate_netlist,$(SCAN_OUT)/netlist.f,scan_shift_tb) > $(SCAN_OUT)/shift.log 2>&1; \
 	    scripts/verdict.sh scan_shift $(SCAN_OUT)/shift.log $$? '^chain '

@@ -220,6 +220,11 @@ module l1_cache_tb;
   longint     enable_settle_at;
   bit         enable_settle_value;
 
+  // order of l2req transfers by bank and of responses by bank, logged while a test asks for it
+  bit order_log;
+  int l2req_order [$];
+  int resp_order [4][$];
+
   // random traffic
   line_t pool [$];
   bit    traffic_on;
@@ -351,6 +356,9 @@ module l1_cache_tb;
       end
 
       if (l2req_valid && l2req_ready) begin
+        if (order_log) begin
+          l2req_order.push_back(int'(l2req_va[8:7]));
+        end
         if (l2req_write) begin
           model.write_through(l2req_ctx, {l2req_va, 5'b0}, l2req_data, l2req_mask, l2req_tag);
         end else begin
@@ -369,6 +377,9 @@ module l1_cache_tb;
     for (int k = 0; k < 4; k++) begin
       if (resp_valid[k] && resp_ready[k]) begin
         if (core_started && rst_n && !lost) begin
+          if (order_log) begin
+            resp_order[k].push_back(int'(model.loads[k][resp_id[k]].va[8:7]));
+          end
           model.response(k, int'(resp_id[k]), resp_data[k]);
           id_busy[k][resp_id[k]] = 0;
           responses_taken++;
@@ -980,6 +991,7 @@ module l1_cache_tb;
     enable_settle_at = -1;
     enable_settle_value = 1;
     traffic_on = 0;
+    order_log = 0;
     traffic_percent = 50;
     store_percent = 25;
     shootdown_percent = 0;

@@ -244,10 +244,23 @@
     end
   endtask
 
+  task automatic timed_shootdown(bit [7:0] ctx, bit [34:0] first, bit [34:0] last, output longint cycles);
+    push_shootdown(ctx, first, last);
+    wait_idle();
+    cycles = model.sd_cycles;
+  endtask
+
   // one set at a time, a line in each bank whose region no other set has used since the cache was emptied, then a
   // shootdown of its page, so that the sweep reaches the set only through its own summary
+  // the sweep skips a set whose summary holds none of the range's regions, so the shootdown before the fill and the
+  // one after the rebuild take as long as one of an empty range, and every round sweeps exactly one set a bank
   task automatic shootdown_summaries();
     bit [7:0] ctx = 8'h37;
+    longint empty_range;
+    longint before_fill [32];
+    longint one_set [32];
+    longint repeated [32];
+    longint fewest;
     for (int set = 0; set < 32; set++) begin
       bit [34:0] page = 35'(rng.next());
       line_t lines[$];
@@ -255,6 +268,9 @@
         set_control(1, 1);
         wait_invalidate();
         wait_idle();
+      end
+      if (set == 0) begin
+        timed_shootdown(ctx, 35'h10, 35'h0F, empty_range);
       end
       page[12:9] = 4'(set);
       page[1:0] = 2'(set >> 3);
@@ -264,10 +280,29 @@
         line.va = page_va(page, b, set & 7, 0, 0);
         lines.push_back(line);
       end
+      timed_shootdown(ctx, page, page, before_fill[set]);
       fill_lines(lines);
-      push_shootdown(ctx, page, page);
-      wait_idle();
+      timed_shootdown(ctx, page, page, one_set[set]);
+      timed_shootdown(ctx, page, page, repeated[set]);
       load_lines(lines);
+    end
+
+    fewest = one_set[0];
+    foreach (one_set[set]) begin
+      if (one_set[set] < fewest) begin
+        fewest = one_set[set];
+      end
+    end
+    $display("shootdown: %0d cycles for an empty range, %0d for one set a bank", empty_range, fewest);
+    if (fewest <= empty_range) begin
+      model.error($sformatf("a shootdown that sweeps a set took %0d cycles, one of an empty range %0d", fewest,
+                            empty_range));
+    end
+    foreach (one_set[set]) begin
+      if (before_fill[set] != empty_range || repeated[set] != empty_range || one_set[set] != fewest) begin
+        model.error($sformatf("set %0d: shootdown took %0d cycles before the fill, %0d with the line and %0d again, expected %0d, %0d and %0d",
+                              set, before_fill[set], one_set[set], repeated[set], empty_range, fewest, empty_range));
+      end
     end
   endtask
 
@@ -278,6 +313,8 @@
     line_t near[$];
     line_t fresh[$];
     line_t wide[$];
+    line_t outside[$];
+    int waited;
     bit [34:0] wide_base;
     bit [34:0] wrap_base;
 
@@ -323,6 +360,49 @@
     wait_idle();
     load_lines(fresh);
     load_lines(fresh);
+
+    // fills held back outside the range, by page or by context, do not hold the shootdown, with every
+    // outstanding-load entry of every bank in use
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        line_t line;
+        line.ctx = ctx_a;
+        line.va = page_va(base + 35'(700 + i), b, i, 0, 0);
+        outside.push_back(line);
+        line.ctx = ctx_b;
+        line.va = page_va(base + 35'(600 + i), b, 4 + i, 0, 0);
+        outside.push_back(line);
+      end
+    end
+    l2.hold_beats = 1;
+    foreach (outside[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        push_load(k, outside[i].ctx, in_line(outside[i]));
+      end
+    end
+    wait_accepted();
+    waited = 0;
+    while (model.lines_owed < outside.size() && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model.lines_owed < outside.size()) begin
+      model.error($sformatf("%0d of %0d misses reached L2 with the beats held", model.lines_owed, outside.size()));
+    end
+    wait_cycles(20);
+    push_shootdown(ctx_a, base + 35'd600, base + 35'd603);
+    waited = 0;
+    while ((initiator.waiting.size() > 0 || sd_presenting || model.sd_busy) && waited < 300) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model.sd_busy || model.lines_owed != outside.size()) begin
+      model.error($sformatf("shootdown not acknowledged within 300 cycles while %0d fills outside its range were held",
+                            model.lines_owed));
+    end
+    l2.hold_beats = 0;
+    wait_idle();
+    load_lines(outside);
 
     // stores held in the L2 queue when the shootdown arrives
     fill_lines(fresh);
@@ -563,7 +643,85 @@
     default_l2();
   endtask
 
+  // behind a held L2 port, one miss of the first bank reaches the output register, misses of the backlog banks fill
+  // their queues and then one of the late bank waits
+  // once the port opens, the round-robin over the banks' L2 request queues takes the late bank within one turn,
+  // after the register and at most one request of each backlog bank
+  task automatic l2_arbiter_turn(int first, int backlog [$], int late);
+    bit [7:0] ctx = 8'h58;
+    int position = -1;
+    l2.hold_requests = 1;
+    push_load(first, ctx, in_line(new_line(ctx, first)));
+    wait_cycles(40);
+    foreach (backlog[i]) begin
+      for (int j = 0; j < 8; j++) begin
+        push_load(backlog[i], ctx, in_line(new_line(ctx, backlog[i])));
+      end
+    end
+    wait_cycles(40);
+    push_load(late, ctx, in_line(new_line(ctx, late)));
+    wait_cycles(40);
+    l2req_order.delete();
+    order_log = 1;
+    l2.hold_requests = 0;
+    wait_idle();
+    order_log = 0;
+    foreach (l2req_order[i]) begin
+      if (l2req_order[i] == late && position < 0 && i > 0) begin
+        position = i;
+      end
+    end
+    $display("l2 arbiter: bank %0d first, the line request of bank %0d left as transfer %0d of %0d", first, late,
+             position, l2req_order.size());
+    if (l2req_order.size() == 0 || l2req_order[0] != first || position < 0 || position > 1 + backlog.size()) begin
+      model.error($sformatf("l2 arbiter: bank %0d first, the line request of bank %0d left as transfer %0d of %0d",
+                            first, late, position, l2req_order.size()));
+    end
+  endtask
+
+  // a backlog two banks after the last winner takes every turn unless the pointer moves past it
+  task automatic l2_arbiter_order();
+    for (int first = 0; first < 4; first++) begin
+      l2_arbiter_turn(first, '{(first + 2) % 4}, (first + 3) % 4);
+    end
+    l2_arbiter_turn(0, '{0, 3}, 1);
+  endtask
+
+  // hits of all four banks queue up for a lane whose ready is held low, and the lane's crossbar then takes the
+  // banks in turn, so that each bank has at least three of the first 16 responses
+  task automatic response_order();
+    bit [7:0] ctx = 8'h59;
+    line_t lines[$];
+    for (int b = 0; b < 4; b++) begin
+      lines.push_back(new_line(ctx, b));
+    end
+    fill_lines(lines);
+    for (int lane = 0; lane < 4; lane++) begin
+      int count [4] = '{0, 0, 0, 0};
+      resp_hold[lane] = 1;
+      for (int i = 0; i < 40; i++) begin
+        push_load(lane, ctx, in_line(lines[i % 4]));
+      end
+      wait_accepted();
+      wait_cycles(20);
+      resp_order[lane].delete();
+      order_log = 1;
+      resp_hold[lane] = 0;
+      wait_idle();
+      order_log = 0;
+      for (int i = 0; i < 16 && i < resp_order[lane].size(); i++) begin
+        count[resp_order[lane][i]]++;
+      end
+      if (count[0] < 3 || count[1] < 3 || count[2] < 3 || count[3] < 3) begin
+        model.error($sformatf("lane %0d: the first 16 responses after a stall came %0d, %0d, %0d and %0d from banks 0 to 3",
+                              lane, count[0], count[1], count[2], count[3]));
+      end
+    end
+  endtask
+
   task automatic test_backpressure();
+    l2_arbiter_order();
+    response_order();
     build_pool(64, 4, 16, 8);
     store_percent = 25;
     shootdown_percent = 3;
@@ -747,10 +905,79 @@
     check_counters();
   endtask
 
+  // tree-PLRU never replaces either of the two lines touched last in a set, whichever ways the lines took
+  // each set gets a random pair, touched set after set, so that a state shared between sets shows
+  task automatic replacement_order();
+    bit [7:0] ctx = 8'h4B;
+    line_t resident [4][32][$];
+    line_t last_two [4][32][2];
+    int previous;
+    set_control(1, 1);
+    wait_invalidate();
+    wait_idle();
+    for (int s = 0; s < 32; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int w = 0; w < 4; w++) begin
+          line_t line = new_line(ctx, b, s);
+          resident[b][s].push_back(line);
+          push_load(b, ctx, in_line(line));
+        end
+      end
+    end
+    wait_idle();
+    wait_cycles(20);
+
+    for (int round = 0; round < 6; round++) begin
+      for (int s = 0; s < 32; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          resident[b][s].shuffle();
+          last_two[b][s][0] = resident[b][s][0];
+          last_two[b][s][1] = resident[b][s][1];
+        end
+      end
+      for (int step = 0; step < 2; step++) begin
+        for (int s = 0; s < 32; s++) begin
+          for (int b = 0; b < 4; b++) begin
+            push_load(b, ctx, in_line(last_two[b][s][step]));
+          end
+        end
+      end
+      wait_idle();
+
+      // a fifth line in every set
+      for (int s = 0; s < 32; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          line_t line = new_line(ctx, b, s);
+          resident[b][s].delete();
+          resident[b][s].push_back(last_two[b][s][0]);
+          resident[b][s].push_back(last_two[b][s][1]);
+          resident[b][s].push_back(line);
+          push_load(b, ctx, in_line(line));
+        end
+      end
+      wait_idle();
+      wait_cycles(20);
+
+      previous = model.line_requests;
+      for (int s = 0; s < 32; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          push_load(b, ctx, in_line(last_two[b][s][0]));
+          push_load(b, ctx, in_line(last_two[b][s][1]));
+        end
+      end
+      wait_idle();
+      if (model.line_requests != previous) begin
+        model.error($sformatf("round %0d: %0d of the 256 lines touched last in their sets were replaced", round,
+                              model.line_requests - previous));
+      end
+    end
+  endtask
+
   // all lines oversubscribed: replacement, four ways in flight, a full outstanding-load table
   task automatic test_replacement();
     bit [7:0] ctx = 8'h44;
     line_t lines[$];
+    replacement_order();
     build_pool(96, 2, 2, 2);
     store_percent = 15;
     traffic_percent = 80;

@@ -84,6 +84,7 @@ class l1_ref_model;
   bit [34:0] sd_first;
   bit [34:0] sd_last;
   longint    sd_taken_at;
+  longint    sd_cycles;
 
   // hit latency bookkeeping
   longint last_conflict;
@@ -132,6 +133,7 @@ class l1_ref_model;
     invalidate_pending = 0;
     invalidate_generation = 0;
     sd_busy = 0;
+    sd_cycles = 0;
     last_conflict = -1;
     last_bubble = -1;
     last_sweep = -1;
@@ -560,6 +562,7 @@ class l1_ref_model;
       end
     end
     initiator.acknowledged(now);
+    sd_cycles = now - sd_taken_at;
     sd_busy = 0;
     acknowledged++;
     total_acknowledged++;
