@@ -59,6 +59,11 @@ set_load 10 [all_outputs]
 # the bank below, with no repeater, so every copy drives that wire's load.
 set_load 23 [get_ports {ret_valid ret_lane* ret_id* ret_offset* ret_data*}]
 
+# Those wires have no repeater, and u_resp's return pins accept edges of about
+# 210 ps at most, so the bank leaves its pins with edges of 100 ps at most
+# (run w4: up to 416 ps at u_resp with the drivers sized for 23 fF alone).
+set_max_transition 100 [get_ports {ret_valid ret_lane* ret_id* ret_offset* ret_data*}]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 

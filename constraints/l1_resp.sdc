@@ -50,6 +50,14 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 10 [all_outputs]
 
+# The credits of the upper banks run back up about 150 um of M7 with no
+# repeater, and scan_out leaves from the east edge for the top's chain, so
+# these pins drive a long wire's load with sharp edges (run w4: 967 ps at
+# scan_out[0]).
+set_load 23 [get_ports {ret0_credit ret1_credit}]
+set_load 30 [get_ports scan_out*]
+set_max_transition 100 [get_ports {ret0_credit ret1_credit scan_out*}]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 

@@ -357,7 +357,7 @@ proc pad_driver {driver count} {
     for {set i 0} {$i < $count} {incr i} {
         set name pad_hold_[incr ::pad_index]
         set cell [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_net]
         [$cell findITerm A] connect $input
         [$cell findITerm Y] connect $output
         $cell setLocation {*}[[$driver getInst] getLocation]

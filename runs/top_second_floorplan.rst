@@ -243,3 +243,42 @@ detours on M4. The top's clock now routes on M5 to M7 (run w4).
 Hold at the top, counted at the end of w3's global route: 2,007 delay
 cells after drivers and about 9,900 hold cells from repair, against the
 goal of 3,000; the top holds 37,019 cells against the goal of 25,000.
+
+Run w4: the clock on M5 to M7, and the reworked grid
+----------------------------------------------------
+
+w4 is w3 with the top's clock routed on M5 to M7 and the reworked top grid
+(an M7 pair on each partition's middle, runs/top_ir.rst). At the first
+global route the worst hold was -43.4 ps (-134.2 ps in w3), and the
+router ended with 0 violations. The ECO stage left setup at -2.3 ps and
+hold at +6.7 ps on the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - w3
+     - w4
+   * - global route overflow (tracks)
+     - 2,148
+     - 2,027
+   * - worst hold at the first global route, fast (ps)
+     - -134.2
+     - -43.4
+   * - hold cells from repair at the global route
+     - 7,537
+     - 4,219
+   * - router violations
+     - 0
+     - 0
+   * - cells after the ECO stage
+     - 37,037
+     - 33,947
+   * - setup / hold after the ECO stage (ps)
+     - -3.9 / +6.1
+     - -2.3 / +6.7
+   * - delay cells after drivers / hold cells from repair, in the final
+       netlist
+     - not counted
+     - 1,949 / 6,577
