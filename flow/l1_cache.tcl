@@ -145,11 +145,12 @@ proc block_regions {x0 y0 x1 y1} {
 
     # The L2 region's queues spilled from the north-east corner down ec
     # beside u_bank1, whose wires then overflowed ec with the fill bus of
-    # u_bank3 (runs v3, v4). Global placement keeps out of ec below the
-    # region's top 40 um, so the spill goes west along the north channel.
+    # u_bank3 (runs v3, v4), and packed beside u_bank1's fill pins they left
+    # the router 3,691 violations there (run w5). Global placement keeps out
+    # of ec beside u_bank1, so the spill goes west along the north channel.
     lassign [instance_box u_bank1] - bank1_south bank1_east bank1_north
     set ec_lane [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value \
-        [list $bank1_east $bank1_south $x1 [expr {$bank1_north - 40.0}]] {expr {round($value * 1000)}}]]
+        [list $bank1_east $bank1_south $x1 $bank1_north] {expr {round($value * 1000)}}]]
     $ec_lane setSoft 1
 
     # Each bank's fill and L2 pins, 320 on 56 um of its east edge, and the

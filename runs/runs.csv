@@ -90,3 +90,10 @@ v4,l1_cache,global route (placed abstracts),not kept,not kept,not kept,not kept,
 v5,l1_cache,global route (placed abstracts),-1108.7,-355332.7,-1108.7,-562.1,186506,not routed,5551,,38458,top_second_floorplan.rst
 v6,l1_cache,global route (placed abstracts),-86.3,-1077.1,-83.5,-210.2,1065,not routed,5512,,39289,top_second_floorplan.rst
 h1,l1_cache,global route (overflow accepted),-110.1,-5089.3,-110.1,-31.1,9914,not routed,5489,87.0%,39757,hold_rtl.rst
+w1,l1_cache,eco (stopped: the ECO stage met a net kept free of cells),-274.2,-6038.5,not measured,-15.2,2125,882,5142,86.6%,34459,top_second_floorplan.rst
+w2,l1_cache,global route,-93.3,-878.8,-93.3,4.9,2737,not routed,4964,86.4%,32821,top_second_floorplan.rst
+w3,l1_cache,eco,-3.9,-5.1,not measured,6.1,2148,0,5387,86.9%,37037,top_second_floorplan.rst
+w4,l1_cache,eco (sign-off of layout; timing and decks),-14.0,-31.0,not measured,-3.3,2027,0,5085,86.6%,33947,top_second_floorplan.rst
+b31,l1_bank,eco (returns at most 100 ps),17.8,0.0,0.0,7.9,not recorded,0,4194,59.6%,24326,top_second_floorplan.rst
+r31,l1_resp,eco (upper credits and scan outputs at most 100 ps),26.0,0.0,0.0,10.0,not recorded,0,6362,64.5%,39373,top_second_floorplan.rst
+w5,l1_cache,route (stopped with violations),not kept,not kept,not kept,not kept,559,3691,,,,top_second_floorplan.rst

@@ -282,3 +282,52 @@ hold at +6.7 ps on the flow's extraction.
        netlist
      - not counted
      - 1,949 / 6,577
+
+Sign-off of w4
+--------------
+
+Sign-off's layout, timing and deck groups ran on w4 (``signoff run
+signoff/l1_cache.toml --only layout,timing,decks``). Routing, DRC, LVS,
+placement, grid, macros, corners, clocks, constrained, exceptions and sdc
+pass: the top routes clean for the first time, its clock-pin slews and port
+skew are met, and every response port has a top buffer. What failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - check
+     - what sign-off read
+     - cause and fix
+   * - power, ir
+     - the netlist did not flatten: a delay cell and its output net had
+       one name (``pad_hold_1``)
+     - the nets are now named apart
+   * - parasitics
+     - 1,684 nets without parasitics, the same ``pad_hold`` nets
+     - as above
+   * - electrical
+     - slew 967 ps at ``u_resp/scan_out[0]`` and up to 416 ps at
+       ``u_resp``'s return pins from ``u_bank0``, against 210 to 320 ps
+     - the partitions now drive these long top wires with edges of at most
+       100 ps (their constraints), builds b31 and r31
+   * - slack
+     - setup -14.0 ps on 4 endpoints (``l2fill_valid`` to the fill head's
+       clock gate), hold -3.3 ps on one (``req2_data[6]``)
+     - left to the next runs
+
+The project's checks on w4: flat timing -0.4 ps setup and -1.0 ps hold
+(t7: -24.4 and -2.3 ps), the clock tree 51.0 ps of skew at the fast corner
+against 47.2 ps (t7: 108.7 ps), and ``u_resp`` at 65.8% against 64.0%.
+
+Run w5: the partitions with sharp return edges
+----------------------------------------------
+
+w5 rebuilt the partitions with the new output constraints (b31: setup
++17.8 ps, hold +7.9 ps; r31: setup +26.0 ps, hold +10.0 ps, 64.5%) and the
+top on them. Its global route ended 559 tracks over, but the router left
+3,691 violations after 19 rounds, most of them in ec beside ``u_bank1``'s
+fill pins (x 286 to 292 um, y 321 to 330 um), where it found more nets
+than tracks over the L2 region's cells, which the soft blockage still
+allowed in ec's top 40 um. The blockage now covers ec beside ``u_bank1``
+whole (run w6).
