@@ -1088,7 +1088,9 @@ The design has 12 scan chains, so that no chain crosses between clocks.
 Scan ports are declared in each level's RTL with their outputs tied low,
 and the chains are made in the layout. Flops are swapped to scan flops
 after the floorplan and stitched by location after a first global
-placement. No chain ends on the first stage of a synchronizer.
+placement. In ``u_resp`` a chain takes the flops of one clock net at a time,
+so that a scan link rarely joins two clock gates, whose skew would need a
+hold cell on the link. No chain ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1

@@ -145,13 +145,20 @@ proc block_regions {x0 y0 x1 y1} {
 
     # The L2 region's queues spilled from the north-east corner down ec
     # beside u_bank1, whose wires then overflowed ec with the fill bus of
-    # u_bank3 (runs v3, v4), and packed beside u_bank1's fill pins they left
-    # the router 3,691 violations there (run w5). Global placement keeps out
-    # of ec beside u_bank1, so the spill goes west along the north channel.
+    # u_bank3 (runs v3, v4). Global placement keeps out of ec below the
+    # region's top 40 um, so the spill goes west along the north channel.
+    # Kept out of all of ec, the region overflowed the north channel by
+    # 13,503 tracks (run w6). Packed into that top 40 um beside u_bank1's
+    # fill pins, its cells left the router 3,691 violations (run w5), so it
+    # takes cells there at 40% at most.
     lassign [instance_box u_bank1] - bank1_south bank1_east bank1_north
     set ec_lane [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value \
-        [list $bank1_east $bank1_south $x1 $bank1_north] {expr {round($value * 1000)}}]]
+        [list $bank1_east $bank1_south $x1 [expr {$bank1_north - 40.0}]] {expr {round($value * 1000)}}]]
     $ec_lane setSoft 1
+    set ec_top [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value \
+        [list $bank1_east [expr {$bank1_north - 40.0}] $x1 $bank1_north] {expr {round($value * 1000)}}]]
+    $ec_top setSoft 1
+    $ec_top setMaxDensity 40
 
     # Each bank's fill and L2 pins, 320 on 56 um of its east edge, and the
     # facing pass pins across vc, leave the router no room to reach them
@@ -373,40 +380,6 @@ proc block_scan_chains {} {
         lappend chains [list $scan_in $scan_out [concat {*}$units]]
     }
     return $chains
-}
-
-# Shift hold between two flops of a chain asks for the skew between their
-# branches of the tree, and the top's branches part at the clock gates. A
-# chain ordered by location alone crossed between gates at most links, and
-# those links took about as many hold cells as the lanes' inputs (run t7).
-# The flops of one gate are kept together, in serpentine order, and the
-# gates follow one another in serpentine order of their flops' centre.
-proc order_by_clock {units band} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set groups {}
-    foreach unit $units {
-        set net [[[lindex $unit 0] findITerm CLK] getNet]
-        dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $unit
-    }
-    set keyed {}
-    dict for {clock members} $groups {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach unit $members {
-            lassign [inst_center [lindex $unit 0]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set x [expr {$sum_x / [llength $members]}]
-        set y [expr {$sum_y / [llength $members]}]
-        set row [expr {int($y / ($band * $dbu))}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [order_by_location $members $band]]
-    }
-    set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-        lappend ordered {*}[lindex $item 2]
-    }
-    return $ordered
 }
 
 # Sign-off's drop analysis draws all the current of a partition at the middle

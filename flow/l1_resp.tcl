@@ -55,13 +55,30 @@ proc block_regions {x0 y0 x1 y1} {
     }
     fence_cells lane_outputs $boxes [concat [fan_in_cone $drivers] [cells_named g_lane?*?.u_lane.resp_*]]
 
-    # both banks of a column return over the north edge, so the credit
-    # registers of a column share one box beside their pins
+    # Both banks of a column return over the north edge, so the credit
+    # registers of a column share one box beside their pins. The box is cut
+    # back to the gap between lane columns, because sign-off's legality check
+    # fails a register placed where two regions overlap, which the layout
+    # tool's own check lets pass.
     set from [lindex [return_pin_span $bank_width] 0]
     set shift [expr {$bank_width + $bank_channel}]
     foreach column {0 1} {
         set left [expr {$from - 2.0 + $column * $shift}]
-        fence credit$column [list $left [expr {$y1 - 6.0}] [expr {$left + 10.0}] $y1] \
+        set right [expr {$left + 10.0}]
+        set middle [expr {($left + $right) / 2}]
+        foreach {lane_left lane_bottom lane_right lane_top} $boxes {
+            if {$lane_left < $right && $lane_right > $left} {
+                if {$lane_left < $middle} {
+                    set left [expr {max($left, $lane_right)}]
+                } else {
+                    set right [expr {min($right, $lane_left)}]
+                }
+            }
+        }
+        if {$right - $left < 2.0} {
+            error "no room for the credit registers of column $column beside the lane columns"
+        }
+        fence credit$column [list $left [expr {$y1 - 6.0}] $right $y1] \
             [list g_bank?${column}?.u_skid.credit* g_bank?[expr {$column + 2}]?.u_skid.credit*]
     }
 }
@@ -203,7 +220,7 @@ proc place_track_pins {names from to layers} {
 
 proc block_scan_chains {} {
     global sync_first_stage
-    set units [order_by_location [scan_units [scan_flops] $sync_first_stage] 5.0]
+    set units [order_by_clock [scan_units [scan_flops] $sync_first_stage] 5.0]
     set chains [split_units $units 2]
     list \
         [list scan_in[0] scan_out[0] [lindex $chains 0]] \

@@ -116,6 +116,19 @@ proc order_by_location {units band} {
     return $ordered
 }
 
+# Serpentine order within each clock net, the nets taken as the serpentine
+# first meets them. A scan link has no logic, so the skew between its two
+# flops decides its hold. Links between two clock gates were up to 43 ps
+# apart in u_resp, where the location order alone left 4,265 of the 9,713
+# links short of the hold margin after the tree.
+proc order_by_clock {units band} {
+    set groups [dict create]
+    foreach unit [order_by_location $units $band] {
+        dict lappend groups [[[lindex $unit 0] findITerm CLK] getNet] $unit
+    }
+    concat {*}[dict values $groups]
+}
+
 # cut the ordered units into equal runs of flops
 proc split_units {units count} {
     set total 0

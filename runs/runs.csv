@@ -97,3 +97,7 @@ w4,l1_cache,eco (sign-off of layout; timing and decks),-14.0,-31.0,not measured,
 b31,l1_bank,eco (returns at most 100 ps),17.8,0.0,0.0,7.9,not recorded,0,4194,59.6%,24326,top_second_floorplan.rst
 r31,l1_resp,eco (upper credits and scan outputs at most 100 ps),26.0,0.0,0.0,10.0,not recorded,0,6362,64.5%,39373,top_second_floorplan.rst
 w5,l1_cache,route (stopped with violations),not kept,not kept,not kept,not kept,559,3691,,,,top_second_floorplan.rst
+b20,l1_bank,eco (sign-off run),+8.1,0.0,+8.1,+7.0,7,0,4166,59.4%,24294,resp_growth.rst
+r20,l1_resp,eco (not signed off),+5.7,0.0,0.0,+10.0,31444,0,6410,65.0%,40132,resp_growth.rst
+r21,l1_resp,eco (sign-off run; placement failed),+10.5,0.0,+10.5,+9.1,40463,0,6088,61.8%,34597,resp_growth.rst
+r22,l1_resp,eco (sign-off run),+12.0,0.0,+12.0,+9.8,30326,0,6118,62.1%,35242,resp_growth.rst

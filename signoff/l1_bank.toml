@@ -25,7 +25,7 @@ output_ns = [0.0, 0.665]
 name = "ret_*"
 modes = ["func"]
 input_ns = [0.0, 0.270]
-output_ns = [0.0, 0.565]
+output_ns = [0.0, 0.585]
 
 [[timing.port]]
 name = "fill_*"

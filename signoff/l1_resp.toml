@@ -18,7 +18,7 @@ sdc = ["constraints/l1_resp.sdc"]
 [[timing.port]]
 name = "ret*"
 modes = ["func"]
-input_ns = [0.0, 0.370]
+input_ns = [0.0, 0.390]
 output_ns = [0.0, 0.665]
 
 [[timing.port]]
