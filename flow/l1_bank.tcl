@@ -122,7 +122,7 @@ proc block_pins {width height} {
 
 proc block_scan_chains {} {
     global sync_first_stage
-    set units [order_by_clock [scan_units [scan_flops] $sync_first_stage] 10.0]
+    set units [order_by_location [scan_units [scan_flops] $sync_first_stage] 10.0]
     set chains [split_units $units 2]
     list \
         [list scan_in[0] scan_out[0] [lindex $chains 0]] \

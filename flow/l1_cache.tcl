@@ -148,17 +148,12 @@ proc block_regions {x0 y0 x1 y1} {
     # u_bank3 (runs v3, v4). Global placement keeps out of ec below the
     # region's top 40 um, so the spill goes west along the north channel.
     # Kept out of all of ec, the region overflowed the north channel by
-    # 13,503 tracks (run w6). Packed into that top 40 um beside u_bank1's
-    # fill pins, its cells left the router 3,691 violations (run w5), so it
-    # takes cells there at 40% at most.
+    # 13,503 tracks (run w6), and held to 40% in that top 40 um it left the
+    # router 3,821 violations there (run w7).
     lassign [instance_box u_bank1] - bank1_south bank1_east bank1_north
     set ec_lane [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value \
         [list $bank1_east $bank1_south $x1 [expr {$bank1_north - 40.0}]] {expr {round($value * 1000)}}]]
     $ec_lane setSoft 1
-    set ec_top [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value \
-        [list $bank1_east [expr {$bank1_north - 40.0}] $x1 $bank1_north] {expr {round($value * 1000)}}]]
-    $ec_top setSoft 1
-    $ec_top setMaxDensity 40
 
     # Each bank's fill and L2 pins, 320 on 56 um of its east edge, and the
     # facing pass pins across vc, leave the router no room to reach them
