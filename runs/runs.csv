@@ -101,3 +101,6 @@ b20,l1_bank,eco (sign-off run),+8.1,0.0,+8.1,+7.0,7,0,4166,59.4%,24294,resp_grow
 r20,l1_resp,eco (not signed off),+5.7,0.0,0.0,+10.0,31444,0,6410,65.0%,40132,resp_growth.rst
 r21,l1_resp,eco (sign-off run; placement failed),+10.5,0.0,+10.5,+9.1,40463,0,6088,61.8%,34597,resp_growth.rst
 r22,l1_resp,eco (sign-off run),+12.0,0.0,+12.0,+9.8,30326,0,6118,62.1%,35242,resp_growth.rst
+w6,l1_cache,route (stopped),not kept,not kept,not kept,not kept,13503,not kept,,,,top_second_floorplan.rst
+w7,l1_cache,route (stopped with violations),not kept,not kept,not kept,not kept,3563,3821,,,,top_second_floorplan.rst
+b32,l1_bank,eco (chains by clock net; dropped),-1.0,-1.7,not measured,8.0,not recorded,0,4058,58.8%,22538,top_second_floorplan.rst

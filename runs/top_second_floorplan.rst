@@ -331,3 +331,22 @@ fill pins (x 286 to 292 um, y 321 to 330 um), where it found more nets
 than tracks over the L2 region's cells, which the soft blockage still
 allowed in ec's top 40 um. The blockage now covers ec beside ``u_bank1``
 whole (run w6).
+
+Runs w6 and w7: the L2 region and ec
+------------------------------------
+
+Two more runs tried to keep the L2 region's cells away from ``u_bank1``'s
+fill pins. In w6 global placement kept out of ec beside ``u_bank1`` whole:
+the region then packed the north channel at x 200 to 250 um and the global
+route ended 13,503 tracks over, so the run was stopped in the router. In
+w7 ec's top 40 um took cells at 40% at most: the global route ended 3,563
+tracks over and the router left 3,821 violations after 21 rounds, again at
+the north-east corner (x 285 to 289 um, y 329 to 334 um), where the fill
+pins of the die, the fill register, the fill pins of ``u_bank1`` and the
+fill bus to ``u_bank3`` all meet. The flow went back to w4's rule. The
+corner stays the top's weakest place: w4 routed clean and w5, with the same
+rule and rebuilt partitions, did not.
+
+The bank's chains were also tried one clock net at a time (b32), as in
+``u_resp``: its cells fell from 24,326 to 22,538, but its setup after the
+ECO stage read -1.0 ps, so the bank keeps the location order.
