@@ -39,6 +39,7 @@ module resp_skid
   logic                        head_clk;
   logic [WIDTH-1:0]            incoming;
   logic [WIDTH-1:0]            oldest;
+  logic                        reset_seen;
 
   // the oldest entry waits in the head register, so the crossbar starts from flops
   assign incoming = {in_lane, in_id, in_offset, in_data};
@@ -71,13 +72,18 @@ module resp_skid
     end
   end
 
-  // The sender holds a credit for every free entry, so a write never meets an
-  // occupied slot. A check fails only on a known violation, because the state
-  // is unknown in a four-state run until the first reset acts.
+  // the checks wait for a first reset, because a random start state need not meet them
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  // the sender holds a credit for every free entry, so a write never meets an occupied slot
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ((array_write && (|(occupied & write_slot))) !== 1'b1);
-      assert ((pop && !head_valid) !== 1'b1);
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(array_write && (|(occupied & write_slot))));
+      assert (!(pop && !head_valid));
     end
   end
 
