@@ -154,10 +154,12 @@ Bank (``l1_bank``):
      - 250 ps
    * - ``ret_*``
      - out
-     - skid buffer of ``u_resp``, one channel away
-     - 170 ps
-     - 565 ps
-     - 350 ps
+     - skid buffer of ``u_resp``, one channel away for the lower banks and
+       about 150 um of M7 with no repeater for the upper ones (23 fF, edges
+       of at most 100 ps at the pin)
+     - 190 ps
+     - 585 ps
+     - 330 ps
    * - ``ret_credit``
      - in
      - ``u_resp`` register (250 ps inside it) and one channel
@@ -248,10 +250,11 @@ Response partition (``u_resp``, ``l1_resp``):
      - inside
    * - ``retK_*``
      - in
-     - return register of bank K (350 ps inside it) and one channel
-     - 370 ps
-     - 370 ps
-     - 545 ps
+     - return register of bank K (330 ps inside it) and one channel, or for
+       the upper banks about 150 um of M7 (about 20 ps)
+     - 390 ps
+     - 390 ps
+     - 525 ps
    * - ``retK_credit``
      - out
      - return credit count of bank K, one channel away

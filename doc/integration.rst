@@ -15,18 +15,21 @@ top with the clock tree frozen, and its partitions are those of the base
 revision. Everything not listed under Port budgets and Pins is the same in
 both.
 
-The partitions give SIGNOFF PASS. The top does not sign off yet. In run t7
-it routes with 7,198 router violations and 140 LVS shorts, misses setup by
-49.2 ps at the slow corner and exceeds its IR-drop share (see
-:doc:`the design plan <plan>`, section Open findings). Views of the top are
-therefore fit for floorplanning and timing trials of the shader core, not
-for tape-out.
+The figures below come from run f0, a build of the final code on the
+second floorplan, unless a row names another run. In that run ``l1_resp``
+gives SIGNOFF PASS. ``l1_bank`` passes every check except its gate-level
+simulation, where an assertion in the RTL of ``u_resp``'s skid buffer,
+simulated beside the bank's netlist, fired from the random state before the
+first reset. The assertion now waits for a first reset, which changes no
+netlist. The sign-off result of the top, and that of every level in the
+final run, is given in the README. The views of the top are fit for
+tape-out only if that run gives SIGNOFF PASS at every level.
 
 Pins
 ----
 
-Positions are measured on the abstract of the base revision from run t7,
-along the edge from its south or west end.
+Positions are measured on the routed layout of the base revision from run
+f0, along the edge from its south or west end.
 
 .. list-table::
    :header-rows: 1
@@ -38,20 +41,31 @@ along the edge from its south or west end.
      - layers
      - span
    * - west
-     - ``reqK_*`` (K = 0 to 3), interleaved bit by bit over the lanes
-     - 1,408
-     - M4, M6
-     - 74.9 to 266.9 um
-   * - west
-     - ``respK_*``, each facing the ``u_resp`` pin that drives it
+     - ``respK_*`` (K = 0 to 3), beside ``u_resp``. Each pin faces, at the
+       same height and on the same layer, the ``u_resp`` pin that it
+       reaches through the top's fenced buffers, and the pins of the west
+       ends of ``u_resp``'s north and south edges are stacked just above
+       and below it.
      - 1,056
      - M2, M4, M6
-     - 149.4 to 196.3 um
+     - 6.8 to 53.8 um
    * - west
-     - ``clk``, ``rst_n``
+     - ``reqK_valid``, ``reqK_ready``, ``reqK_store``, ``reqK_id``,
+       ``reqK_ctx``, ``reqK_va``, interleaved bit by bit over the lanes
+     - 256
+     - M4 (lanes 0 and 2), M6 (lanes 1 and 3)
+     - 53.9 to 160.4 um
+   * - west
+     - ``reqK_mask`` and ``reqK_data``, interleaved the same way, with no
+       pin from 189.6 to 201.4 um except ``clk`` and ``rst_n``
+     - 1,152
+     - M4, M6
+     - 161.7 to 341.1 um
+   * - west
+     - ``clk``, ``rst_n``, at the channel between the bank rows
      - 2
      - M4
-     - 148.5 and 149.1 um
+     - 195.1 and 195.9 um
    * - north (base)
      - ``l2req_*``
      - 349
@@ -191,7 +205,7 @@ and the top times the partitions by their routed views.
      - 5,000 ps
    * - ``ret_*``
      - out
-     - 565 ps
+     - 585 ps
      - 5,000 ps
    * - ``ret_credit``
      - in
@@ -229,7 +243,7 @@ and the top times the partitions by their routed views.
      - ``shift``
    * - ``retK_*``
      - in
-     - 370 ps
+     - 390 ps
      - 5,000 ps
    * - ``retK_credit``
      - out
@@ -259,6 +273,14 @@ and the top times the partitions by their routed views.
 The response ports of ``u_resp`` are budgeted from the ECO column, so both
 revisions use the same partition.
 
+Each partition input is assumed driven by a ``BUFx4_ASAP7_75t_R`` and each
+output loaded with 10 fF, except the outputs that drive a long M7 wire with
+no repeater. The returns of the upper banks run about 150 um down over the
+bank below, so every bank loads its ``ret_*`` outputs with 23 fF. ``u_resp``
+loads ``ret0_credit`` and ``ret1_credit``, which run back up to the upper
+banks, with 23 fF and its ``scan_out`` with 30 fF. Each of these outputs
+must leave its pin with an edge of at most 100 ps.
+
 Clock
 -----
 
@@ -267,65 +289,98 @@ Clock
 through the pins given above and are buffered inside the block. Every
 budget counts from the mean clock arrival at the registers of the top, so
 the shader core must clock the registers at the far end of each port path
-at that latency, as the top does with its partitions. At the slow corner
-an input of budget 380 ps must then be valid about 851 ps after the edge at
-the ``clk`` pin. A parent timed with the Liberty views of the block gets
-this latency from their clock-tree arcs.
+at that latency, as the top does with its partitions. By the clock stage of
+run f0 an input of budget 380 ps must then be valid about 868 ps after the
+edge at the ``clk`` pin at the slow corner. A parent timed with the Liberty
+views of the block gets this latency from their clock-tree arcs.
 
-The figures below come from run t7. They will change with the top's second
-floorplan.
+Each partition takes ``clk`` at one pin, in the middle of its west edge for
+a bank and in the middle of its north edge for ``u_resp``. The top feeds the
+pin through two strong buffers from the tree net that brings it nearest the
+mean register arrival of the top less the partition's insertion delay. That
+delay is the longest clock-tree arc of the partition's timing view.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - figure (run t7)
+   * - figure (run f0)
      - slow
      - typical
      - fast
      - source
-   * - ``clk``, mean arrival at the registers of the top
-     - 470.7 ps
-     - 339.7 ps
-     - 265.4 ps
-     - sign-off
-   * - ``apb_clk``, mean arrival at the registers of the top
-     - 168.5 ps
-     - 117.3 ps
-     - 88.4 ps
-     - sign-off
-   * - ``clk``, port registers furthest from the mean (limit 47.2 ps)
-     - 34.5 ps
-     - 32.2 ps
-     - 34.0 ps
-     - sign-off
-   * - ``clk`` insertion delay in the timing view of the top, shortest and
-       longest, sharpest input edge
-     - 393.2, 521.4 ps
-     - 291.2, 402.5 ps
-     - 223.2, 330.7 ps
-     - hand-off views
-   * - ``apb_clk`` insertion delay in the same view
-     - 123.8, 142.5 ps
-     - 89.0, 103.0 ps
-     - 68.8, 80.2 ps
-     - hand-off views
-   * - ``clk`` at every register of the hierarchy, earliest and latest
-     - 457.8, 566.5 ps
+   * - ``l1_bank`` insertion delay, shortest and longest, sharpest input
+       edge
+     - 209.0, 258.8 ps
+     - 147.3, 184.9 ps
+     - 112.9, 144.5 ps
+     - timing views
+   * - ``l1_resp`` insertion delay, the same
+     - 237.5, 292.7 ps
+     - 168.1, 205.0 ps
+     - 129.3, 156.4 ps
+     - timing views
+   * - ``clk``, mean arrival at the registers of ``l1_bank`` and of
+       ``l1_resp``
+     - 260.3, 284.5 ps
+     - 181.1, 199.3 ps
+     - 137.5, 151.6 ps
+     - partition sign-off
+   * - ``clk``, port registers of ``l1_bank`` and of ``l1_resp`` furthest
+       from their mean (limit 47.2 ps)
+     - 22.1, 22.8 ps
+     - 13.0, 14.5 ps
+     - 9.3, 10.3 ps
+     - partition sign-off
+   * - ``clk``, mean register arrival of the top, which the feeds aim at
+     - 458.4 ps
      -
-     - 254.3, 355.8 ps
-     - project's clock-tree check
-   * - ``clk`` skew over the whole hierarchy (limit 47.2 ps)
-     - 108.7 ps
      -
-     - 101.6 ps
-     - project's clock-tree check
+     - clock stage
+   * - feed target at the clock pin of a bank and of ``u_resp``
+     - 199.7, 165.7 ps
+     -
+     -
+     - clock stage
+   * - feed arrival at the clock pins of ``u_bank0`` to ``u_bank3``
+     - 198.4, 195.1, 201.3, 199.0 ps
+     -
+     -
+     - clock stage
+   * - feed arrival at the clock pin of ``u_resp``
+     - 197.7 ps
+     -
+     -
+     - clock stage
+   * - ``clk``, mean arrival over the registers of the top and of the
+       partitions after the feeds
+     - 487.5 ps
+     -
+     -
+     - clock stage
+   * - ``clk``, port registers furthest from that mean (limit 47.2 ps)
+     - 34.2 ps
+     -
+     -
+     - clock stage
+   * - ``apb_clk`` at the registers of the top, earliest and latest
+     - 186.5, 221.7 ps
+     -
+     - 97.5, 115.2 ps
+     - ECO stage
 
-At the slow corner the registers of the top lie between 457.8 and 553.4 ps,
-those of the banks between 467.2 and 540.0 ps and those of ``u_resp``
-between 528.3 and 566.5 ps. The clock-pin slew reaches 66.7 ps at the
-typical corner on the L2 output register, over the 60 ps limit. The skew and
-the slew are open items of the top.
+The clock stage's figures are placement estimates at the slow corner, and
+those of the ECO stage come from the layout flow's extraction with the
+derates applied. The feed of ``u_resp`` comes 32.0 ps after its target,
+because even from the root net of the tree, about 300 um from the ``clk``
+pin, its clock pin is reached at 199.8 ps. The banks' feeds lie within
+4.6 ps of theirs.
+
+The clock figures of the routed top come from the final sign-off run and are
+given in the README, with the skew over the whole hierarchy that the
+project's clock-tree check measures. Run f0 wrote no timing views of the
+top, so the block's own insertion delay at its ``clk`` pin is not given
+here.
 
 Resets
 ------
@@ -369,8 +424,9 @@ pairs of a ``VSS`` and a ``VDD`` strap, each 0.544 um wide with 0.16 um
 between them, every 10.8 um from x = 2.808 um, the west edge of the first
 ``VSS`` strap. Three pairs are moved off that pitch so that they are
 centred on the partitions' middles, at x = 76.239, 147.681 and 218.895 um.
-All 27 pairs run the full height, and shorter pieces near the east edge go
-round ``u_resp``.
+All 27 pairs run the full height. One more pair stands near the east edge
+(x = 289.344 to 290.720 um) in two shorter pieces, from y = 6.849 to
+50.721 um beside ``u_resp`` and from y = 55.449 to 336.921 um above it.
 
 The static IR-drop limit is 2% of the supply from the M7 pins to any cell or
 macro pin. It is shared as 1% in the top and 1% in the partitions, because
@@ -382,29 +438,28 @@ its supply pins held at the ideal supply.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - level (run t7)
+   * - level
      - share
      - ``VDD``
      - ``VSS``
-   * - ``l1_bank``
+   * - ``l1_bank`` (run f0)
      - 1%
      - 0.93%
      - 0.88%
-   * - ``l1_resp``
+   * - ``l1_resp`` (run f0)
      - 1%
-     - 0.31%
-     - 0.28%
+     - 0.40%
+     - 0.38%
    * - ``l1_cache``, from the M7 straps to the partitions' pins
      - 1%
-     - 2.09%
-     - 2.22%
+     - final run
+     - final run
 
-In run t7 the top was over its share, worst at ``u_resp``. Sign-off draws a
-partition's current at the middle of each of its M6 supply pins, and most
-of the drop was along those pins to the nearest M7 strap. With a pair of
-M7 straps on each partition's middle and 21 cuts in each M6 to M7 join, the
-top's drop on t7's database is 0.52% on ``VDD`` and 0.51% on ``VSS`` (run
-ir4). The figures of the signed-off layout are in the README.
+Sign-off draws a partition's current at the middle of each of its M6 supply
+pins, so most of the top's drop lies along those pins to the nearest M7
+strap. The top therefore has a pair of M7 straps on each partition's middle
+and 21 cuts in each M6 to M7 join. The top's figures come from the final
+sign-off run and are given in the README.
 
 Connection from the parent grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,12 +467,13 @@ Connection from the parent grid
 The shader core's grid connects to the M7 pins from M8 and above, which the
 block leaves free. Its M8 straps must cross and join every M7 pin of their
 net, because the block's drop is signed off with each M7 pin held at the
-supply along its whole length. The block draws 281 mA on each rail at its
-sustained workload (197 mW in run t7), about 9.4 mA a pin. An analysis that
-draws that current at the middle of each pin, as the block's own sign-off
-does with its partitions, needs an M8 pair across y = 171.585 um, because
-0.544 um of M7 has 0.74 ohm a micron. The 32 SRAM macros are budgeted at
-49.6 mW together (2.5 mW for each data macro and 0.6 mW for each tag macro).
+supply along its whole length. The block drew 281 mA on each rail at its
+sustained workload in run t7 (197 mW, on the first floorplan), about 10 mA
+a pin. An analysis that draws that current at the middle of each pin, as
+the block's own sign-off does with its partitions, needs an M8 pair across
+y = 171.585 um, because 0.544 um of M7 has 0.74 ohm a micron. The 32 SRAM
+macros are budgeted at 49.6 mW together (2.5 mW for each data macro and
+0.6 mW for each tag macro).
 
 Scan and test controls
 ----------------------
@@ -434,7 +490,7 @@ shifted in.
    * - ``scan_in``, ``scan_out`` bit
      - level
      - clock
-     - flops (run t7)
+     - flops (run f0)
      - ``scan_out`` shows
    * - 0 and 1
      - ``u_bank0``
@@ -469,7 +525,7 @@ shifted in.
    * - 10
      - top
      - ``clk``
-     - 7,346
+     - 7,338
      - the value
    * - 11
      - top
@@ -477,10 +533,13 @@ shifted in.
      - 183
      - the complement
 
-That is 42,834 scan flops. The chains are stitched by location after the
-first placement, so their lengths change with each layout. The project's
-scan check shifts a pattern and its complement through every chain of the
-final netlists.
+That is 42,826 scan flops. The chains are stitched after the first global
+placement. Those of the banks run in location order. Those of ``u_resp``
+and of the top take the flops of one clock net at a time, in location order
+within each net, so that a scan link rarely joins two clock gates, whose
+skew would need a hold cell on the link. The lengths follow the flop count
+of each netlist. The project's scan check shifts a pattern and its
+complement through every chain of the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +622,9 @@ run t7 its pick and that of the hand-off are 3.8 ps apart in arrival.
 
 ASAP7 has one set of extraction rules, which holds a single corner. Each
 level is therefore extracted once, and its three SPEF files are copies of
-that one extraction. Sign-off of run t7 also reads the same wire
-capacitance at every corner (124.0 pF at the top).
+that one extraction. Sign-off of run f0 also reads the same wire
+capacitance at every corner (37.9 pF in the bank and 106.9 pF in
+``u_resp``).
 
 The ECO revision is built from the products of the I/O ECO, which the hand-off
 rules name and require: ``build/l1_cache/io_eco/l1_cache.odb``, ``.v``,
@@ -609,8 +669,9 @@ names the level and ``clk`` and reads no other file.
      - 350.9 ps
      - 8.8 ps
 
-These figures come from the extraction of the layout flow and the routed
-views of the partitions, and the written constraints reproduce them exactly.
+These figures come from the layouts of run t7, on the first floorplan,
+with the extraction of the layout flow and the routed views of the
+partitions, and the written constraints reproduce them exactly.
 They differ from those of sign-off, which extracts each layout itself. The
 setup slack that sign-off gave at the slow corner in run t7 is 4.2 ps for
 the bank, 14.4 ps for ``u_resp`` and -49.2 ps for the top.
@@ -626,8 +687,8 @@ rest on them:
   SRAM arcs at every corner. The constraints derate the SRAM cells by 10%
   early and late, against 5% for every other cell, so every figure on a path
   through an SRAM is an estimate.
-* The SRAM power, 36.4 mW of the 41.9 mW of each bank in sign-off of run
-  t7, is a typical figure.
+* The SRAM power, 36.4 mW of the 42.2 mW of each bank in sign-off of run
+  f0, is a typical figure.
 * The 32 SRAMs are empty cells in every GDS, with their pins only in the
   abstract. The shader core must replace them with real memories, whose
   timing and layout must then be checked again.

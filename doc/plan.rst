@@ -962,8 +962,9 @@ SRAM clock pins hang on the register tree of their bank. Each partition's
 clock pin is fed through two strong buffers from the tree net that brings
 the pin nearest the mean arrival of the top's registers less the
 partition's insertion delay, read from the max_clock_tree_path table of its
-timing view (about 290 ps for the bank and for ``u_resp`` at the slow
-corner, since ``u_resp``'s clock enters in the middle of its north edge).
+timing view (about 260 ps for the bank and 290 ps for ``u_resp`` at the
+slow corner in run f0, since ``u_resp``'s clock enters in the middle of its
+north edge).
 The size of the buffer that drives the long wire takes up the 30 to 50 ps
 between the levels of the tree, and where no net comes within 15 ps the
 latest early net feeds the partition through added buffers up to its
@@ -1403,6 +1404,51 @@ The cell counts of each level, with the flops behind them, are these:
        15,169 (7,525) at the freeze. 17,065 (7,420) for run p5.
      - 26,093, 24% (p11)
      - 31,331, 27% (g2, global route only)
+
+The planned size of each level, with ``OLT_ENTRIES`` at 32, as the second
+floorplan builds it (run f0, the final code):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 16 32
+
+   * - level
+     - synthesized cells (flops)
+     - after routing and the ECO stage
+     - copies
+     - what the placed count adds
+   * - ``l1_bank``
+     - 18,567 (5,868)
+     - 24,326, 59.6%
+     - 4
+     - 3,026 hold cells, most on the SRAM pins and the scan links, and the
+       repair of the request and fill paths
+   * - ``l1_resp``
+     - 26,056 (9,713)
+     - 34,915, 62.0%
+     - 1
+     - 2,138 hold cells once the chains go one clock net at a time (7,487
+       before, run r20), and the fanout repair of the crossbar
+   * - ``l1_cache``
+     - 16,359 (7,521)
+     - 37,366
+     - 1
+     - 10,815 hold and delay cells on the inputs and on buses between far
+       branches of a tree about 500 ps deep, and 1,052 response port
+       buffers
+   * - all
+     - 153,683 with four banks
+     - 169,585
+     -
+     -
+
+The requirements' estimate of about 112,000 placed cells was made before
+the design existed. The difference is in the number of flops (the
+requirements counted about 20,000 cells a bank, which the bank meets at
+synthesis) and above all in hold: the 5% derates on the top's deep tree make
+every input and every long bus between tree branches ask for 50 to 80 ps,
+and hold repair in ASAP7 pads with cells of 15 to 80 ps each. The sizes are
+not padded and no function is cut to reach either figure.
 
 Placed and routed cells leave out taps, end caps and fill. The utilization
 of a partition counts its SRAMs, and that of the top counts its channels
