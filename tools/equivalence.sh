@@ -1,6 +1,7 @@
 #!/bin/bash
 # Proves NETLIST (scan outputs taken off) equal to the RTL of LEVEL, in EQUIV_DIR,
-# with the stages of its synthesis in STAGES_DIR as hints.
+# with the stages of its synthesis in STAGES_DIR as hints and the modules in
+# BLACKBOXES as black boxes.
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
 # so every input is copied into EQUIV_DIR/in and the run starts in EQUIV_DIR.
 set -euo pipefail
@@ -31,7 +32,12 @@ rtl=()
 for file in $RTL_FILES; do
     rtl+=("$(realpath "$file")")
 done
-gatesyn ref --top "$LEVEL" "${lib_args[@]}" --remove-port scan_out \
+# hardened partitions stay black boxes on both sides, compared at their pins
+box_args=()
+for module in ${BLACKBOXES:-}; do
+    box_args+=(--blackbox "$module")
+done
+gatesyn ref --top "$LEVEL" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" "${rtl[@]}"
 
 clocks="'clk'"
