@@ -150,7 +150,8 @@ sim:
 	done < <(scripts/bench_runs.sh); \
 	test $$failed -eq 0
 
-# sign-off of every level from a clean build, then the project's own checks
+# sign-off of every level from a clean build, then the project's own checks,
+# then the ECO revision of the top on the base's routed database
 SIGNOFF_LEVELS := $(PARTITIONS) $(TOP)
 PARTITION_BUILDS := $(foreach level,$(PARTITIONS),eco-gds-$(level) views-$(level))
 final_files = NETLIST_$(1)=$(BUILD)/$(1)/eco/$(1).v DEF_$(1)=$(BUILD)/$(1)/eco/$(1).def SPEF_$(1)=$(BUILD)/$(1)/eco/$(1).spef
@@ -178,8 +179,11 @@ signoff:
 	    $(SIGNOFF) run signoff/$$level.toml || $(call record_failure,sign-off of $$level); \
 	done
 	$(MAKE) -f scripts/checks.mk BUILD=$(BUILD) $(FINAL_CHECK_FILES) checks || $(call record_failure,project checks)
+	if grep -q '^build of' $(SIGNOFF_FAILURES) 2>/dev/null; then $(call record_failure,build of the ECO revision: not run after the base failed to build); \
+	else $(MAKE) BLOCK_VIEWS=routed io-eco-gds io-eco-count io-eco-equivalence || $(call record_failure,build of the ECO revision); fi
+	@$(SIGNOFF) run signoff/$(TOP)_eco.toml || $(call record_failure,sign-off of $(TOP)_eco)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then sed 's/^/FAIL /' $(SIGNOFF_FAILURES); exit 1; fi
-	@echo "PASS sign-off of $(SIGNOFF_LEVELS) and the project checks"
+	@echo "PASS sign-off of $(SIGNOFF_LEVELS), the project checks and the ECO revision"
 
 include flow/backend.mk
 include flow/handoff.mk

@@ -1896,6 +1896,72 @@ leaf and scan chain. The result is proved equivalent to the frozen RTL and
 signed off again. The base revision goes without the ECO, and both are
 delivered.
 
+ECO stage
+~~~~~~~~~
+
+The ECO revision is a stage of its own on the routed base database after
+the base's timing ECO (``build/l1_cache/eco/l1_cache.odb``). The RTL, the
+constraints and the scripts of the base revision stay as they are, so make
+builds the base first and the stage starts from what it wrote. The stage
+changes no RTL, so it applies no patch. The partitions are reused as signed
+off, with the views and GDS of their own ECO stage. The targets are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - ``make io-eco``
+     - ``build/l1_cache/io_eco/l1_cache.odb``, with its DEF, netlist and
+       SPEF, from ``flow/io_eco.tcl`` and ``constraints/l1_cache_eco.sdc``
+   * - ``make io-eco-gds``
+     - the merged GDS of the ECO revision
+   * - ``make io-eco-count``
+     - ``eco_count.rpt``, the instances added and moved at each level
+       against the base, which fails above the 3% and 10% limits
+   * - ``make io-eco-equivalence``
+     - ``equivalence.log``, the proof of the ECO netlist against the frozen
+       RTL
+   * - ``make signoff``
+     - all of the above after the base revision, then sign-off of
+       ``signoff/l1_cache_eco.toml``
+
+The stage starts with the pins. The ``l2req`` and ``l2fill`` ports are
+found by name and placed on the east edge from its north end down, the
+requests first, one pin on every M4 and M6 track that no supply strap or
+other pin takes. Each group is ordered by the mean height of the
+cells that its nets reach, so that the wires run east side by side. The 617
+pins take the edge from y = 343.17 um down to 325.07 um, about 18 um. The
+port and hold buffers right behind the L2 inputs move to the east edge of
+the core at the height of their pins, because the request wires take every
+track of the north-east corner, where those buffers stood. The nets of the
+moved pins and buffers are then routed incrementally and extracted, so that
+the repair times them on their new wires.
+
+In the following rounds timing is repaired against the ECO constraints with
+the clock tree left as built, setup to 15 ps past zero and hold only where
+it misses 2 ps. Where the repair stops short on a port path whose hold cell
+leaves a narrow window, each buffer and delay cell of the path is tried in
+other sizes and flavours, keeping 6 ps of hold on the paths through it. New and resized cells are legalized with every
+other cell locked, and the nets that they touch are routed incrementally
+again and extracted. A second round follows if an end is still late. Fill,
+the final extraction and the reports close the stage. ``io_eco.changes``
+lists the cells added, resized, moved and removed and the moved pins, and
+``io_eco_before.ports.rpt``, ``io_eco_pins.ports.rpt`` and
+``io_eco.ports.rpt`` give the worst setup and hold of each port group at
+both corners before the stage, after the pins moved and at its end.
+
+The count compares the components of each level's DEF with the base's, fill
+and taps left out. A partition that the ECO does not change is counted
+against itself. The equivalence proof takes the netlist without its scan
+outputs, holds the scan enable at 0 and treats the partitions as black
+boxes on both sides. The sign-off configuration of the revision includes
+the locked limits of the top, adds the ECO budgets of the request and
+response ports, and holds the ports, the logic, the clock tree, the
+outline and the pins (the L2 pins excepted) to the base DEF in its
+``[frozen]`` table.
+
 Power
 -----
 

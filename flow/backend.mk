@@ -140,3 +140,61 @@ $(BUILD)/$(1)/eco/$(1).gds: $(BUILD)/$(1)/eco/$(1).def flow/gds.py $(call block_
 	@! grep -q "dummy macro" $$(@D)/gds.log || { echo "a macro without its LEF in the GDS merge, see $$(@D)/gds.log"; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_targets,$(level))))
+
+# I/O ECO of the top on its routed base database, against the constraints of
+# the ECO revision. The partitions are reused as signed off, with the views
+# and GDS of their ECO stage.
+IO_ECO_DIR := $(BUILD)/$(TOP)/io_eco
+IO_ECO_SDC := constraints/$(TOP)_eco.sdc
+IO_ECO_BASE := $(BUILD)/$(TOP)/eco/$(TOP)
+IO_ECO_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
+IO_ECO_LIBS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_slow.lib)
+IO_ECO_FAST_LIBS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_fast.lib)
+io_eco_env = FLOW_STAGE=io_eco LEVEL=$(TOP) SDC_FILE=$(IO_ECO_SDC) BLOCK_LEFS="$(IO_ECO_LEFS)" \
+    BLOCK_LIBS="$(IO_ECO_LIBS)" BLOCK_FAST_LIBS="$(IO_ECO_FAST_LIBS)"
+
+.PHONY: io-eco io-eco-gds io-eco-count io-eco-equivalence
+io-eco: $(IO_ECO_DIR)/$(TOP).odb
+io-eco-gds: $(IO_ECO_DIR)/$(TOP).gds
+io-eco-count: $(IO_ECO_DIR)/eco_count.rpt
+io-eco-equivalence: $(IO_ECO_DIR)/equivalence.log
+
+$(IO_ECO_DIR)/$(TOP).odb: $(IO_ECO_BASE).odb $(IO_ECO_BASE).spef $(IO_ECO_LEFS) $(IO_ECO_LIBS) $(IO_ECO_FAST_LIBS) \
+        $(BACKEND_COMMON) $(IO_ECO_SDC) flow/$(TOP).tcl flow/io_eco.tcl
+	@mkdir -p $(@D)
+	$(io_eco_env) STAGE_DIR=$(@D) INPUT_DB=$< SPEF=$(IO_ECO_BASE).spef \
+	    ROUTE_SECONDS=$(call route_seconds,$(TOP)) \
+	    $(LAYOUT) flow/io_eco.tcl 2>&1 | tee $(@D)/io_eco.log > /dev/null
+	$(LOG_CHECK) $(@D)/io_eco.log
+$(addprefix $(IO_ECO_DIR)/$(TOP),.def .v .spef _functional.v): $(IO_ECO_DIR)/$(TOP).odb ;
+
+$(IO_ECO_DIR)/$(TOP).gds: $(IO_ECO_DIR)/$(TOP).def flow/gds.py $(call block_gds,$(TOP))
+	$(STREAM) flow/gds.py -rd design=$(TOP) -rd def_file=$< -rd out=$@ \
+	    -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(IO_ECO_LEFS)" \
+	    -rd cells="$(CELL_GDS) $(call block_gds,$(TOP))" -rd blackboxes="$(MEMORIES)" \
+	    2>&1 | tee $(@D)/gds.log > /dev/null
+	@test -s $@ || { echo "no GDS written, see $(@D)/gds.log"; exit 1; }
+	@! grep -q "dummy macro" $(@D)/gds.log || { echo "a macro without its LEF in the GDS merge, see $(@D)/gds.log"; rm -f $@; exit 1; }
+
+# Instances added or moved against the base, level by level, within 3% of a
+# partition's and 10% of the top's. The partitions have no ECO of their own,
+# so each is counted against itself unless IO_ECO_DEF_l1_bank and the like
+# name a changed one.
+# fill and taps are left out of the count
+PHYSICAL_MASTERS := FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* TAPCELL_ASAP7_75t_*
+io_eco_def = $(or $(IO_ECO_DEF_$(1)),$(BUILD)/$(1)/eco/$(1).def)
+IO_ECO_COUNTS := $(TOP) 10 $(IO_ECO_BASE).def $(IO_ECO_DIR)/$(TOP).def \
+    $(foreach p,$(PARTITIONS),$(p) 3 $(BUILD)/$(p)/eco/$(p).def $(call io_eco_def,$(p)))
+
+$(IO_ECO_DIR)/eco_count.rpt: $(IO_ECO_BASE).def $(IO_ECO_DIR)/$(TOP).def scripts/eco_count.tcl \
+        $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/eco/$(p).def $(call io_eco_def,$(p)))
+	tclsh scripts/eco_count.tcl -skip "$(PHYSICAL_MASTERS)" $(IO_ECO_COUNTS) | tee $@.part
+	mv $@.part $@
+
+# equivalence of the ECO netlist with the frozen RTL, partitions as black boxes
+$(IO_ECO_DIR)/equivalence.log: $(IO_ECO_DIR)/$(TOP)_functional.v $(RTL_FILES) $(BUILD)/$(TOP)/synth/netlist.v
+	LEVEL=$(TOP) EQUIV_DIR=$$(realpath $(BUILD))/$(TOP)/io_eco/equivalence NETLIST=$< \
+	    STAGES_DIR=$(BUILD)/$(TOP)/synth/stages BLACKBOXES="$(PARTITIONS)" \
+	    $(EQUIVALENCE) 2>&1 | tee $@.part > /dev/null
+	mv $@.part $@

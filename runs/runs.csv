@@ -104,3 +104,5 @@ r22,l1_resp,eco (sign-off run),+12.0,0.0,+12.0,+9.8,30326,0,6118,62.1%,35242,res
 w6,l1_cache,route (stopped),not kept,not kept,not kept,not kept,13503,not kept,,,,top_second_floorplan.rst
 w7,l1_cache,route (stopped with violations),not kept,not kept,not kept,not kept,3563,3821,,,,top_second_floorplan.rst
 b32,l1_bank,eco (chains by clock net; dropped),-1.0,-1.7,not measured,8.0,not recorded,0,4058,58.8%,22538,top_second_floorplan.rst
+i1,l1_cache,io eco (L2 pins on the east edge; overflow accepted),-23.3,-350.0,-23.3,1.5,not measured,23343,5419,86.9%,38912,io_eco.rst
+i2,l1_cache,io eco (fill buffers beside their pins; two repair rounds),+7.1,0.0,0.0,0.6,not measured,19914,5418,86.9%,38912,io_eco.rst

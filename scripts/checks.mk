@@ -221,4 +221,7 @@ checks-selftest:
 	    'small/small.lef is missing'; do \
 	    scripts/expect_fail.sh handoff "FAIL handoff: $$fault" scripts/handoff_check.sh $(CASES)/handoff tiny small || status=1; \
 	done; \
+	scripts/expect_fail.sh eco_count_moved 'FAIL eco_count: eco_top 0 added, 3 moved, 3 of at most 2' \
+	    tclsh scripts/eco_count.tcl -skip 'FILLER*' eco_top 10 $(CASES)/eco_count/base.def \
+	    $(CASES)/eco_count/moved.def || status=1; \
 	exit $$status
