@@ -106,3 +106,7 @@ w7,l1_cache,route (stopped with violations),not kept,not kept,not kept,not kept,
 b32,l1_bank,eco (chains by clock net; dropped),-1.0,-1.7,not measured,8.0,not recorded,0,4058,58.8%,22538,top_second_floorplan.rst
 i1,l1_cache,io eco (L2 pins on the east edge; overflow accepted),-23.3,-350.0,-23.3,1.5,not measured,23343,5419,86.9%,38912,io_eco.rst
 i2,l1_cache,io eco (fill buffers beside their pins; two repair rounds),+7.1,0.0,0.0,0.6,not measured,19914,5418,86.9%,38912,io_eco.rst
+f0,l1_cache,eco (the final code before the clean run; layout equal to f1),-33.2,-44.0,-33.2,1.9,2979,0,5325,86.8%,37366,signoff_f1.rst
+f1,l1_bank,sign-off (make signoff from a clean checkout of 74665a8),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f1.rst
+f1,l1_resp,sign-off (make signoff from a clean checkout of 74665a8),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f1.rst
+f1,l1_cache,sign-off (make signoff from a clean checkout of 74665a8),-35.1,-53.0,-35.1,-3.7,2979,0,5325,86.8%,37366,signoff_f1.rst
