@@ -7,41 +7,50 @@ for shootdowns and a 32-entry outstanding-load table per bank. It is built in
 ASAP7 for 1.06 GHz (943 ps) at the slow corner (SS, 0.63 V, 100 C) as three
 levels: the top `l1_cache`, the bank partition `l1_bank` (placed four times)
 and the response partition `l1_resp`. The specification is in
-[doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst).
+[doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), and
+what the shader core's integrator needs is in
+[doc/integration.rst](doc/integration.rst).
 
-![l1_cache routed, with the four banks and u_resp](runs/l1_cache.png)
+![l1_cache routed: u_bank0 and u_bank1 above, u_bank2 and u_bank3 below, u_resp at the south](runs/l1_cache.png)
 
 **Status: not signed off.** The two partitions give SIGNOFF PASS. The top
-routes only with the overflow of its global route, and its sign-off run
-fails, so the design as a whole is not signed off. The RTL is frozen. The
-figures below come from run t7, one `make signoff` from a clean checkout of
-commit c5124ce (67 minutes, no step done by hand), unless a row names
-another run. Each figure names the run that made it (records in
-[runs/](runs/)).
+now routes clean and passes DRC, LVS and IR, but its sign-off run fails on
+port skew at the L2 output register, on slew and port buffers at a few
+pins, and on 35 ps of setup on the request path to `u_bank1`, so the design
+as a whole is not signed off and release 1.0 is not declared. The figures
+below come from run f1, one `make signoff` from a clean checkout of commit
+74665a8 (63 minutes, no step done by hand), unless a row names another run.
+Each figure names the run that made it (records in [runs/](runs/), run f1 in
+[runs/signoff_f1.rst](runs/signoff_f1.rst)).
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +4.2 ps, hold +6.4 ps; SIGNOFF PASS | t7, sign-off |
-| core clock, response partition | 943 ps | setup +14.4 ps, hold +7.0 ps; SIGNOFF PASS | t7, sign-off |
-| core clock, top | 943 ps | setup -49.2 ps on 2 endpoints, hold +2.1 ps, on the routes of an overflowing global route (7,198 router violations); SIGNOFF FAIL | t7, sign-off |
-| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | in the top's constraints; met at the top, whose 2 late endpoints are register to register | t7 |
-| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met in u_resp's sign-off and at the top | t7 |
-| L2 fill and request delay | 420 ps | in the top's constraints; met at the top | t7 |
-| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | in the top's constraints; met at the top | t7 |
-| port registers | within 5% of the period of the mean arrival | met at every level | t7, sign-off |
-| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | t7 |
-| SLVT share | at most 25% a level | bank 7.0%, resp 4.4%, top 12.3% | t7, checks |
-| load hit latency | at most 10 cycles | 8 cycles in every testbench run | bench |
-| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | bench, `workload` |
-| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1% of the core from the scan-mapped area; 59.4% and 65.0% after repair and routing (the outline check allows 64.0% for u_resp) | t7, checks |
-| top channels | at most 10 um | 9.8 um; the outline check passes | t7, checks |
-| die (RTL freeze) | from the strips | 295.164 x 343.170 um, 101,291 um2 | floorplan |
-| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.35%; top 2.09% (VDD) and 2.22% (VSS), over its 1% share | t7 |
-| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | t7 |
-| cells | bank about 20,000, resp 19,000, top 13,000 | bank 18,567 synthesized / 24,333 placed (OLT_ENTRIES = 32); resp 26,054 / 39,703; top 15,160 / 38,912 | t7 |
+| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f1, sign-off |
+| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f1, sign-off |
+| core clock, top | 943 ps | setup -35.1 ps on 3 endpoints (request path to `u_bank1`), hold -3.7 ps on 2; 0 router violations, DRC and LVS clean; SIGNOFF FAIL | f1, sign-off |
+| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | in the top's constraints; the 3 late endpoints are register to partition | f1 |
+| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f1 |
+| L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top | f1 |
+| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f1 |
+| port registers | within 5% of the period of the mean arrival | met in both partitions; the top's L2 output register is 155.5 ps late | f1, sign-off |
+| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.4 ps | f1, sign-off |
+| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f1 |
+| SLVT share | at most 25% a level | worst 17.2% (top) | f1, checks |
+| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f1, bench |
+| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f1, bench `workload` |
+| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f1, checks |
+| top channels | at most 10 um | 9.8 um; the outline check passes | f1, checks |
+| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f1, sign-off |
+| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.45% | f1, sign-off |
+| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f1 |
+| scan | every chain shifts | 12 chains, 42,826 flops | f1, checks |
+| cells | bank about 20,000, resp 19,000, top 13,000 (estimates) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,354 / 37,366 | f1 |
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
+| flat timing across the hierarchy | met | setup -34.0 ps, hold -11.7 ps | f1, checks |
+| clock skew across the hierarchy | 47.2 ps | 151.2 ps at the fast corner, from the L2 output register | f1, checks |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on the first floorplan's base (run i2): 0 port ends late at the ECO budgets, 0 added and 326 moved of 3,891 top instances (10%), 0 of 730 and 1,191 in the partitions, proved equal to the RTL; the router leaves 19,914 markers at the north-east corner, and its sign-off fails; on f1's base see the record | i3 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
@@ -49,40 +58,52 @@ figures are estimates.
 ## What is closed and what is open
 
 Closed: the specification ([doc/interface.rst](doc/interface.rst)), the plan
-and its review table, two protocol models (`make model`), the RTL at full
-size, frozen with the outline that the plan derives (Floorplan, RTL freeze),
-the self-checking testbench (12 runs; lines and branches 100% at every
-level after written exclusions; mutants above the bars), the constraints of
-both modes, and CI. Both partitions route to GDS and views with 0 router
-violations and give SIGNOFF PASS from whole sign-off runs, after an ECO stage
-on the routed database ([runs/partitions_pass_through.rst](runs/partitions_pass_through.rst),
-[runs/top_response_pins.rst](runs/top_response_pins.rst)). The fill beats
-of banks 0 and 2 pass through banks 1 and 3, which took the fill bus out of
-the top's horizontal channels (design review, A1), and most responses leave
-`u_resp` on its west edge, which took them out of the channels beside it
-(A4). `make signoff` builds every level from a clean checkout to GDS and
-runs the sign-off command and the project's checks (runs t4, t5, t7).
+and its review table (the second floorplan revision's findings T1 to T15 in
+[doc/design_review.rst](doc/design_review.rst)), two protocol models
+(`make model`), the RTL at full size, frozen with its outline, the
+self-checking testbench (12 runs; lines and branches 100% at every level;
+mutants caught 28 of 30 at the bank and 29 of 30 at the top), the
+constraints of both modes, and CI. Both partitions sign off. The top's
+second floorplan ([runs/top_second_floorplan.rst](runs/top_second_floorplan.rst))
+puts `u_resp` in its own row at the south with every bank R0, takes the
+responses out through fenced port buffers beside `u_resp`, and routes the
+upper banks' returns on M7 over the lower banks: the top's global route
+went from 6,757 tracks over in t7 to 2,979, the router from 7,198
+violations to 0, and the top's IR drop from 2.22% to 0.45%. Hold is padded
+once after each driver whose every path misses, and the partitions' chains
+are stitched one clock net at a time in `u_resp`, which took its hold
+cells from 7,487 to 2,138 and its utilization from 65.0% to 62.0%. The hand-
+off target (`make handoff`) and the I/O ECO stage (`make io-eco-gds`) exist.
 
-Open, each with its figure in [signoff/pending](signoff/pending) and in
-[runs/top_response_pins.rst](runs/top_response_pins.rst):
+Open, each with its figure in [signoff/pending](signoff/pending):
 
-- `l1_cache` routes only with the overflow of its global route (6,757
-  tracks; 13,465 in t4), most of it in the hub beside the north-west corner
-  of `u_bank2`, in the channel below `u_resp` and in ec above it. The
-  detailed router leaves 7,198 violations after the ECO stage (1,394 before
-  it), and the top's sign-off run fails routing, DRC, LVS (140 shorts),
-  slack (setup -49.2 ps), clocks (clock-pin slew 66.7 ps against 60 ps at
-  typical on the L2 output register), electrical (slew on detoured nets, and
-  895 response ports driven by `u_resp` with no buffer of the top), IR drop
-  (2.22% against a 1% share) and record.
-- The project's checks on the final layouts: four-state reset, scan shift
-  through all 12 chains (42,834 flops), SLVT share and the top's channel
-  widths pass; flat timing (setup -24.4 ps, hold -2.3 ps), the clock-tree
-  check (skew 108.7 ps) and the utilization of `u_resp` (65.0% against
-  64.0%) fail.
-- The hand-off views of the top (LEF, Liberty) and the I/O ECO revision have
-  not started; the die area (295.164 x 343.170 um) is not yet a goal of the
-  locked limits.
+- The top's sign-off (run f1) fails on port skew at the L2 output register
+  (155.5 ps late at the slow corner), on slew at 10 pins and a return pin,
+  and on port buffers that repair took off 6 ports; setup is 35.1 ps short
+  on the request path to `u_bank1` and hold 3.7 ps short on two inputs.
+  Flat timing (-34.0 ps, -11.7 ps) and the clock-tree check (151.2 ps) fail
+  on the same paths and register.
+- The north-east corner of the top, where the die's fill pins, the fill
+  register, `u_bank1`'s fill pins and the fill bus to `u_bank3` meet, is the
+  top's weakest place: the router closed there in runs w4 and f1 and not in
+  w5 and w7.
+- The top holds 10,815 hold and delay cells against the goal of 3,000, and
+  37,366 cells against 25,000 (run f0): the derates on its 500 ps tree make
+  every input ask for 50 to 80 ps.
+- The I/O ECO revision: `make io-eco-gds` moves the 617 L2 ports to the north end of the east edge
+  on the base's routed database with the tree frozen, repairs against the
+  ECO column, counts added and moved instances and proves the netlist equal
+  to the RTL ([runs/io_eco.rst](runs/io_eco.rst)). On the first floorplan's
+  base (run i2) the ports meet the ECO column and the count (326 of 3,891
+  at the top, 0 in the partitions) and the proof pass, but the reroute
+  leaves 19,914 router markers at the north-east corner, where the L2 pins
+  now land beside the fill pins, and its sign-off fails. Run i3 takes the
+  same stage on f1's base.
+- The hand-off of the base revision (`make handoff`) was built on run f0's
+  layout, which is f1's: every view of the three levels, checked by
+  `scripts/handoff_check.sh`. The ECO revision's hand-off waits for a
+  signed-off ECO.
+- Release 1.0 is not declared, since the base does not sign off at the top.
 
 ## Building and testing
 
@@ -99,7 +120,9 @@ and can be removed at any time.
 | `make model` | the two protocol models (outside CI) |
 | `make place` | every level through placement, with layout pictures |
 | `make gds-l1_bank views-l1_bank` | a partition to GDS and its LEF and Liberty views |
-| `make signoff` | the partitions to GDS and views, then the top on their routed views, then `signoff run` on each level and the project's own checks on the final layouts |
+| `make signoff` | the partitions to GDS and views, then the top on their routed views, then `signoff run` on each level, the project's own checks on the final layouts, and the I/O ECO revision of the top with its own sign-off |
+| `make io-eco-gds` | the I/O ECO revision of the top on the base's routed database |
+| `make handoff` | the hand-off views of both revisions under `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF per corner, SDC per mode) |
 | `make -f scripts/checks.mk checks` | the project's own checks: four-state reset, scan shift through every chain, SLVT share, flat timing, clock tree, partition utilization and channel widths |
 
 The sign-off configurations are in [signoff/](signoff/), with the locked
