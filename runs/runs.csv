@@ -110,3 +110,5 @@ f0,l1_cache,eco (the final code before the clean run; layout equal to f1),-33.2,
 f1,l1_bank,sign-off (make signoff from a clean checkout of 74665a8),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f1.rst
 f1,l1_resp,sign-off (make signoff from a clean checkout of 74665a8),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f1.rst
 f1,l1_cache,sign-off (make signoff from a clean checkout of 74665a8),-35.1,-53.0,-35.1,-3.7,2979,0,5325,86.8%,37366,signoff_f1.rst
+i3,l1_cache,io eco (sweep keeps 6 ps of hold; setup repaired to 15 ps),+1.3,0.0,0.0,3.9,not measured,21031,5419,86.9%,38912,io_eco.rst
+i4,l1_cache,io eco on f1's base (stopped in the first repair round),not kept,not kept,not kept,not kept,not measured,10341,,,,io_eco.rst

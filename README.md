@@ -50,7 +50,7 @@ Each figure names the run that made it (records in [runs/](runs/), run f1 in
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
 | flat timing across the hierarchy | met | setup -34.0 ps, hold -11.7 ps | f1, checks |
 | clock skew across the hierarchy | 47.2 ps | 151.2 ps at the fast corner, from the L2 output register | f1, checks |
-| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on the first floorplan's base (run i2): 0 port ends late at the ECO budgets, 0 added and 326 moved of 3,891 top instances (10%), 0 of 730 and 1,191 in the partitions, proved equal to the RTL; the router leaves 19,914 markers at the north-east corner, and its sign-off fails; on f1's base see the record | i3 |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on the first floorplan's base (run i3): every port meets the ECO budgets, 0 added and 326 moved of 3,891 top instances (10%), 0 of 730 and 1,191 in the partitions, proved equal to the RTL; sign-off FAIL (setup -8.5 ps, hold -0.2 ps, 24,156 router violations at the north-east corner) | i3 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
@@ -94,11 +94,13 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   on the base's routed database with the tree frozen, repairs against the
   ECO column, counts added and moved instances and proves the netlist equal
   to the RTL ([runs/io_eco.rst](runs/io_eco.rst)). On the first floorplan's
-  base (run i2) the ports meet the ECO column and the count (326 of 3,891
-  at the top, 0 in the partitions) and the proof pass, but the reroute
-  leaves 19,914 router markers at the north-east corner, where the L2 pins
-  now land beside the fill pins, and its sign-off fails. Run i3 takes the
-  same stage on f1's base.
+  base (run i3) every port meets the ECO column, and the count (326 of
+  3,891 at the top, 0 in the partitions), the frozen table and the proof
+  pass, but the reroute leaves 24,156 router violations and 2 open nets at
+  the north-east corner, where the L2 pins land beside the fill pins, and
+  its sign-off fails. On f1's base the same stage (run i4) was still in its
+  first repair round at the end of the session, after its pins' reroute had
+  left 10,341 router violations in the same corner; it has no result.
 - The hand-off of the base revision (`make handoff`) was built on run f0's
   layout, which is f1's: every view of the three levels, checked by
   `scripts/handoff_check.sh`. The ECO revision's hand-off waits for a
