@@ -72,8 +72,10 @@ went from 6,757 tracks over in t7 to 2,979, the router from 7,198
 violations to 0, and the top's IR drop from 2.22% to 0.45%. Hold is padded
 once after each driver whose every path misses, and the partitions' chains
 are stitched one clock net at a time in `u_resp`, which took its hold
-cells from 7,487 to 2,138 and its utilization from 65.0% to 62.0%. The hand-
-off target (`make handoff`) and the I/O ECO stage (`make io-eco-gds`) exist.
+cells from 7,487 to 2,138 and its utilization from 65.0% to 62.0%. The
+hand-off target (`make handoff`) and the I/O ECO stage (`make io-eco-gds`)
+exist, and `make signoff` runs the ECO after the base since commit fbd591a,
+which came after run f1 had started.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
@@ -105,6 +107,10 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   layout, which is f1's: every view of the three levels, checked by
   `scripts/handoff_check.sh`. The ECO revision's hand-off waits for a
   signed-off ECO.
+- `resp_skid`'s assertions still use a reset flag set in an initial block
+  (a synthesis warning, and a coverage exclusion for its branch): guarded by
+  the reset alone they fired from the random starts of sign-off's
+  gate-level runs (run b33).
 - Release 1.0 is not declared, since the base does not sign off at the top.
 
 ## Building and testing
