@@ -1800,6 +1800,13 @@ the fill bus in ec are the subject of run v3 (runs/top_second_floorplan.rst).
 Open findings
 ~~~~~~~~~~~~~
 
+The findings below were made on the first floorplan, with ``u_resp``
+between the bank rows, and led to the second revision described above.
+On the second revision the router closes (run f1), and the north-east
+corner, where the die's fill pins, the fill register, ``u_bank1``'s fill
+pins and the fill bus to ``u_bank3`` meet, is its weakest place: the
+router closed there in runs w4 and f1 and not in w5 and w7.
+
 Two floorplan findings are open. Both must be closed within the outlines
 fixed at RTL freeze. The fill pass-through is the change made for the
 second.
