@@ -10,11 +10,6 @@ set output_pitch 9.0
 set output_column 4.0
 set sync_first_stage *.meta*
 
-# Each input is buffered at its pin before placement repair, and the buffer
-# stays there. The returns' first cells lay up to 98 um inside (run f1), and
-# the bank's return wire then drove 29 fF more than its constraints allow.
-set keep_port_buffers 1
-
 # Hold is repaired 10 ps past the uncertainty after the tree and on global
 # routes, because flat timing across the hierarchy reads hold inside a
 # partition a few ps worse than the partition alone.
