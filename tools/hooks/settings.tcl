@@ -14,12 +14,3 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "io_eco"} {
     set ::repair_options {-skip_placing_again}
     set ::hold_repair_options {-skip_placing_again -hold_missed_only}
 }
-
-# A level that sets keep_port_buffers has every port keep a buffer of its
-# own, an input's standing at its pin. Left to repair, an input of u_resp
-# met its first buffer up to 98 um inside (run f1), which loaded the bank's
-# return wire with 29 fF more than its constraints give, and repairs at the
-# top took the buffers off req0_valid to req3_valid.
-if {[info exists ::keep_port_buffers] && $::keep_port_buffers} {
-    set_opt_config -keep_port_buffers 1
-}
