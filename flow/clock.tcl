@@ -149,14 +149,6 @@ proc gated_clock_pins {gate} {
     return $pins
 }
 
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    expr {$sum / [llength $pins]}
-}
-
 if {[info exists late_gate]} {
     foreach gate [$block getInsts] {
         if {![string match ICG* [[$gate getMaster] getName]]} {

@@ -181,13 +181,21 @@ proc insertion_delay {master} {
     error "no max_clock_tree_path for $master in $::env(BLOCK_LIBS)"
 }
 
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
 # Clock arrival of every register whose data pin is reached from an input or
-# whose output reaches an output, against the mean over all registers, as
-# sign-off compares them. The scan enable is held at 0 for the search, as in
-# mode func, because left free it reaches every scan flop.
-# A partition counts with its insertion delay added to the arrival at its
-# clock pin, which is where its own registers are clocked.
-proc report_port_skew {name} {
+# whose output reaches an output, against the mean over all registers, both
+# late. The scan enable is held at 0 for the search, as in mode func,
+# because left free it reaches every scan flop. A partition counts with its
+# insertion delay added to the arrival at its clock pin, which is where its
+# own registers are clocked. Returns the mean and a dict of offsets.
+proc port_register_offsets {} {
     set arrivals {}
     foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
         set cell [get_cells -of_objects $pin]
@@ -216,10 +224,18 @@ proc report_port_skew {name} {
         }
     }
     unset_case_analysis $enable
+    list $mean $ports
+}
 
+# Sign-off reads the late arrival of a port register against a mean that
+# lies about 16 ps under the late mean of this reading (run f1: 488.8 ps
+# against 505.4 ps), so its window is about 30 ps after this mean and 60 ps
+# before it.
+proc report_port_skew {name} {
+    lassign [port_register_offsets] mean ports
     set rows [lsort -real -decreasing -index 1 [lmap {cell offset} $ports {list $cell $offset}]]
     set file [open $::stage_dir/$name.port_skew.rpt w]
-    puts $file [format "mean %.1f ps over %d registers, %d port registers" $mean [dict size $arrivals] [llength $rows]]
+    puts $file [format "mean %.1f ps, %d port registers" $mean [llength $rows]]
     foreach row [concat [lrange $rows 0 9] [lrange $rows end-9 end]] {
         puts $file [format "%+7.1f  %s" [lindex $row 1] [lindex $row 0]]
     }

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+set eco_script [info script]
 
 # routed database with its extracted parasitics at both corners
 read_db $::env(INPUT_DB)
@@ -61,312 +62,436 @@ proc count_markers {file} {
 # figures before the change
 report_corners eco_before
 remove_fillers
-set cells_before [cell_state]
+set cells_first [cell_state]
+set cells_before $cells_first
 set pins_before [net_pins]
 
-# Setup at the slow corner, as the clock stage repairs it. The repair aims
-# 5 ps past zero, because the new wires of the changed nets have moved the
-# worst slack by up to 3 ps either way.
-set setup_margin 5
-lassign [scan_enable_tree] tree_cells tree_nets
-set enable [get_ports scan_en]
-global_route -start_incremental
-set_dont_touch [get_cells $tree_cells]
-set_dont_touch [get_nets $tree_nets]
-set_case_analysis 0 $enable
-repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis $enable
-unset_dont_touch [get_cells $tree_cells]
-unset_dont_touch [get_nets $tree_nets]
-
-proc hold_path {pin} {
-    lindex [find_timing_paths -path_delay min -to $pin] 0
+# Port registers that the routed tree clocks outside the window of
+# port_skew_late ps after and port_skew_early ps before the mean
+# (flow/LEVEL.tcl) move to a leaf net nearby under the same clock gate
+# whose registers arrive inside it. In run f1 the net above three
+# leaves of the L2 output register went round the north channel through
+# the channel between the bank rows, 270 um of wire, and sign-off read
+# those registers up to 155 ps after the mean. A buffer left without loads
+# goes too.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
 }
 
-# load pins of a path, nearest the end first, with their setup slack
-# load pins of a path that may take a cell: none on a net kept free of cells
-proc load_pins {path} {
-    set pins {}
-    foreach point [lreverse [get_property $path points]] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
+proc tree_root {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![tree_cell $driver]} {
+            return [expr {$driver eq "NULL" ? "" : [$driver getName]}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc register_loads {net} {
+    lmap iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }
+}
+
+proc drop_idle_buffers {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![tree_cell $driver] || [llength [$net getITerms]] > 1} {
+            return
+        }
+        set input [[$driver findITerm A] getNet]
+        puts "eco: [$driver getName] left without loads, removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+if {[info exists port_skew_late]} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [port_register_offsets] mean offsets
+    set late_bound [expr {$mean + $port_skew_late - $rehang_inside}]
+    set early_bound [expr {$mean - $port_skew_early + $rehang_inside}]
+
+    set leaves {}
+    foreach net [$block getNets] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![tree_cell $driver] || [$net getSigType] ne "CLOCK"} {
             continue
         }
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-        if {$net ne "NULL" && [$net isDoNotTouch]} {
+        set loads [register_loads $net]
+        if {[llength $loads] == 0 || [llength $loads] >= $rehang_fanout} {
             continue
         }
-        lappend pins [list $pin [get_property $pin slack_max]]
-    }
-    return $pins
-}
-
-proc output_slack {cell} {
-    get_property [get_pins [get_full_name $cell]/Y] slack_max
-}
-
-# Every master of the list is tried on the cell, and the one kept reaches
-# the hold margin with the most setup slack, or else gives the most hold
-# slack. Returns the hold slack, or nothing if every master breaks setup.
-proc try_masters {cell end} {
-    global ladder setup_floor hold_margin
-    set original [get_property $cell ref_name]
-    set best ""
-    foreach master $ladder {
-        replace_cell $cell $master
-        set setup [output_slack $cell]
-        if {$setup < $setup_floor} {
+        set arrival [get_property [get_pins [[[lindex $loads 0] getInst] getName]/CLK] arrival_max_rise]
+        if {$arrival > $late_bound || $arrival < $early_bound} {
             continue
         }
-        set hold [get_property [hold_path $end] slack]
-        set score [expr {$hold >= $hold_margin ? 1000.0 + $setup : $hold}]
-        if {$best eq "" || $score > [lindex $best 0]} {
-            set best [list $score $master $hold]
+        lappend leaves [list [$net getName] [tree_root $net] $arrival {*}[$driver getLocation]]
+    }
+
+    # nets of the free-running tree, with the arrival at their loads
+    set free_nets {}
+    foreach net [$block getNets] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![tree_cell $driver] || [$net getSigType] ne "CLOCK" || [tree_root $net] ne ""} {
+            continue
+        }
+        set arrivals [lmap iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+        }]
+        if {[llength $arrivals] > 0} {
+            lappend free_nets [list [$net getName] [tcl::mathfunc::min {*}$arrivals] {*}[$driver getLocation]]
         }
     }
-    if {$best eq ""} {
-        replace_cell $cell $original
-        return ""
-    }
-    replace_cell $cell [lindex $best 1]
-    return [lindex $best 2]
-}
 
-# Hold is padded here end by end. The repair command, run on the routed
-# bank, added about 1,000 cells at ends that met the margin and left the
-# input-queue ends untouched, because their last cells also carry paths of
-# little setup slack. At 0.63 V the smallest buffer costs about 33 ps of
-# setup for 11 ps of hold at the fast corner, so an end first tries other
-# masters on the buffers and delay cells of its hold path. Only then does
-# it get a new cell, at the load pin of its hold path with the most setup
-# slack, which is where that path leaves the setup-critical one.
-#
-# The margin is the gap that flat timing across the hierarchy can open
-# inside a partition (4 to 6 ps). The clock stage keeps 10 ps, because its
-# wires are still estimates.
-set hold_margin 6
-set setup_floor 2.0
-set ladder {}
-foreach name {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
-    foreach flavour {SL L R} {
-        set cells [get_lib_cells -quiet */${name}_ASAP7_75t_$flavour]
-        if {[llength $cells] > 0} {
-            lappend ladder [get_name [lindex $cells 0]]
+    # A clock gate whose port registers come late on average is hung on a
+    # net of the free-running tree within gate_reach um whose loads' arrival,
+    # with gate_wire_delay ps a micron of new wire, brings them rehang_inside
+    # ps before the mean. The gated tree of the L2 output
+    # register read 26 to 41 ps late on the routed wires of run f1. Resizing
+    # that tree's buffers instead made it later on the new wires (run n4).
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
         }
-    }
-}
-set ladder [lsort -unique $ladder]
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-
-# Hold is padded in mode func, and again with test_mode high, as in mode
-# shift, where the reset input bypasses its register and reaches the
-# registers' reset logic straight from the pin. The scan enable stays free
-# in both passes, so that the setup of the functional paths still counts. Sign-off read such a path of
-# u_resp (rst_n to g_bank[3].u_skid.occupied[4]) 6.6 ps worse at the fast
-# corner than this stage does, and 0.4 ps short, so a level sets the margin
-# of the second pass (shift_hold_margin in flow/LEVEL.tcl), or skips it. In
-# the bank the pass padded 23 ends and its new wires took 4 ps of setup
-# from u_input_queue.g_slot[7].stored[19], which sign-off then read at
-# -0.6 ps (run b12), while the bank had passed shift without it (run b11).
-set padding 0
-set passes {func 0 6}
-if {[info exists shift_hold_margin]} {
-    lappend passes shift 1 $shift_hold_margin
-}
-foreach {mode value margin} $passes {
-    set hold_margin $margin
-    set_case_analysis $value [get_ports test_mode]
-    set short [lmap path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-        -slack_max [expr {$hold_margin - 0.05}]] {get_property $path endpoint}]
-    puts "eco: [llength $short] ends short of the hold margin in $mode"
-    foreach end $short {
-        set tried {}
-        for {set round 0} {$round < 6} {incr round} {
-            set path [hold_path $end]
-            set hold [get_property $path slack]
-            if {$hold >= $hold_margin} {
-                break
-            }
-
-            # other masters on the path
-            foreach point [lreverse [get_property $path points]] {
-                set pin [get_property $point pin]
-                if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
+        set members {}
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm getIoType] ne "INPUT"} {
                     continue
                 }
-                set cell [get_cells -of_objects $pin]
-                set original [get_property $cell ref_name]
-                if {$original ni $ladder} {
-                    continue
+                set name [string map {\\ {}} [$inst getName]]
+                if {[dict exists $offsets $name]} {
+                    lappend members $name
+                } elseif {[tree_cell $inst]} {
+                    lappend nets [output_net $inst]
                 }
-                set result [try_masters $cell $end]
-                if {$result eq "" || $result <= $hold + 0.05} {
-                    replace_cell $cell $original
-                    continue
-                }
-                set hold $result
-                if {$hold >= $hold_margin} {
-                    break
-                }
-            }
-            if {$hold >= $hold_margin} {
-                break
-            }
-
-            # a new cell at the load pin with the most setup slack
-            set best ""
-            foreach entry [load_pins [hold_path $end]] {
-                if {[get_full_name [lindex $entry 0]] ni $tried && ($best eq "" || [lindex $entry 1] > [lindex $best 1])} {
-                    set best $entry
-                }
-            }
-            if {$best eq "" || [lindex $best 1] < $setup_floor} {
-                break
-            }
-            set pin [lindex $best 0]
-            set cell [insert_buffer -buffer_cell [lindex $ladder 0] -load_pins [list $pin] \
-                -buffer_name eco_hold${padding}_ -net_name eco_hold${padding}_net]
-            incr padding
-            set result [try_masters $cell $end]
-            if {$result eq "" || $result <= $hold + 0.05} {
-                remove_buffers $cell
-                lappend tried [get_full_name $pin]
             }
         }
-        puts [format "eco: %s hold %.1f setup %.1f" [get_full_name $end] \
-            [get_property [hold_path $end] slack] [get_property $end slack_max]]
-    }
-}
-set_case_analysis 0 [get_ports test_mode]
-set hold_margin 6
-
-# The clock stage pads hold on estimated wires, and some of its delay cells
-# then hold an end longer than the routed wires need, at the cost of setup.
-# On every end under the setup margin, each buffer or delay cell of its
-# setup path takes the master with the most setup slack that keeps hold at
-# the margin on every end behind the cell.
-proc setup_path {end} {
-    lindex [find_timing_paths -path_delay max -to $end] 0
-}
-
-proc hold_behind {cell} {
-    get_property [get_pins [get_full_name $cell]/Y] slack_min
-}
-
-set late [lmap path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max $setup_margin] {get_property $path endpoint}]
-puts "eco: [llength $late] ends short of the setup margin"
-foreach end $late {
-    foreach point [get_property [setup_path $end] points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
+        if {[llength $members] == 0} {
             continue
         }
-        set cell [get_cells -of_objects $pin]
-        set original [get_property $cell ref_name]
-        if {$original ni $ladder} {
+        set late [expr {[tcl::mathop::+ {*}[lmap name $members {dict get $offsets $name}]] / [llength $members]}]
+        if {$late <= $port_skew_late} {
             continue
         }
-        set best $original
-        set best_setup [get_property [setup_path $end] slack]
-        foreach master $ladder {
-            replace_cell $cell $master
-            set setup [get_property [setup_path $end] slack]
-            if {[hold_behind $cell] >= $hold_margin && $setup > $best_setup + 0.05} {
-                set best $master
-                set best_setup $setup
+        set clock_pin [$gate findITerm CLK]
+        set now [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+        lassign [$gate getLocation] x y
+        set best ""
+        foreach candidate $free_nets {
+            lassign $candidate name arrival cx cy
+            set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+            if {$distance > $gate_reach || $name eq [[$clock_pin getNet] getName]} {
+                continue
+            }
+            set shifted [expr {$late - ($now - $arrival) + $gate_wire_delay * $distance}]
+            if {$best eq "" || abs($shifted + $rehang_inside) < abs([lindex $best 0] + $rehang_inside)} {
+                set best [list $shifted [$block findNet $name]]
             }
         }
-        replace_cell $cell $best
+        if {$best eq "" || abs([lindex $best 0]) >= $late} {
+            puts [format "eco: gate %s stays %+.1f ps from the mean" [$gate getName] $late]
+            continue
+        }
+        lassign $best shifted net
+        set old [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        drop_idle_buffers $old
+        foreach name $members {
+            dict set offsets $name [expr {[dict get $offsets $name] - $late + $shifted}]
+        }
+        puts [format "eco: gate %s on %s, its %d port registers from %+.1f to about %+.1f ps" \
+            [$gate getName] [$net getName] [llength $members] $late $shifted]
     }
-    puts [format "eco: %s setup %.1f hold %.1f" [get_full_name $end] \
-        [get_property [setup_path $end] slack] [get_property [hold_path $end] slack]]
-}
-set_dont_use $delay_cells
 
-# cells that the repair added, resized or removed
-set block [ord::get_db_block]
+    # A leaf of the free-running tree whose port registers lie outside the
+    # window on average takes its input from another free-running net
+    # nearby, the one whose loads' arrival, with the leaf's own stage, brings
+    # them nearest the window's middle, within leaf_reach um. Its registers keep
+    # their short wires. The tags of the L2 output register sat on such a
+    # leaf 61 ps late (run f1), and moved one by one to a leaf 50 um away
+    # their clock pins read 89 ps edges at the typical corner (run n5).
+    set middle [expr {($port_skew_late - $port_skew_early) / 2.0}]
+    set leaf_moves 0
+    foreach net [$block getNets] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![tree_cell $driver] || [$net getSigType] ne "CLOCK" || [tree_root $net] ne ""} {
+            continue
+        }
+        set members {}
+        set pins {}
+        foreach iterm [register_loads $net] {
+            set name [string map {\\ {}} [[$iterm getInst] getName]]
+            lappend pins [get_pins $name/CLK]
+            if {[dict exists $offsets $name]} {
+                lappend members $name
+            }
+        }
+        if {[llength $members] == 0} {
+            continue
+        }
+        set now [expr {[tcl::mathop::+ {*}[lmap name $members {dict get $offsets $name}]] / [llength $members]}]
+        if {$now <= $port_skew_late && $now >= -$port_skew_early} {
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        set stage [expr {[mean_arrival $pins] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+        lassign [$driver getLocation] x y
+        set best ""
+        foreach candidate $free_nets {
+            lassign $candidate name arrival cx cy
+            set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+            if {$distance > $leaf_reach || $name eq [$input getName] || $name eq [$net getName]} {
+                continue
+            }
+            set offset [expr {$arrival + $gate_wire_delay * $distance + $stage - $mean}]
+            if {$offset > $port_skew_late - $rehang_inside || $offset < -$port_skew_early + $rehang_inside} {
+                continue
+            }
+            if {$best eq "" || abs($offset - $middle) < abs([lindex $best 0] - $middle)} {
+                set best [list $offset $name]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco: leaf %s stays %+.1f ps from the mean" [$net getName] $now]
+            continue
+        }
+        lassign $best offset name
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect [$block findNet $name]
+        drop_idle_buffers $input
+        foreach member $members {
+            dict set offsets $member [expr {[dict get $offsets $member] - $now + $offset}]
+        }
+        incr leaf_moves
+        puts [format "eco: leaf %s on %s, its %d port registers from %+.1f to about %+.1f ps" \
+            [$net getName] $name [llength $members] $now $offset]
+    }
+    puts "eco: $leaf_moves leaves moved"
+
+    set moved 0
+    dict for {name offset} $offsets {
+        if {$offset <= $port_skew_late && $offset >= -$port_skew_early} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        set root [tree_root $net]
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf leaf_name leaf_root arrival leaf_x leaf_y
+            set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+            if {$leaf_root ne $root || $distance > $rehang_reach || [$block findNet $leaf_name] eq "NULL"} {
+                continue
+            }
+            # a late register takes the latest leaf in the window, an early
+            # one the earliest, since its data paths were repaired for the
+            # clock that it had
+            set score [expr {$offset > 0 ? -$arrival : $arrival}]
+            if {$best eq "" || $score < [lindex $best 3] - 1.0 || ($score < [lindex $best 3] + 1.0 && $distance < [lindex $best 0])} {
+                set best [list $distance $leaf_name $arrival $score]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco: %s stays %+.1f ps from the mean, no leaf within %.0f um" $name $offset $rehang_reach]
+            continue
+        }
+        lassign $best distance leaf_name arrival score
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet $leaf_name]
+        drop_idle_buffers $net
+        incr moved
+        puts [format "eco: %s from %+.1f ps to %s at %+.1f ps, %.1f um away" $name $offset $leaf_name \
+            [expr {$arrival - $mean}] $distance]
+    }
+    puts "eco: $moved port registers moved to other leaves"
+}
+
+# A port buffer for every input whose pin reaches logic other than buffers
+# and inverters, and for every output that a partition drives, placed at
+# its first load or at the partition. The new buffers are kept out of the
+# repairs, which removed such buffers before. Placed at the pins of the
+# west edge, they left the router 11 violations there (run n4).
+proc port_buffer {bterm master name} {
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set anchor [lindex [lmap iterm [$inner getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        set iterm
+    }] 0]
+    set box [$anchor getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    return $buffer
+}
+
+if {[info exists eco_port_buffers] && $eco_port_buffers} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$bterm getIoType] eq "INPUT" && ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set bare 1
+            }
+            if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && [[$inst getMaster] isBlock]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            port_buffer $bterm $master port_buffer$count
+            puts "eco: port buffer at [$bterm getName]"
+            incr count
+        }
+    }
+    puts "eco: $count port buffers"
+}
+
+# A return kept free of repeaters that reaches u_resp's pin with an edge
+# within return_slew_margin of the pin's limit gets a repeater 4 um north of
+# that pin, in the channel above u_resp, so that the bank's wire ends at a
+# cell's input. Sign-off read ret0_data[91] at 211 ps against its 179 ps
+# (run f1), since the pin loads the wire with up to 32 fF inside u_resp.
+# Placed halfway, over the lower bank, the repeaters were legalized into
+# the side channels, up to 80 um off the wire, and made it 339 ps (run n5).
+if {[info exists return_slew_margin]} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set master BUFx6f_ASAP7_75t_SL
+    set count 0
+    set candidates {}
+    foreach iterm [[$block findInst u_resp] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$net isDoNotTouch] || ![string match ret* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        with_output_to_variable report {report_check_types -max_slew -net [$net getName] -max_count 1 -digits 1}
+        foreach line [split $report \n] {
+            if {[regexp {^\s*(u_resp/ret\S+)\s+([0-9.]+)\s+([0-9.]+)} $line -> pin limit slew]
+                    && $slew > (1.0 - $return_slew_margin / 100.0) * $limit} {
+                lappend candidates $pin
+            }
+        }
+    }
+    foreach pin $candidates {
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+        if {![$net isDoNotTouch] || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        set box [[[$block findInst u_resp] findITerm [string range $pin [string length u_resp/] end]] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 4.0}]]
+        $net setDoNotTouch 0
+        set repeater [insert_buffer -buffer_cell $master -net [$net getName] -location $location \
+            -buffer_name return_repeater$count -net_name return_repeater${count}_net]
+        $net setDoNotTouch 1
+        foreach iterm [[sta::sta_to_db_inst $repeater] getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+        puts "eco: repeater on [$net getName] at [format {%.1f %.1f} {*}$location]"
+        incr count
+    }
+    puts "eco: $count return repeaters"
+}
+
+# Rounds of repair. A level that sets eco_rounds (flow/LEVEL.tcl) repairs
+# again on the extraction of the last round while setup, hold, slew or load
+# misses. Each reroute can send a few nets round the congestion (run n8).
+set rerouted {}
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
+    if {$eco_round > 1} {
+        set cells_before [cell_state]
+        set pins_before [net_pins]
+    }
+    source [file join [file dirname $::eco_script] eco_round.tcl]
+    lappend rerouted {*}$touched
+    if {$eco_round == $rounds} {
+        break
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[extraction_options]
+    write_spef $stage_dir/round$eco_round.spef
+    foreach scene {slow fast} {
+        read_spef -corner $scene $stage_dir/round$eco_round.spef
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set setup [worst_slack -max]
+    report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/round$eco_round.setup.rpt
+    report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $stage_dir/round$eco_round.setup.rpt
+    unset_case_analysis [get_ports scan_en]
+    set hold [worst_slack -min]
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    set limits [regexp -all {VIOLATED} $report]
+    puts [format "eco: round %d ends with setup %.1f ps, hold %.1f ps and %d slew or load misses" \
+        $eco_round $setup $hold $limits]
+    if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+        break
+    }
+}
+set rerouted [lsort -unique $rerouted]
+
+# cells added, resized or removed over all rounds
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
+    if {![dict exists $cells_first $name]} {
         lappend added $name
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $cells_first $name] 0] ne [[$inst getMaster] getName]} {
         lappend resized $name
     }
 }
 set current [cell_state]
-set removed [lmap name [dict keys $cells_before] {
+set removed [lmap name [dict keys $cells_first] {
     if {[dict exists $current $name]} continue
     set name
 }]
-set changed {}
-foreach name [concat $added $resized] {
-    dict set changed $name 1
-}
-puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed"
 
-# Only the new and resized cells are legalized. Every other cell is locked
-# for the placer and set back to PLACED afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $name]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires go on every net whose pins changed: nets of new, resized or moved
-# cells, and nets that gained or lost a pin.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $changed $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        lappend touched {*}[signal_nets $inst]
-    }
-}
-set pins_after [net_pins]
-dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        lappend touched $name
-    }
-}
-set touched [lsort -unique $touched]
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: wires removed from [llength $touched] nets"
-if {[info exists route_with_overflow] && $route_with_overflow} {
-    global_route -end_incremental -allow_congestion
-} else {
-    global_route -end_incremental
-}
-
-# The router can stop on a pin without an access point (DRT-1231) on nets
-# that the change did not touch. Then every signal wire is removed and the
-# nets are routed again along their guides.
-set route_options [list -output_drc $stage_dir/eco.drc -droute_end_iter $route_iterations \
-    -droute_time_limit $::env(ROUTE_SECONDS) -verbose 1]
-if {[catch {detailed_route {*}$route_options} message]} {
-    puts "eco: detailed route stopped ($message), routing every signal net again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route {*}$route_options
-}
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "eco: $antennas antenna violations"
 
@@ -390,7 +515,7 @@ report_stage eco
 report_corners eco
 set file [open $stage_dir/eco.changes w]
 puts $file [format "added=%d resized=%d removed=%d rerouted_nets=%d drc=%d antennas=%d" \
-    [llength $added] [llength $resized] [llength $removed] [llength $touched] $markers $antennas]
+    [llength $added] [llength $resized] [llength $removed] [llength $rerouted] $markers $antennas]
 foreach {kind names} [list added $added resized $resized removed $removed] {
     foreach name [lsort $names] {
         puts $file "$kind $name"

@@ -46,6 +46,49 @@ set pad_cell_delay 70.0
 set pad_hold_floor 10.0
 set pad_reach 20.0
 
+# The ECO stage puts a buffer at each input pin that reaches logic other
+# than a buffer, and at each output pin that a partition drives (flow/eco.tcl).
+# Repair took the buffers off req0_valid to req3_valid, and u_resp drove
+# scan_out[8] and scan_out[9] straight (run f1). Buffers at every pin from
+# placement on (keep_port_buffers) stacked 1,771 cells along the west edge,
+# and the global route ended 15,926 tracks over (run n2, against 2,979).
+set eco_port_buffers 1
+
+# returns whose edge at u_resp comes within this share of the pin's limit
+# take a repeater at the ECO stage (flow/eco.tcl)
+set return_slew_margin 10
+
+# Port registers that the routed tree clocks over port_skew_late ps after
+# or port_skew_early ps before the mean are brought back at the ECO stage
+# (flow/eco.tcl): their clock gate or their leaf buffer is hung on another
+# net within gate_reach or leaf_reach um, counting gate_wire_delay ps a
+# micron of new wire, or a register alone moves to a leaf within
+# rehang_reach um that drives fewer than rehang_fanout registers and clocks
+# them rehang_inside ps inside the window. Sign-off reads these offsets 3
+# to 10 ps later than this stage (run n5), against its 47 ps.
+set port_skew_late 20.0
+set port_skew_early 35.0
+set rehang_reach 25.0
+set rehang_fanout 40
+set rehang_inside 8.0
+set gate_reach 150.0
+set leaf_reach 60.0
+set gate_wire_delay 0.15
+
+# The ECO stage repairs slew too, and repairs again on the extraction of
+# the last round while anything misses. One round left setup at -33.2 ps
+# (run f1), and the reroute of a round can leave a few long detours.
+set eco_repair_design 1
+set eco_rounds 3
+
+# Sign-off read hold at the input ports up to 5.6 ps worse than the ECO
+# stage (run f1: req1_data[222] at -3.7 ps against +1.9 ps), and setup up
+# to 14.8 ps worse (run n5: l2fill_valid to u_fill.u_tail_gate.u_icg/ENA at
+# -8.9 ps against +6.0 ps), so the stage repairs the top past these margins.
+# Setup repaired to 15 ps rerouted 3,196 nets in the first round (run n6).
+set eco_hold_margin 10
+set eco_setup_margin 10
+
 # clock gates whose registers come later than this after the mean are hung
 # on an earlier net of the tree (flow/clock.tcl)
 set late_gate 30.0
