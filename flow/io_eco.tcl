@@ -81,30 +81,385 @@ proc port_paths {name} {
     close $file
 }
 
+# Nets whose guides cross the north channel 2 um west of u_bank1's east
+# edge, against the horizontal tracks there. Every L2 request output and
+# the fill register's round trip between its two halves cross this cut.
+proc north_cut {name} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set bank [[$block findInst u_bank1] getBBox]
+    set cut [expr {[$bank xMax] - 2 * $dbu}]
+    set bottom [$bank yMax]
+    set top [[$block getDieArea] yMax]
+    set crossing {}
+    set requests 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[[$guide getLayer] getName] in {M2 M4 M6} && [$box xMin] < $cut && [$box xMax] > $cut &&
+                    [$box yMin] + [$box yMax] > 2 * $bottom && [$box yMin] + [$box yMax] < 2 * $top} {
+                dict lappend crossing [[$guide getLayer] getName] [$net getName]
+            }
+        }
+    }
+    set line [format "north channel cut at x %.1f um:" [expr {double($cut) / $dbu}]]
+    set all {}
+    foreach layer {M2 M4 M6} {
+        set tracks 0
+        foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridY] {
+            if {$y > $bottom && $y < $top} {
+                incr tracks
+            }
+        }
+        set nets [expr {[dict exists $crossing $layer] ? [lsort -unique [dict get $crossing $layer]] : {}}]
+        append line [format " %s %d of %d," $layer [llength $nets] $tracks]
+        lappend all {*}$nets
+    }
+    set all [lsort -unique $all]
+    foreach net_name $all {
+        foreach bterm [[$block findNet $net_name] getBTerms] {
+            if {[string match l2req_* [$bterm getName]]} {
+                incr requests
+            }
+        }
+    }
+    append line [format " %d nets, %d of them on L2 request ports" [llength $all] $requests]
+    set file [open $::stage_dir/$name.cut.rpt w]
+    puts $file $line
+    close $file
+    puts "io_eco: $line"
+}
+
+proc signal_nets {names} {
+    set nets {}
+    foreach name $names {
+        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    return $nets
+}
+
+# Only the named cells are legalized. Every other cell is locked for the
+# placer and set back to PLACED afterwards.
+proc legalize {names} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# overflow of the congestion report in the north-east corner, east of the
+# output register and above the middle of u_bank1's fill pins
+proc corner_overflow {file} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set bank [[$block findInst u_bank1] getBBox]
+    set west [expr {double([$bank xMax]) / $dbu - 20.0}]
+    set south [expr {double([$bank yMax]) / $dbu - 30.0}]
+    set corner 0
+    set total 0
+    set over 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        regexp {congestion:(\d+)} $line -> over
+        if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\)} $line -> x y]} {
+            incr total $over
+            if {$x >= $west && $y >= $south} {
+                incr corner $over
+            }
+        }
+    }
+    close $channel
+    list $corner $total
+}
+
+proc reroute {nets name seconds} {
+    set block [ord::get_db_block]
+    foreach net_name [lsort -unique $nets] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set report $::stage_dir/$name.congestion.rpt
+    if {$::route_with_overflow} {
+        global_route -end_incremental -allow_congestion -congestion_report_file $report
+    } else {
+        global_route -end_incremental -congestion_report_file $report
+    }
+    if {[file exists $report]} {
+        lassign [corner_overflow $report] corner total
+        puts "io_eco: $name global route over by $total tracks, $corner of them in the north-east corner"
+    }
+    north_cut $name
+    detailed_route -output_drc $::stage_dir/$name.drc -droute_end_iter $::route_iterations \
+        -droute_time_limit $seconds -verbose 1
+}
+
+# Cells added, changed or moved since the state given. A cell that only
+# took another threshold voltage keeps its outline and pins, so it stays
+# where it is and keeps its wires.
+proc changed_cells {cells_before name} {
+    set changed {}
+    set flavour_only 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set cell [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $cells_before $cell]} {
+            dict set changed $cell 1
+            continue
+        }
+        set before [dict get $cells_before $cell]
+        if {$before eq $now} {
+            continue
+        }
+        if {[lrange $before 1 2] eq [lrange $now 1 2] &&
+                [regsub {_(R|L|SL)$} [lindex $before 0] {}] eq [regsub {_(R|L|SL)$} [lindex $now 0] {}]} {
+            incr flavour_only
+            continue
+        }
+        dict set changed $cell 1
+    }
+    puts "io_eco: $name, $flavour_only cells changed threshold voltage only"
+    return $changed
+}
+
+# Wires go on every net whose cells changed or moved, or that gained or
+# lost a pin.
+proc touched_nets {cells_before pins_before changed} {
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set cell [$inst getName]
+        if {[dict exists $changed $cell] || ([dict exists $cells_before $cell] &&
+                [lrange [dict get $cells_before $cell] 1 2] ne [list [$inst getLocation] [$inst getOrient]])} {
+            lappend touched {*}[signal_nets [list $cell]]
+        }
+    }
+    dict for {net pins} [net_pins] {
+        if {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $pins} {
+            lappend touched $net
+        }
+    }
+    lsort -unique $touched
+}
+
+proc extract {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}[extraction_options]
+    write_spef $::stage_dir/$name.spef
+    foreach scene {slow fast} {
+        read_spef -corner $scene $::stage_dir/$name.spef
+    }
+}
+
+# timing repair
+# The clock tree stays as built, so the repair runs without its last pass,
+# which may change the tree. Slew and load are repaired first, since the
+# detours round the corner leave nets over their limits (run i6). Setup is
+# repaired with the scan enable held at 0 and its tree kept, and hold with
+# the enable free, as in the clock stage. Each round routes what it changed
+# and times it on the extracted wires.
+set ladder {}
+foreach name {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    foreach flavour {R L SL} {
+        foreach cell [get_lib_cells -quiet */${name}_ASAP7_75t_$flavour] {
+            lappend ladder [get_name $cell]
+        }
+    }
+}
+set ladder [lsort -unique $ladder]
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set enable [get_ports scan_en]
+set sweep_hold_margin 6
+
+proc setup_path {end} {
+    lindex [find_timing_paths -path_delay max -to $end] 0
+}
+
+proc hold_through {cell} {
+    set enable [get_ports scan_en]
+    unset_case_analysis $enable
+    set slack [get_property [get_pins [get_full_name $cell]/Y] slack_min]
+    set_case_analysis 0 $enable
+    return $slack
+}
+
+proc late_ends {margin} {
+    lmap path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $margin] {get_property $path endpoint}
+}
+
+proc repair_round {name} {
+    global setup_margin hold_margin repair_options hold_repair_options delay_cells ladder sweep_hold_margin enable rerouted
+    set block [ord::get_db_block]
+    set cells_before [placements]
+    set pins_before [net_pins]
+    global_route -start_incremental
+    lassign [scan_enable_tree] tree_cells tree_nets
+    set_dont_touch [get_cells $tree_cells]
+    set_dont_touch [get_nets $tree_nets]
+    repair_design
+    set_case_analysis 0 $enable
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$repair_options
+    unset_dont_touch [get_cells $tree_cells]
+    unset_dont_touch [get_nets $tree_nets]
+
+    # The repair stops short on port paths whose hold cell leaves a narrow
+    # window between setup and hold (respK_ready into u_resp). On every port
+    # path still late, worst first, each buffer or delay cell of its path
+    # takes the master that brings the end to the margin with the most hold
+    # slack left on the paths through the cell, or else the one that gives
+    # the end the most setup slack. Hold through the cell stays at 6 ps,
+    # because sign-off read those respK_ready paths 3.6 ps worse than this
+    # stage. Each end costs about 10 s, and on this base the repair leaves
+    # some 900 ends under the margin, so the sweep takes late port paths
+    # alone and stops after sweep_seconds (run i4 was still in it after
+    # 90 minutes).
+    unset_dont_use $delay_cells
+    set short [late_ends $setup_margin]
+    set late {}
+    foreach end [late_ends 0] {
+        set path [setup_path $end]
+        if {[get_property [get_property $path startpoint] is_port] || [get_property $end is_port]} {
+            lappend late $end
+        }
+    }
+    puts "io_eco: $name, [llength $short] ends short of the setup margin after the repair, [llength $late] port paths late"
+    set sweep_seconds 300
+    set sweep_end [expr {[clock seconds] + $sweep_seconds}]
+    set swept 0
+    foreach end $late {
+        if {[clock seconds] > $sweep_end} {
+            puts "io_eco: $name, sweep stopped after $sweep_seconds s with [expr {[llength $late] - $swept}] ends left"
+            break
+        }
+        incr swept
+        foreach point [get_property [setup_path $end] points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set original [get_property $cell ref_name]
+            if {$original ni $ladder} {
+                continue
+            }
+            set setup [get_property [setup_path $end] slack]
+            if {$setup >= $setup_margin} {
+                break
+            }
+            set best [list $original [expr {min($setup, $setup_margin)}] [hold_through $cell]]
+            foreach master $ladder {
+                replace_cell $cell $master
+                set setup [expr {min([get_property [setup_path $end] slack], $setup_margin)}]
+                set hold [hold_through $cell]
+                if {$hold >= $sweep_hold_margin && ($setup > [lindex $best 1] + 0.05 ||
+                        ($setup >= [lindex $best 1] - 0.05 && $hold > [lindex $best 2]))} {
+                    set best [list $master $setup $hold]
+                }
+            }
+            replace_cell $cell [lindex $best 0]
+        }
+        puts [format "io_eco: %s setup %.1f" [get_full_name $end] [get_property [setup_path $end] slack]]
+    }
+    unset_case_analysis $enable
+
+    # hold, only where it misses the margin
+    repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}$hold_repair_options
+    set_dont_use $delay_cells
+
+    set changed [changed_cells $cells_before $name]
+    legalize $changed
+    set touched [touched_nets $cells_before $pins_before $changed]
+    puts "io_eco: $name, [dict size $changed] cells changed, wires removed from [llength $touched] nets"
+    reroute $touched $name $::env(ROUTE_SECONDS)
+    lappend rerouted {*}$touched
+    extract $name
+    set_case_analysis 0 $enable
+    set late [late_ends 0]
+    unset_case_analysis $enable
+    puts "io_eco: $name leaves [llength $late] ends late"
+    llength $late
+}
+
 report_corners io_eco_before
 port_paths io_eco_before
 remove_fillers
+north_cut io_eco_before
+set cells_start [placements]
+set rerouted {}
+
+# lane ports first
+# The lane ports miss the ECO budgets on the base's own wires, and their
+# repair changes some 2,300 cells, most of them in the hub. Repaired after
+# the pins, their nets were routed together with the corner, the router
+# stopped on the corner's violations, and 704 were left in the hub beside
+# u_bank2 (run i6). Repaired here, they are routed while the rest of the
+# layout is still clean.
+repair_round io_eco_ports
+
 global_route -start_incremental
 
 # L2 pins
-# The L2 ports move to the north end of the east edge, the requests first
-# and then the fills, one on every free M4 and M6 track. Each group is
-# ordered by the height of the cells that its nets reach, so that the
-# wires run east without crossing.
+# The L2 ports move to the north end of the east edge in three groups from
+# the north: the requests whose registers stay in the north channel (data,
+# mask, valid, write, tag) with the ready input, the fill port, and the
+# address and context outputs, whose registers are fed from ec. Each group
+# is ordered by the height of the cells that its nets reach, so that the
+# wires run east without crossing. The first group takes every free M4 and
+# M6 track, since all of its wires cross the north channel above u_bank1
+# whatever their pin. The fill pins take every third track, which spreads
+# their buffers down ec, and the third group every second one from 43 um
+# below the top, beside the queue outputs in ec that feed its registers,
+# which move there (see below). Denser fill pins put more of the fill
+# port's wires into the corner and doubled the overflow of the first
+# global route. The tag register stays: its data comes through
+# multiplexers in the corner, and moved without them in run i6 it took a
+# 51 fF wire from one of them and missed by 258 ps with the ready input.
 set die [$block getDieArea]
 set east [$die xMax]
+set pin_groups {
+    {l2req_data* l2req_mask* l2req_valid l2req_write l2req_tag* l2req_ready} 1 0
+    {l2fill_*} 3 0
+    {l2req_va* l2req_ctx*} 2 43
+}
 set l2_ports {}
-foreach group {l2req_* l2fill_*} {
+set pin_step {}
+set pin_start {}
+foreach {patterns step start} $pin_groups {
     set heights {}
     foreach bterm [$block getBTerms] {
-        if {![string match $group [$bterm getName]]} {
+        set name [$bterm getName]
+        if {[dict exists $pin_step $name]} {
+            continue
+        }
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
             continue
         }
         set ys [lmap iterm [[$bterm getNet] getITerms] {lindex [[$iterm getInst] getLocation] 1}]
-        lappend heights [list [$bterm getName] [expr {[tcl::mathop::+ 0 {*}$ys] / max([llength $ys], 1)}]]
+        lappend heights [list $name [expr {[tcl::mathop::+ 0 {*}$ys] / max([llength $ys], 1)}]]
+        dict set pin_step $name $step
+        dict set pin_start $name [expr {[$die yMax] - round($start * $dbu)}]
     }
     if {[llength $heights] == 0} {
-        error "no port matches $group"
+        error "no port matches $patterns"
     }
     lappend l2_ports {*}[lmap entry [lsort -integer -decreasing -index 1 [lsort -dictionary -index 0 $heights]] {lindex $entry 0}]
 }
@@ -160,85 +515,40 @@ foreach name {M4 M6} {
     }
 }
 set tracks [lsort -integer -decreasing -index 0 $tracks]
-if {[llength $tracks] < [llength $l2_ports]} {
-    error "[llength $l2_ports] L2 ports, but [llength $tracks] free tracks on the east edge"
-}
 
+# one track is left free between groups
 set pin_nets {}
 set pin_heights {}
-foreach name $l2_ports track [lrange $tracks 0 [expr {[llength $l2_ports] - 1}]] {
-    lassign $track y layer
+set track 0
+set previous ""
+foreach name $l2_ports {
+    set step [dict get $pin_step $name]
+    if {$previous ne "" && [dict get $pin_step $previous] != $step} {
+        incr track
+        while {$track < [llength $tracks] && [lindex $tracks $track 0] > [dict get $pin_start $name]} {
+            incr track
+        }
+    }
+    if {$track >= [llength $tracks]} {
+        error "[llength $l2_ports] L2 ports, but only [llength $tracks] free tracks on the east edge"
+    }
+    lassign [lindex $tracks $track] y layer
     set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
     place_pin -pin_name $name -layer $layer -location [list [expr {double($east) / $dbu}] [expr {double($y) / $dbu}]] \
         -pin_size [list 0.2 $width] -force_to_die_boundary
     lappend pin_nets [[[$block findBTerm $name] getNet] getName]
     dict set pin_heights $name $y
+    incr track $step
+    set previous $name
 }
-set lowest [lindex $tracks [expr {[llength $l2_ports] - 1}] 0]
 puts [format "io_eco: %d L2 pins on the east edge from y %.3f to %.3f um" [llength $l2_ports] \
-    [expr {double([$die yMax]) / $dbu}] [expr {double($lowest) / $dbu}]]
-
-proc signal_nets {names} {
-    set nets {}
-    foreach name $names {
-        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend nets [$net getName]
-            }
-        }
-    }
-    return $nets
-}
-
-# Only the named cells are legalized. Every other cell is locked for the
-# placer and set back to PLACED afterwards.
-proc legalize {names} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
-
-proc reroute {nets name seconds} {
-    set block [ord::get_db_block]
-    foreach net_name [lsort -unique $nets] {
-        set net [$block findNet $net_name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    if {$::route_with_overflow} {
-        global_route -end_incremental -allow_congestion
-    } else {
-        global_route -end_incremental
-    }
-    detailed_route -output_drc $::stage_dir/$name.drc -droute_end_iter $::route_iterations \
-        -droute_time_limit $seconds -verbose 1
-}
-
-proc extract {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}[extraction_options]
-    write_spef $::stage_dir/$name.spef
-    foreach scene {slow fast} {
-        read_spef -corner $scene $::stage_dir/$name.spef
-    }
-}
+    [expr {double([$die yMax]) / $dbu}] [expr {double($y) / $dbu}]]
 
 # input cells beside their pins
 # The buffers right behind the L2 inputs (port and hold buffers) move to the
 # east edge of the core at the height of their new pins. Left at the north
 # edge, their nets climb into the north-east corner, where the request
 # wires already take every track.
-set cells_start [placements]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set input_cells {}
@@ -263,149 +573,142 @@ foreach name $l2_ports {
     }
 }
 puts "io_eco: [dict size $input_cells] input cells moved beside their pins"
-legalize $input_cells
+
+# registers fed from ec beside their pins
+# The address and context registers take their data from the request
+# queues in ec and drive pins on the east edge. Left in the output
+# register's fence, each of them crosses the north channel cut twice, once
+# in and once out. They leave the fence and move to the east edge of the
+# core at their pins' height, with the inverters behind them and the hold
+# cells before them, about 35 um from their clock leaf buffer. The fence
+# would otherwise pull them back at legalization.
+set register_cells {}
+foreach name $l2_ports {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^l2req_(va|ctx)} $name]} {
+        continue
+    }
+    set y [dict get $pin_heights $name]
+    set row [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    set net [$bterm getNet]
+    set chain {}
+    while {[llength $chain] < 6} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver getPlacementStatus] ne "PLACED"} {
+            break
+        }
+        lappend chain $driver
+        if {[[$driver getMaster] isSequential]} {
+            break
+        }
+        set inputs [lmap pin [$driver getITerms] {
+            if {[$pin getIoType] ne "INPUT" || [$pin getSigType] ne "SIGNAL"} continue
+            set pin
+        }]
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    if {[llength $chain] == 0 || ![string match u_l2_request.l2req_* [[lindex $chain end] getName]]} {
+        puts "io_eco: $name is not driven through buffers from the output register, left in place"
+        continue
+    }
+
+    # the hold cells on the register's data input, where they feed it alone
+    set net [[[lindex $chain end] findITerm D] getNet]
+    while {[llength $chain] < 10} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm getIoType] eq "INPUT"} {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads != 1 || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} {
+            break
+        }
+        set inputs [lmap pin [$driver getITerms] {
+            if {[$pin getIoType] ne "INPUT" || [$pin getSigType] ne "SIGNAL"} continue
+            set pin
+        }]
+        if {[llength $inputs] != 1} {
+            break
+        }
+        lappend chain $driver
+        set net [[lindex $inputs 0] getNet]
+    }
+    set offset 0
+    foreach inst $chain {
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+        }
+        $inst setLocation [expr {[$core xMax] - [[$inst getMaster] getWidth] - $offset}] $row
+        dict set register_cells [$inst getName] 1
+        incr offset [expr {3 * $dbu / 2}]
+    }
+}
+puts "io_eco: [dict size $register_cells] register and inverter cells moved beside their pins"
+set moved_cells [dict merge $input_cells $register_cells]
+legalize $moved_cells
 
 # The nets of the moved pins and cells are routed and extracted before the
 # repair, which would otherwise time them on their old wires. This route
 # gets half of the router's time, since the route after the repair goes on
 # from its violations.
-set rerouted [concat $pin_nets [signal_nets [dict keys $input_cells]]]
-reroute $rerouted io_eco_pins [expr {$::env(ROUTE_SECONDS) / 2}]
+set pin_route [concat $pin_nets [signal_nets [dict keys $moved_cells]]]
+reroute $pin_route io_eco_pins [expr {$::env(ROUTE_SECONDS) / 2}]
+lappend rerouted {*}$pin_route
 extract io_eco_pins
 report_corners io_eco_pins
 port_paths io_eco_pins
 
-# timing repair
-# The clock tree stays as built, so the repair runs without its last pass,
-# which may change the tree. Setup is repaired with the scan enable held at
-# 0 and its tree kept, and hold with the enable free, as in the clock stage.
-# A second round follows where the reroute leaves an end late.
-set ladder {}
-foreach name {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
-    foreach flavour {R L SL} {
-        foreach cell [get_lib_cells -quiet */${name}_ASAP7_75t_$flavour] {
-            lappend ladder [get_name $cell]
-        }
-    }
-}
-set ladder [lsort -unique $ladder]
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set enable [get_ports scan_en]
-set sweep_hold_margin 6
-
-proc setup_path {end} {
-    lindex [find_timing_paths -path_delay max -to $end] 0
-}
-
-proc hold_through {cell} {
-    set enable [get_ports scan_en]
-    unset_case_analysis $enable
-    set slack [get_property [get_pins [get_full_name $cell]/Y] slack_min]
-    set_case_analysis 0 $enable
-    return $slack
-}
-
-proc late_ends {margin} {
-    lmap path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-        -slack_max $margin] {get_property $path endpoint}
-}
-
+# repair after the pins
+# A second round starts only while these rounds have run under half an
+# hour.
 set repair_rounds 2
+set repair_seconds 1800
+set repair_start [clock seconds]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
-    set cells_before [placements]
-    set pins_before [net_pins]
-    global_route -start_incremental
-    lassign [scan_enable_tree] tree_cells tree_nets
-    set_dont_touch [get_cells $tree_cells]
-    set_dont_touch [get_nets $tree_nets]
-    set_case_analysis 0 $enable
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$repair_options
-    unset_dont_touch [get_cells $tree_cells]
-    unset_dont_touch [get_nets $tree_nets]
-
-    # The repair stops short on port paths whose hold cell leaves a narrow
-    # window between setup and hold (respK_ready into u_resp). On every end
-    # still under the margin, each buffer or delay cell of its path takes
-    # the master that brings the end to the margin with the most hold slack
-    # left on the paths through the cell, or else the one that gives the end
-    # the most setup slack. Hold through the cell stays at 6 ps, because
-    # sign-off read those respK_ready paths 3.6 ps worse than this stage.
-    unset_dont_use $delay_cells
-    set late [late_ends $setup_margin]
-    puts "io_eco: round $round, [llength $late] ends short of the setup margin after the repair"
-    foreach end $late {
-        foreach point [get_property [setup_path $end] points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
-                continue
-            }
-            set cell [get_cells -of_objects $pin]
-            set original [get_property $cell ref_name]
-            if {$original ni $ladder} {
-                continue
-            }
-            set setup [get_property [setup_path $end] slack]
-            if {$setup >= $setup_margin} {
-                break
-            }
-            set best [list $original [expr {min($setup, $setup_margin)}] [hold_through $cell]]
-            foreach master $ladder {
-                replace_cell $cell $master
-                set setup [expr {min([get_property [setup_path $end] slack], $setup_margin)}]
-                set hold [hold_through $cell]
-                if {$hold >= $sweep_hold_margin && ($setup > [lindex $best 1] + 0.05 ||
-                        ($setup >= [lindex $best 1] - 0.05 && $hold > [lindex $best 2]))} {
-                    set best [list $master $setup $hold]
-                }
-            }
-            replace_cell $cell [lindex $best 0]
-        }
-        puts [format "io_eco: %s setup %.1f" [get_full_name $end] [get_property [setup_path $end] slack]]
+    if {[repair_round io_eco_round$round] == 0} {
+        break
     }
-    unset_case_analysis $enable
-
-    # hold, only where it misses the margin
-    repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}$hold_repair_options
-    set_dont_use $delay_cells
-
-    # cells that the round added, changed or moved, legalized alone
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
-                [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-            dict set changed $name 1
-        }
-    }
-    legalize $changed
-
-    # Wires go on every net whose cells changed or moved, or that gained or
-    # lost a pin.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $changed $name] || ([dict exists $cells_before $name] &&
-                [lrange [dict get $cells_before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]])} {
-            lappend touched {*}[signal_nets [list $name]]
-        }
-    }
-    dict for {name pins} [net_pins] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-            lappend touched $name
-        }
-    }
-    puts "io_eco: round $round, [dict size $changed] cells changed, wires removed from [llength [lsort -unique $touched]] nets"
-    reroute $touched io_eco_round$round $::env(ROUTE_SECONDS)
-    lappend rerouted {*}$touched
-    extract io_eco_round$round
-    set_case_analysis 0 $enable
-    set late [late_ends 0]
-    unset_case_analysis $enable
-    puts "io_eco: round $round leaves [llength $late] ends late"
-    if {[llength $late] == 0} {
+    if {$round < $repair_rounds && [clock seconds] - $repair_start > $repair_seconds} {
+        puts "io_eco: no round [expr {$round + 1}], the repair has run [expr {[clock seconds] - $repair_start}] s"
         break
     }
 }
+
+# hold on the last wires
+# Each round pads hold before its reroute, and the reroute can speed a path
+# up again: in run i6 the last route took l2fill_data[107] to its register
+# 12 ps under hold. Ends that miss hold on the final wires are padded here,
+# and only the nets of the new and moved cells are routed again.
+set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+puts "io_eco: [llength $short] ends miss hold after the last round"
+if {[llength $short] > 0} {
+    set cells_before [placements]
+    set pins_before [net_pins]
+    global_route -start_incremental
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}$hold_repair_options
+    set_dont_use $delay_cells
+    set changed [changed_cells $cells_before hold]
+    legalize $changed
+    set touched [touched_nets $cells_before $pins_before $changed]
+    puts "io_eco: hold, [dict size $changed] cells changed, wires removed from [llength $touched] nets"
+    reroute $touched io_eco_hold [expr {$::env(ROUTE_SECONDS) / 4}]
+    lappend rerouted {*}$touched
+    extract io_eco_hold
+}
+
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "io_eco: $antennas antenna violations"
 
