@@ -82,8 +82,9 @@ proc port_paths {name} {
 }
 
 # Nets whose guides cross the north channel 2 um west of u_bank1's east
-# edge, against the horizontal tracks there. Every L2 request output and
-# the fill register's round trip between its two halves cross this cut.
+# edge, against the horizontal tracks there. The request outputs of the
+# output register and the links between the fill register's two halves
+# cross this cut.
 proc north_cut {name} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -160,8 +161,8 @@ proc legalize {names} {
     check_placement -verbose
 }
 
-# overflow of the congestion report in the north-east corner, east of the
-# output register and above the middle of u_bank1's fill pins
+# overflow of the congestion report in the north-east corner, from 20 um
+# west of u_bank1's east edge and 30 um below its north edge
 proc corner_overflow {file} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -578,14 +579,18 @@ puts "io_eco: [dict size $input_cells] input cells moved beside their pins"
 # The address and context registers take their data from the request
 # queues in ec and drive pins on the east edge. Left in the output
 # register's fence, each of them crosses the north channel cut twice, once
-# in and once out. They leave the fence and move to the east edge of the
-# core at their pins' height, with the inverters behind them and the hold
-# cells before them, about 35 um from their clock leaf buffer. The fence
-# would otherwise pull them back at legalization.
+# in and once out. They leave the fence, which would otherwise pull them
+# back at legalization, and move to the east edge of the core at their
+# pins' height, with the inverters behind them and the hold cells before
+# them, about 35 um from their clock leaf buffer. Only the two buses move:
+# l2req_valid matched the pattern of runs i6 and i8, and its register went
+# to the top of the east edge, 70 um from its own leaf buffer, where
+# sign-off read 108 ps of clock-pin slew at the typical corner against
+# 60 ps (run i6).
 set register_cells {}
 foreach name $l2_ports {
     set bterm [$block findBTerm $name]
-    if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^l2req_(va|ctx)} $name]} {
+    if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^l2req_(va|ctx)\[} $name]} {
         continue
     }
     set y [dict get $pin_heights $name]
