@@ -4,14 +4,17 @@ design = "designs/l1_cache.json"
 # the top holds about 150,000 cells with its partitions, three times the bank
 patience = 3
 
-# the partitions' routed views; an early run may point at the placed ones with -D views=abstract
+# The partitions' routed views; an early run may point at the placed ones
+# with -D views=abstract. The stage's folder; a run of the stage made into
+# another folder of build/l1_cache is judged with -D stage=FOLDER.
 [vars]
 views = "views"
+stage = "io_eco"
 
 [files]
 synth = "build/l1_cache/synth/netlist.v"
-def = "build/l1_cache/io_eco/l1_cache.def"
-gds = "build/l1_cache/io_eco/l1_cache.gds"
+def = "build/l1_cache/$stage/l1_cache.def"
+gds = "build/l1_cache/$stage/l1_cache.gds"
 
 # The ECO revision starts from the routed base revision. Its L2 ports move
 # to the east edge and the repair resizes and moves cells of the top, so the
