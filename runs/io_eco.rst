@@ -1,4 +1,4 @@
-I/O ECO revision on the base database, runs i1 to i3
+I/O ECO revision on the base database, runs i1 to i8
 ====================================================
 
 Each run is one ``make io-eco`` on the top's routed database of run t7 (a
@@ -188,3 +188,353 @@ reroute when the session ended, so i4 has no count, proof or sign-off.
 The second floorplan keeps the L2 region at the north-east corner for both
 revisions (design review, T4), and this corner is the one that limits the
 base's routing too.
+
+i5: the cut above the north-east corner of u_bank1
+---------------------------------------------------
+
+The stage now reports, from the global route's guides, the nets that cross
+the north channel 2 um west of ``u_bank1``'s east edge, against the
+horizontal tracks between ``u_bank1`` and the die's north edge
+(``io_eco_*.cut.rpt``), and the overflow of each global route inside the
+corner (``io_eco_*.congestion.rpt``). On the base 353 nets cross that cut.
+With the L2 pins on the east edge, 601 do, and M4 and M6 are over their
+tracks before any cell is reached:
+
+.. code-block:: text
+
+   io_eco: north channel cut at x 283.3 um: M2 153 of 258, M4 163 of 207, M6 112 of 156, 353 nets, 5 of them on L2 request ports
+   io_eco: io_eco_pins global route over by 5426 tracks, 5320 of them in the north-east corner
+   io_eco: north channel cut at x 283.3 um: M2 246 of 258, M4 259 of 207, M6 172 of 156, 601 nets, 336 of them on L2 request ports
+
+The nets at the cut, each named by the register or port behind it through
+buffers and inverters, in a global-route trial with the pins of i5:
+
+======================================================================  =====
+nets across the cut                                                     count
+======================================================================  =====
+request data and mask, output register to the pins                        268
+request address, output register to the pins                               39
+queue outputs in ec into the address, context, tag and write registers     76
+fill register and fill port, between the corner and the west half         147
+scan, context and tag outputs and other                                    60
+======================================================================  =====
+
+The output register stands in its fence in the north channel between x =
+219 and 281 um. Its data and mask come from the store path west of it, so
+those 288 wires cross the cut wherever the east-edge pins are. The address,
+context and tag registers take their data from the request queues in ec,
+east of the cut, so each of those bits now crosses it twice. The fill
+register was placed in two halves. One, 48 flops with their hold cells and
+multiplexers, sits in the north channel at x = 200 to 219 um, west of the
+output register. The other sits in the corner and down ec, where its port
+buffers and hold cells (about 490 cells) fill 93% of the corner's area.
+About 150 of its nets cross the cut between the halves. In the base all
+this traffic met only the fill nets, because the request wires left the
+register north, to their pins above it.
+
+Run i5 placed the pins in groups from the north end down, the requests fed
+from the west, then those fed from ec with the ready input, then the fill
+port on every second track. The fill port's buffers moved to their pins as
+in i4. The repair sweep took only late port paths, worst first, and stopped
+after 600 s. The router stopped on its own after the pins' route with 8,063
+violations, all but 31 in the corner. The first repair round changed 6,024
+cells and rerouted 9,707 nets, and that route stopped with 9,652. The run
+did not converge and was stopped in its second round.
+
+i6: registers fed from ec beside their pins
+-------------------------------------------
+
+Each idea was first tried at global route: a scratch script ran the stage's
+pin and move code on the base database and routed the changed nets
+globally, with no detailed route. Overflow is the sum of the congestion
+report, the corner the part of it east of x = 265 um and north of
+y = 303 um.
+
+=====  ==============================================================  ========  ======  =====
+trial  pins and moves                                                  overflow  corner  cut
+=====  ==============================================================  ========  ======  =====
+A      as i4: every track, requests first, fill port buffers at pins      6,387   6,251    590
+B      as i5: request groups, fill pins on every second track             5,517   5,370    590
+C      fill pins first, requests below them                               7,906   7,825    642
+D      fill pins on every fourth track, their buffers and hold cells      6,334   5,909    573
+E      D, with the fill flops above ``u_bank1`` moved into ec            13,211  11,241    597
+F      B, address, context and tag registers moved to their pins          5,414   5,211    583
+G      F, registers out of the fence, pins from 38 um below the top       3,909   3,743    544
+H      G, with the hold cells on the registers' data inputs               3,156   2,870    515
+I      H, fill every third track, ec-fed pins every second from 43 um     2,893   2,629    508
+J      I, with the corner's buffers and hold cells moved into ec          5,340   4,637    476
+K      H, with the west half of the fill register moved into ec           7,923   6,106    545
+=====  ==============================================================  ========  ======  =====
+
+In F the legalizer put the moved registers back beside their old places,
+since they were still members of the output register's fence. Moving cells
+of the fill register (D, E, J, K) always raised the overflow. Each half of
+it talks to the other and to its port cells, so a part moved alone pulls its
+nets across the corner again, and the west half is clocked by leaf buffers
+at x = 206 to 215 um, which the frozen tree keeps there. Run i6 took
+trial I. The address, context and tag registers leave the fence and move,
+with the inverters behind them and the hold cells that feed them alone, to
+the east edge of the core beside their pins, 43 um below the top and
+about 35 um from their clock leaf buffer. A cell whose master changed only
+its threshold voltage keeps its place and its wires in the reroute.
+
+.. code-block:: text
+
+   io_eco: 617 L2 pins on the east edge from y 343.170 to 296.652 um
+   io_eco: 316 register and inverter cells moved beside their pins
+   io_eco: io_eco_pins global route over by 2795 tracks, 2560 of them in the north-east corner
+   io_eco: north channel cut at x 283.3 um: M2 218 of 258, M4 231 of 207, M6 150 of 156, 524 nets, 288 of them on L2 request ports
+
+The pins' route stopped with 2,909 violations. The first round changed
+2,280 cells and rerouted 4,220 nets (3,085 violations, 165 ends late), and
+the second changed 62 cells and ended with 2,857 violations, 2,119 in the
+corner and 704 in the hub beside ``u_bank2``, where the repair of the lane
+ports had rerouted nets that the base had routed clean. The count passed
+(352 added and 1,247 moved of at most 3,737) and the netlist was proved
+equal to the RTL. The tag register had moved without the multiplexers that
+feed it, which stayed in the corner, and one of them (an AO32x1) drove a 51
+fF wire to ``l2req_tag[7]``, which missed by 258 ps from ``l2req_ready``.
+The last route also took ``l2fill_data[107]`` 12 ps under hold, after the
+last hold repair.
+
+i7: the time to the last route
+------------------------------
+
+Since the router stops once it judges the time left too short, i7 ran one
+repair round and gave its route 5,400 s. It ran the stage's script with
+make's settings in a scratch folder (``build/l1_cache/io_eco_i7``) while
+i6's database was in sign-off. Up to the repair it repeated i6 exactly. The
+route stopped after 841 s with 3,085 violations, as i6's first round did,
+and asked for 4,963 s more. The count fell 94 in its last start, so the
+corner does not close with more time. With one round 165 ends were left
+late, and the layout had 3,086 violations.
+
+i8: lane ports first, tag register in place
+-------------------------------------------
+
+Run i6's first round changed 2,280 cells, most of them on the lane ports in
+the hub, and routed their nets together with the corner. The router stopped
+on the corner's violations and left 704 in the hub beside ``u_bank2``,
+which the base had routed clean. Run i8 repairs the lane ports first, on the
+base's own wires, and routes those changes before the pins move. The tag
+register and the ready input join the first pin group, and only the address
+and context registers move to the east edge. Each round repairs slew and
+load before setup, the sweep stops after 300 s a round, and ends that miss
+hold on the final wires get a last hold repair with a reroute of the nets
+that it touched.
+
+.. code-block:: text
+
+   io_eco: io_eco_ports, 2288 cells changed, wires removed from 4214 nets
+   [INFO DRT-0199]   Number of violations = 0.
+   io_eco: io_eco_pins global route over by 3063 tracks, 2821 of them in the north-east corner
+   io_eco: north channel cut at x 283.3 um: M2 222 of 258, M4 223 of 207, M6 159 of 156, 523 nets, 292 of them on L2 request ports
+   io_eco: io_eco_round1, 2511 cells changed, wires removed from 4446 nets
+   io_eco: io_eco_round2 leaves 11 ends late
+   io_eco: 671 cells added, 4201 resized, 1682 moved, 0 removed
+   io_eco: 2550 DRC violations
+
+The lane ports' changes routed clean, and the pins' route stopped with
+2,442 violations, 2,403 of them in the corner. The first round after the
+pins found 449 ends under the setup margin on the new wires and repaired
+them with 3,244 resized cells and 331 new buffers. It changed hub cells
+again, and its route ended with 3,332 violations, 1,414 of them outside the
+corner (1,335 in the hub). The second round and the hold repair changed 16
+cells, and their routes brought the layout to 2,550 violations, 1,726 in
+the corner, 762 in the hub beside ``u_bank2`` and 61 in the channel between
+the bank rows at vc. One end missed hold after the second round, and none
+at the end.
+
+Ports at the end of i8, against the ECO budgets:
+
+.. code-block:: text
+
+   requests           slow setup   -24.7 ps hold    16.8 ps, 3 ends late
+   requests           fast setup   161.6 ps hold     4.1 ps, 0 ends late
+   request_ready      slow setup    35.8 ps hold   146.4 ps, 0 ends late
+   responses          slow setup     0.7 ps hold    78.3 ps, 0 ends late
+   response_ready     slow setup     0.4 ps hold    90.4 ps, 0 ends late
+   l2_requests        slow setup    17.4 ps hold   114.7 ps, 0 ends late
+   l2_request_ready   slow setup   -11.2 ps hold    92.0 ps, 2 ends late
+   l2_fills           slow setup    -5.7 ps hold    15.6 ps, 2 ends late
+   l2_fills           fast setup   205.2 ps hold    12.9 ps, 0 ends late
+   l2_fill_ready      slow setup    78.2 ps hold   255.6 ps, 0 ends late
+   shootdown          slow setup    76.8 ps hold    54.2 ps, 0 ends late
+   shootdown_ready    slow setup   112.5 ps hold   169.7 ps, 0 ends late
+
+The worst path of the stage, from ``u_fill.tail_entry[67]`` to
+``u_fill.head_entry[67]``, lies inside the fill register and misses by
+309 ps, on a net between the register's two halves that the last routes
+took round the corner.
+
+i9: the hub held after the pins
+-------------------------------
+
+Trial i9 ran by hand in ``build/l1_cache/io_eco_i9`` while i8 was in
+sign-off. It repaired the lane ports until no end was late, in up to three
+passes, and then held the hub's cells out of the rounds after the pins. The
+passes did not converge. They left 76, 85 and 58 ends late, since the worst
+of them end at the lane slots' clock gates, which the repair cannot bring
+in, and the routes of the second and third passes stopped with 852 and 925
+violations in the hub while the corner was still untouched. A second repair
+of the hub's lane paths therefore breaks its routing even when nothing else
+is open. The trial was stopped in the pins' route, to make room for i10.
+
+i10: l2req_valid in its place
+-----------------------------
+
+In i6 and i8 the pattern that picks the registers to move also matched
+``l2req_valid``, so its register went to the top of the east edge, 70 um
+from its own clock leaf buffer. Sign-off read 108 ps of clock-pin slew at
+the typical corner on it in i6. Run i10 moves only the two buses and is
+otherwise i8. It was made by make with ``IO_ECO_DIR`` set to
+``build/l1_cache/io_eco_i10``, since i8's database was still in sign-off,
+and so were its count, proof and GDS. The proof's working folder is the
+one that the recipe names outright, ``build/l1_cache/io_eco/equivalence``.
+
+.. code-block:: text
+
+   io_eco: 295 register and inverter cells moved beside their pins
+   io_eco: io_eco_pins global route over by 2799 tracks, 2632 of them in the north-east corner
+   io_eco: north channel cut at x 283.3 um: M2 218 of 258, M4 224 of 207, M6 157 of 156, 517 nets, 292 of them on L2 request ports
+   io_eco: io_eco_round1, 649 cells changed, wires removed from 1073 nets
+   io_eco: io_eco_round2 leaves 7 ends late
+   io_eco: 0 ends miss hold after the last round
+   io_eco: 655 cells added, 2231 resized, 1174 moved, 0 removed
+   io_eco: 2791 DRC violations
+
+The pins' route stopped with 2,536 violations, 2,526 of them in the corner.
+With the valid register in place, the first round after the pins found 41
+late port paths where i8 had found 12, but it changed only 649 cells and
+rerouted 1,073 nets, and its route ended with 2,884 violations. The layout
+ends with 2,791, 1,784 in the corner, 980 in the hub beside ``u_bank2`` and
+25 in the channel between the bank rows at vc. The stage's setup WNS is
+-32.5 ps at the slow corner (``u_sd.mask_start[11]`` to
+``u_lane0.newer_mask[0]``), where i8's fill path had missed by 309 ps, and
+hold is met at both corners (+3.8 ps at the fast one).
+
+.. code-block:: text
+
+   requests           slow setup   -19.7 ps hold    31.2 ps, 3 ends late
+   requests           fast setup   165.3 ps hold     3.8 ps, 0 ends late
+   request_ready      slow setup    43.4 ps hold   148.8 ps, 0 ends late
+   responses          slow setup     0.9 ps hold    74.2 ps, 0 ends late
+   response_ready     slow setup    -2.6 ps hold    97.6 ps, 1 ends late
+   l2_requests        slow setup    33.9 ps hold   112.2 ps, 0 ends late
+   l2_request_ready   slow setup    12.1 ps hold    79.0 ps, 0 ends late
+   l2_fills           slow setup    -6.8 ps hold    15.4 ps, 2 ends late
+   l2_fill_ready      slow setup    79.5 ps hold   253.0 ps, 0 ends late
+   shootdown          slow setup    75.4 ps hold    55.3 ps, 0 ends late
+   shootdown_ready    slow setup   113.5 ps hold   168.4 ps, 0 ends late
+
+Results on the second floorplan's base
+--------------------------------------
+
+The stage's own figures. The base column is run f0's database timed
+against the ECO constraints, and its router figure is f1's. Run i10 is the
+stage as committed. Run i5 was stopped in its second round, so its last
+figures are those of its first. Run i7 ran in a scratch folder and was not
+counted, proved or signed off.
+
+====================================  ============  ============  ============  ============  ============  ============
+figure                                base          i5            i6            i7            i8            i10
+====================================  ============  ============  ============  ============  ============  ============
+nets at the north channel cut         353           601           524           524           523           517
+global route over, pins' route        -             5,426         2,795         2,795         3,063         2,799
+of it in the north-east corner        -             5,320         2,560         2,560         2,821         2,632
+router violations, pins' route        -             8,063         2,909         2,909         2,442         2,536
+router violations at the end          0             9,652         2,857         3,086         2,550         2,791
+of them in the north-east corner      -             -             2,119         2,184         1,726         1,784
+setup WNS, slow                       -65.7 ps      -             -257.7 ps     -381.6 ps     -309.0 ps     -32.5 ps
+ends late at the end, slow            -             22            122           165           11            7
+hold WNS, fast                        +1.9 ps       -             -8.5 ps       +3.7 ps       +4.1 ps       +3.8 ps
+cells added                           0             -             352           352           671           655
+cells moved                           0             -             1,247         1,197         1,682         1,174
+equivalence with the frozen RTL       -             -             passed        -             passed        passed
+====================================  ============  ============  ============  ============  ============  ============
+
+The counts are those of ``eco_count.rpt``. On this base the top has 37,371
+instances without fill and taps, so the limit is 3,737 rather than the
+3,891 of the first floorplan's base. Both partitions count 0 of 730 and
+1,047. The proof took the netlist without its scan outputs, with the
+partitions as black boxes and the scan enable at 0
+(``tools/logs/io_eco_equivalence_i8.txt`` for i8, and the same verdict in
+``build/l1_cache/io_eco_i10/equivalence.log`` for i10).
+
+Sign-off on the second floorplan's base
+---------------------------------------
+
+``signoff run signoff/l1_cache_eco.toml`` ran in full on i6
+(``--out build/so_eco_i6``) and on i8 (``--out build/so_eco``). Both end
+in SIGNOFF FAIL with the same checks open or failed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL l1_cache_eco (not signed off): 22 passed; failed: parasitics, levels; open: routing, drc, lvs, slack, clocks, electrical, record; not applicable: antenna, rebuilt, faults
+
+=================================  ===============  ===============  ===============
+sign-off figure                    base (f1)        ECO (i6)         ECO (i8)
+=================================  ===============  ===============  ===============
+setup, func, slow                  -35.1 ps         -239.8 ps        -247.6 ps
+hold, func, fast                   -3.7 ps          -10.3 ps         -1.1 ps
+port skew, slow                    155.5 ps         160.2 ps         150.1 ps
+clock-pin slew, typical            56.4 ps          108.4 ps         124.8 ps
+router violations                  0                3,435            3,048
+DRC markers judged                 0                594              521
+shorts (LVS trace)                 0                134              137
+open nets                          0                0                0
+IR drop, VSS                       0.45%            0.46%            0.46%
+cells added and moved (frozen)     -                352 and 1,247    671 and 1,682
+=================================  ===============  ===============  ===============
+
+In i8 the worst setup path is the fill register's
+(``u_fill.tail_entry[67]`` to ``u_fill.head_entry[67]``, -247.6 ps), on a
+net between its two halves that the last routes took round the corner, and
+20 ends miss. Hold misses by 1.1 ps at ``req1_data[188]`` at the fast
+corner. ``frozen``, ``equiv``, ``rtl``, ``ir``, ``power``, ``gatesim``,
+``sdc`` and ``constrained`` pass. The port skew at the L2 output register
+is the base's (its tree is frozen), and the clock-pin slew comes from the
+address and context registers' leaf, which now reaches 40 um down ec
+(``l2req_va[28]`` at 124.8 ps). ``parasitics`` fails only on its
+``signoff/pending`` row, since no net is open any more, and ``levels``
+because the partitions' sign-off reports in this build folder
+(``build/so_bank``, ``build/so_resp``) are older than
+``rtl/resp_skid.sv``.
+
+Run i10 was judged only in part, with ``-D stage=io_eco_i10 --only
+slack,electrical,frozen,routing,parasitics --out build/so_eco_i10``, since
+a whole run takes about 30 minutes at this level. ``frozen`` passed (655
+added, 1,174 moved, 2,231 resized). Setup misses by 30.6 ps on the scan
+link from ``u_sd.mask_start[11]`` to ``u_lane0.newer_mask[0]``, whose net
+the reroute in the hub took round (888 ps of slew), and 19 ends miss. Hold
+misses by 0.4 ps at ``req1_data[188]`` at the fast corner. The router's
+check counts 3,357 violations, and slew is over on 11 pins at the slow
+corner. ``parasitics`` fails on its pending row alone, as in i8.
+
+What failed or went unchecked on this base
+------------------------------------------
+
+The corner does not route clean in any run on this base. After the changes
+of i8, 523 nets still cross the north channel above ``u_bank1``'s
+north-east corner, against 621 tracks. They are the 288 data and mask wires
+of the output register, which cross it wherever the pins are, and about 150
+links between the fill register's two halves, which only a move of the
+register's west half would take off the cut. The frozen tree keeps that
+half's clock leaf buffers at x = 206 to 215 um. The router stops on the
+corner at about 1,700 violations and with it on the hub's rerouted nets, so
+every repair round after the pins leaves violations in the hub beside
+``u_bank2`` (762 in i8), and trial i9 showed that a second repair of the
+hub breaks its routing even when nothing else is open.
+
+The rows ``l1_cache_eco:*`` of ``signoff/pending`` still carry i3's
+figures, and the parasitics row has to go. The partitions' sign-off was not
+run again for ``levels``. No ``make signoff`` from a clean checkout has run
+the stage. Runs i7 and i9 and the global-route trials ran by hand with
+make's settings, and i10 into its own folder. The sweep's share of the
+gains was not measured on its own. At the end of i10 the responses, the
+request readies, the L2 requests and their ready input, the fill ready and
+the shootdown ports meet the ECO budgets, and the requests (the lane slots'
+clock gates, -19.7 ps), one ``respK_ready`` path (-2.6 ps) and two fill
+inputs (-6.8 ps) do not. Sign-off's drc, lvs, clocks and the other checks
+were not run on i10, so its clock-pin slew is not known. Its address and
+context registers sit on the same leaf as in i8.
