@@ -346,6 +346,7 @@ proc repair_round {name} {
             break
         }
         incr swept
+        # the base's port buffers stay as they are
         foreach point [get_property [setup_path $end] points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
@@ -353,7 +354,7 @@ proc repair_round {name} {
             }
             set cell [get_cells -of_objects $pin]
             set original [get_property $cell ref_name]
-            if {$original ni $ladder} {
+            if {$original ni $ladder || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
                 continue
             }
             set setup [get_property [setup_path $end] slack]
