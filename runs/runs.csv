@@ -112,3 +112,10 @@ f1,l1_resp,sign-off (make signoff from a clean checkout of 74665a8),12.4,0.0,12.
 f1,l1_cache,sign-off (make signoff from a clean checkout of 74665a8),-35.1,-53.0,-35.1,-3.7,2979,0,5325,86.8%,37366,signoff_f1.rst
 i3,l1_cache,io eco (sweep keeps 6 ps of hold; setup repaired to 15 ps),+1.3,0.0,0.0,3.9,not measured,21031,5419,86.9%,38912,io_eco.rst
 i4,l1_cache,io eco on f1's base (stopped in the first repair round),not kept,not kept,not kept,not kept,not measured,10341,,,,io_eco.rst
+n1,l1_resp,sign-off (inputs buffered at their pins; not kept),23.7,0.0,23.7,9.8,not recorded,0,6066,61.6%,34608,top_eco_closure.rst
+n3,l1_cache,route (on n1's u_resp; not kept),-49.4,-490.3,-49.4,-2.5,1924,8416,5099,86.6%,33516,top_eco_closure.rst
+n5,l1_cache,ECO stage on f0's final database (two rounds),6.0,0.0,6.0,10.8,2979,0,5346,86.8%,37426,top_eco_closure.rst
+n8,l1_cache,ECO stage on f0's final database (leaves and gate rehung; two rounds),1.0,0.0,1.0,8.4,2979,0,5260,86.7%,36716,top_eco_closure.rst
+f2,l1_bank,sign-off (make signoff from a clean checkout of d15ba46),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f2.rst
+f2,l1_resp,sign-off (make signoff from a clean checkout of d15ba46),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f2.rst
+f2,l1_cache,sign-off (make signoff from a clean checkout of d15ba46),-10.4,-17.9,-10.4,3.2,2979,0,5261,86.7%,36717,signoff_f2.rst
