@@ -14,42 +14,42 @@ what the shader core's integrator needs is in
 ![l1_cache routed: u_bank0 and u_bank1 above, u_bank2 and u_bank3 below, u_resp at the south](runs/l1_cache.png)
 
 **Status: not signed off.** The two partitions give SIGNOFF PASS. The top
-now routes clean and passes DRC, LVS and IR, but its sign-off run fails on
-port skew at the L2 output register, on slew and port buffers at a few
-pins, and on 35 ps of setup on the request path to `u_bank1`, so the design
-as a whole is not signed off and release 1.0 is not declared. The figures
-below come from run f1, one `make signoff` from a clean checkout of commit
-74665a8 (63 minutes, no step done by hand), unless a row names another run.
-Each figure names the run that made it (records in [runs/](runs/), run f1 in
-[runs/signoff_f1.rst](runs/signoff_f1.rst)).
+routes clean and passes DRC, LVS, IR and its clock checks, but its sign-off
+run still misses setup by 10.4 ps on the L2 fill port's clock-gate enables
+and slew at 2 pins, so the design as a whole is not signed off and release
+1.0 is not declared. The I/O ECO revision is built but does not route clean.
+The figures below come from run f2, one `make signoff` from a clean
+checkout of commit d15ba46 (86 minutes, no step done by hand), unless a row
+names another run. Each figure names the run that made it (records in
+[runs/](runs/), run f2 in [runs/signoff_f2.rst](runs/signoff_f2.rst)).
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f1, sign-off |
-| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f1, sign-off |
-| core clock, top | 943 ps | setup -35.1 ps on 3 endpoints (request path to `u_bank1`), hold -3.7 ps on 2; 0 router violations, DRC and LVS clean; SIGNOFF FAIL | f1, sign-off |
-| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | in the top's constraints; the 3 late endpoints are register to partition | f1 |
-| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f1 |
-| L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top | f1 |
-| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f1 |
-| port registers | within 5% of the period of the mean arrival | met in both partitions; the top's L2 output register is 155.5 ps late | f1, sign-off |
-| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.4 ps | f1, sign-off |
-| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f1 |
-| SLVT share | at most 25% a level | worst 17.2% (top) | f1, checks |
-| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f1, bench |
-| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f1, bench `workload` |
-| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f1, checks |
-| top channels | at most 10 um | 9.8 um; the outline check passes | f1, checks |
-| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f1, sign-off |
-| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.45% | f1, sign-off |
-| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f1 |
-| scan | every chain shifts | 12 chains, 42,826 flops | f1, checks |
-| cells | bank about 20,000, resp 19,000, top 13,000 (estimates) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,354 / 37,366 | f1 |
+| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f2, sign-off |
+| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f2, sign-off |
+| core clock, top | 943 ps | setup -10.4 ps on 2 endpoints (`l2fill_valid` to the fill port's clock-gate enables), hold +3.2 ps; 0 router violations, DRC and LVS clean; SIGNOFF FAIL | f2, sign-off |
+| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f2 |
+| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f2 |
+| L2 fill and request delay | 420 ps, north edge (ECO east edge) | the fill valid input misses by 10.4 ps at the clock-gate enables; the rest met | f2, sign-off |
+| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f2 |
+| port registers | within 5% of the period of the mean arrival | bank 22.4 ps, resp 22.8 ps, top 45.9 ps (at most 47.15) | f2, sign-off |
+| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.5 ps | f2, sign-off |
+| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f2 |
+| SLVT share | at most 25% a level | worst 16.3% (top) | f2, checks |
+| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f2, bench |
+| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f2, bench `workload` |
+| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f2, checks |
+| top channels | at most 10 um | 9.8 um; the outline check passes | f2, checks |
+| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f2, sign-off |
+| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.46% | f2, sign-off |
+| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f2 |
+| scan | every chain shifts | 12 chains, 42,826 flops | f2, checks |
+| cells | bank about 20,000, resp 19,000, top 13,000 (estimates) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,354 / 36,717 | f2 |
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
-| flat timing across the hierarchy | met | setup -34.0 ps, hold -11.7 ps | f1, checks |
-| clock skew across the hierarchy | 47.2 ps | 151.2 ps at the fast corner, from the L2 output register | f1, checks |
+| flat timing across the hierarchy | met | setup +8.9 ps, hold -5.1 ps (shift, fast) | f2, checks |
+| clock skew across the hierarchy | 47.2 ps | 90.3 ps (fast) and 116.1 ps (slow) over all sinks | f2, checks |
 | I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on the first floorplan's base (run i3): every port meets the ECO budgets, 0 added and 326 moved of 3,891 top instances (10%), 0 of 730 and 1,191 in the partitions, proved equal to the RTL; sign-off FAIL (setup -8.5 ps, hold -0.2 ps, 24,156 router violations at the north-east corner) | i3 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
