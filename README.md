@@ -50,7 +50,7 @@ names another run. Each figure names the run that made it (records in
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
 | flat timing across the hierarchy | met | setup +8.9 ps, hold -5.1 ps (shift, fast) | f2, checks |
 | clock skew across the hierarchy | 47.2 ps | 90.3 ps (fast) and 116.1 ps (slow) over all sinks | f2, checks |
-| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on the first floorplan's base (run i3): every port meets the ECO budgets, 0 added and 326 moved of 3,891 top instances (10%), 0 of 730 and 1,191 in the partitions, proved equal to the RTL; sign-off FAIL (setup -8.5 ps, hold -0.2 ps, 24,156 router violations at the north-east corner) | i3 |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on the second floorplan's base (run i10): 655 added and 1,174 moved of 3,737 top instances, 0 in the partitions, proved equal to the RTL; port setup -19.7 ps at the worst group; 2,791 router violations, most at the north-east corner; sign-off FAIL (i8: routing, DRC, LVS, slack, clocks, electrical) | i8, i10 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
@@ -58,60 +58,60 @@ figures are estimates.
 ## What is closed and what is open
 
 Closed: the specification ([doc/interface.rst](doc/interface.rst)), the plan
-and its review table (the second floorplan revision's findings T1 to T15 in
+and its review table (findings T1 to T15 in
 [doc/design_review.rst](doc/design_review.rst)), two protocol models
 (`make model`), the RTL at full size, frozen with its outline, the
 self-checking testbench (12 runs; lines and branches 100% at every level;
 mutants caught 28 of 30 at the bank and 29 of 30 at the top), the
 constraints of both modes, and CI. Both partitions sign off. The top's
 second floorplan ([runs/top_second_floorplan.rst](runs/top_second_floorplan.rst))
-puts `u_resp` in its own row at the south with every bank R0, takes the
-responses out through fenced port buffers beside `u_resp`, and routes the
-upper banks' returns on M7 over the lower banks: the top's global route
-went from 6,757 tracks over in t7 to 2,979, the router from 7,198
-violations to 0, and the top's IR drop from 2.22% to 0.45%. Hold is padded
-once after each driver whose every path misses, and the partitions' chains
-are stitched one clock net at a time in `u_resp`, which took its hold
-cells from 7,487 to 2,138 and its utilization from 65.0% to 62.0%. The
+routes clean (global route 2,979 tracks over, 0 router violations) with an
+IR drop of 0.46%. Its ECO stage ([runs/top_eco_closure.rst](runs/top_eco_closure.rst))
+now brings the port registers within sign-off's window (45.9 ps against
+47.15 ps; 155.5 ps in f1) by hanging late leaves and the L2 output
+register's clock gate on earlier nets of the tree, puts a buffer on every
+port that lacked one, adds repeaters to the returns whose edge at u_resp's
+pins was too slow, and repeats its repair on fresh extraction. The
 hand-off target (`make handoff`) and the I/O ECO stage (`make io-eco-gds`)
-exist, and `make signoff` runs the ECO after the base since commit fbd591a,
-which came after run f1 had started.
+exist, and `make signoff` runs the ECO after the base.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's sign-off (run f1) fails on port skew at the L2 output register
-  (155.5 ps late at the slow corner), on slew at 10 pins and a return pin,
-  and on port buffers that repair took off 6 ports; setup is 35.1 ps short
-  on the request path to `u_bank1` and hold 3.7 ps short on two inputs.
-  Flat timing (-34.0 ps, -11.7 ps) and the clock-tree check (151.2 ps) fail
-  on the same paths and register.
+- The top's sign-off (run f2) misses setup by 10.4 ps at the enables of the
+  fill port's clock gates, from `l2fill_valid`, which the ECO stage reads
+  14 ps better than sign-off, and slew at 2 pins of one scan link that the
+  last ECO round rerouted and did not read again.
+- Flat timing across the hierarchy holds setup (+8.9 ps) but misses hold
+  by 5.1 ps in shift mode at the fast corner, and the project's clock-tree
+  check reads 90.3 ps and 116.1 ps of skew over all sinks against 47.2 ps.
 - The north-east corner of the top, where the die's fill pins, the fill
   register, `u_bank1`'s fill pins and the fill bus to `u_bank3` meet, is the
-  top's weakest place: the router closed there in runs w4 and f1 and not in
-  w5 and w7.
-- The top holds 10,815 hold and delay cells against the goal of 3,000, and
-  37,366 cells against 25,000 (run f0): the derates on its 500 ps tree make
-  every input ask for 50 to 80 ps.
-- The I/O ECO revision: `make io-eco-gds` moves the 617 L2 ports to the north end of the east edge
-  on the base's routed database with the tree frozen, repairs against the
-  ECO column, counts added and moved instances and proves the netlist equal
-  to the RTL ([runs/io_eco.rst](runs/io_eco.rst)). On the first floorplan's
-  base (run i3) every port meets the ECO column, and the count (326 of
-  3,891 at the top, 0 in the partitions), the frozen table and the proof
-  pass, but the reroute leaves 24,156 router violations and 2 open nets at
-  the north-east corner, where the L2 pins land beside the fill pins, and
-  its sign-off fails. On f1's base the same stage (run i4) was still in its
-  first repair round at the end of the session, after its pins' reroute had
-  left 10,341 router violations in the same corner; it has no result.
+  top's weakest place: the router closed there in runs w4, f1 and f2, and
+  not in w5, w7 or n3, where the layout before the ECO stage changed.
+- The top holds about 10,800 hold and delay cells against the goal of
+  3,000, and 36,717 cells against 25,000: the derates on its 500 ps tree
+  make every input ask for 50 to 80 ps.
+- u_resp buffers its return inputs up to 98 um inside its pins, so its pins
+  load the banks' M7 returns with up to 32 fF. Buffered at the pins (run
+  n1) u_resp signs off, but the top rebuilt on it did not route (run n3),
+  so the top's ECO stage adds repeaters instead.
+- The I/O ECO revision ([runs/io_eco.rst](runs/io_eco.rst)) moves the 617
+  L2 ports to the east edge with the tree frozen, counts added and moved
+  instances, and proves the netlist equal to the RTL. On the second
+  floorplan's base it cannot route the north-east corner clean: 523 nets
+  cross the north channel above `u_bank1` against 621 tracks, and the
+  repair rounds reroute part of the hub (run i8: 3,048 router violations,
+  setup -247.6 ps; run i10: 2,791 violations, setup -32.5 ps in the stage).
+  Its build in run f2 stopped on the base's new port buffers, which its
+  size sweep now leaves alone.
 - The hand-off of the base revision (`make handoff`) was built on run f0's
-  layout, which is f1's: every view of the three levels, checked by
-  `scripts/handoff_check.sh`. The ECO revision's hand-off waits for a
-  signed-off ECO.
+  layout before the ECO stage changed; the ECO revision's hand-off waits
+  for a signed-off ECO.
 - `resp_skid`'s assertions still use a reset flag set in an initial block
   (a synthesis warning, and a coverage exclusion for its branch): guarded by
   the reset alone they fired from the random starts of sign-off's
   gate-level runs (run b33).
-- Release 1.0 is not declared, since the base does not sign off at the top.
+- Release 1.0 is not declared, since neither revision signs off at the top.
 
 ## Building and testing
 
