@@ -54,8 +54,14 @@ What is left at the top:
         load_slew25338/Y 0.3604 ns (at most 0.32)
 
 The ECO stage read the enable path at +3.7 ps and could not reach its
-10 ps margin; sign-off reads it 14 ps worse, as it read the same path in
-run n5. The two slew misses are on a scan link from the shootdown block
+10 ps margin, and sign-off reads it 14 ps worse, as it read the same path
+in run n5. The port budgets count from the register that
+``at_mean_arrival`` picks, and the pick differs: sign-off's session at the
+slow corner takes ``u_lane1.newer_mask[25]/CLK``, clocked 526.2 ps late,
+and the stage, with both corners loaded, a register clocked 504.5 ps late
+(run n8's database). Every input therefore reaches sign-off about 22 ps
+later than the stage assumes, which the stage's 10 ps margin does not
+cover on paths that repair cannot shorten. The two slew misses are on a scan link from the shootdown block
 to the lane 0 mask slot, rerouted in the last round; the stage reads its
 misses only between rounds, so nothing repaired that net after its wire
 changed.
