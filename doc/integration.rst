@@ -15,15 +15,15 @@ top with the clock tree frozen, and its partitions are those of the base
 revision. Everything not listed under Port budgets and Pins is the same in
 both.
 
-The figures below come from run f0, a build of the final code on the
-second floorplan, unless a row names another run. In that run ``l1_resp``
-gives SIGNOFF PASS. ``l1_bank`` passes every check except its gate-level
-simulation, where an assertion in the RTL of ``u_resp``'s skid buffer,
-simulated beside the bank's netlist, fired from the random state before the
-first reset. The assertion now waits for a first reset, which changes no
-netlist. The sign-off result of the top, and that of every level in the
-final run, is given in the README. The views of the top are fit for
-tape-out only if that run gives SIGNOFF PASS at every level.
+The figures below come from run f0, a build of the second floorplan
+whose partitions and top, up to the top's final database, are byte for
+byte those of the final run f2, unless a row names another run. Run f2
+differs only in the top's ECO stage, which hangs late leaves and the L2
+output register's clock gate on earlier tree nets and adds port buffers
+and return repeaters. The base revision's hand-off is written from run
+f2's layout. The sign-off result of every level in f2 is given in the
+README: both partitions give SIGNOFF PASS, and the top does not, so the
+views of the top are not fit for tape-out.
 
 Pins
 ----
