@@ -538,3 +538,50 @@ clock gates, -19.7 ps), one ``respK_ready`` path (-2.6 ps) and two fill
 inputs (-6.8 ps) do not. Sign-off's drc, lvs, clocks and the other checks
 were not run on i10, so its clock-pin slew is not known. Its address and
 context registers sit on the same leaf as in i8.
+
+i11: the stage on run f2's base
+-------------------------------
+
+Run f2's ``make signoff`` stopped the stage in its first repair round: the
+size sweep tried another master on ``port_buffer0``, a port buffer that the
+base's ECO stage now adds and keeps dont_touch (ODB-0368). With the sweep
+leaving such cells alone (commit 6268763), i11 is ``make BLOCK_VIEWS=routed
+io-eco-gds io-eco-count io-eco-equivalence`` in f2's checkout, on f2's
+routed base, whose port skew sign-off reads at 45.9 ps. It took 46
+minutes.
+
+.. code-block:: text
+
+   io_eco: io_eco_pins global route over by 2490 tracks, 2365 of them in the north-east corner
+   io_eco: io_eco_round2 global route over by 1 tracks, 0 of them in the north-east corner
+   io_eco: 73 cells added, 2045 resized, 727 moved, 0 removed
+   io_eco: 1468 DRC violations
+   PASS eco_count: l1_cache 73 added, 727 moved, 800 of at most 3,672 (10% of 36,722); 2,045 resized, 0 removed
+   PASS eco_count: l1_bank 0 added, 0 moved, 0 of at most 730 (3% of 24,334); 0 resized, 0 removed
+   PASS eco_count: l1_resp 0 added, 0 moved, 0 of at most 1,047 (3% of 34,915); 0 resized, 0 removed
+
+The proof with the frozen RTL ended EQUIVALENT. The stage's port figures at
+the slow corner: requests -21.1 ps (39 ends late), responses -4.9 ps (67),
+response ready -1.7 ps, L2 request ready -0.5 ps, L2 fills -37.7 ps (4),
+and every other group met; hold is met at both corners (+4.9 ps at the
+fast corner). The router left 1,468 violations, against 2,791 in i10.
+
+Sign-off of i11 (``signoff run signoff/l1_cache_eco.toml --out
+build/so_eco_i11`` in f2's checkout, excerpt in
+``runs/signoff/l1_cache_eco_i11.txt``) ended in SIGNOFF FAIL with 23
+checks passed. The port skew now passes, since the base's ECO stage
+brought it to 45.9 ps and the tree stays frozen. ``frozen``, ``equiv``,
+``ir``, ``power``, ``gatesim``, ``sdc`` and ``constrained`` pass.
+``parasitics`` failed only on its pending row, which that checkout still
+had and which is now removed.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.031511 ns (at least 0), l2fill_data[36] to u_fill.head_entry[36]$_DFF_P_/D; 43 of 17891 endpoints miss
+   fail slew/func/TT: 104.22 ps (at most 60), u_l2_request.l2req_va[28]$_DFF_P_/CLK; 53 of 7521 pins over
+   fail slew/func/SS: 7 pins over; worst u_lane0.newer_mask[0]$_DFF_P_/SI 0.545 ns (at most 0.32)
+   fail shorts: 104 shorts
+   fail rule/M4.S.2: 196 of 'Min. horizontal spacing between M4 : 40nm' at (288.53, 341.82) in l1_cache
+
+Every routing, DRC and LVS fault lies in the north-east corner or in the
+hub beside the clock and reset pins, as in i8 and i10.

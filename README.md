@@ -50,7 +50,7 @@ names another run. Each figure names the run that made it (records in
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
 | flat timing across the hierarchy | met | setup +8.9 ps, hold -5.1 ps (shift, fast) | f2, checks |
 | clock skew across the hierarchy | 47.2 ps | 90.3 ps (fast) and 116.1 ps (slow) over all sinks | f2, checks |
-| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on the second floorplan's base (run i10): 655 added and 1,174 moved of 3,737 top instances, 0 in the partitions, proved equal to the RTL; port setup -19.7 ps at the worst group; 2,791 router violations, most at the north-east corner; sign-off FAIL (i8: routing, DRC, LVS, slack, clocks, electrical) | i8, i10 |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f2's base (run i11): 73 added and 727 moved, 800 of 3,672 top instances, 0 in the partitions, proved equal to the RTL, port skew met; 1,468 router violations at the north-east corner, setup -31.5 ps on the L2 fills; sign-off FAIL (routing, DRC, LVS, slack, clock-pin slew, electrical) | i11 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
@@ -101,12 +101,14 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   floorplan's base it cannot route the north-east corner clean: 523 nets
   cross the north channel above `u_bank1` against 621 tracks, and the
   repair rounds reroute part of the hub (run i8: 3,048 router violations,
-  setup -247.6 ps; run i10: 2,791 violations, setup -32.5 ps in the stage).
-  Its build in run f2 stopped on the base's new port buffers, which its
-  size sweep now leaves alone.
-- The hand-off of the base revision (`make handoff`) was built on run f0's
-  layout before the ECO stage changed; the ECO revision's hand-off waits
-  for a signed-off ECO.
+  setup -247.6 ps; run i10: 2,791 violations). Its build in run f2 stopped
+  on the base's new port buffers, which its size sweep now leaves alone;
+  run i11 on f2's base then left 1,468 violations and 104 shorts, missed
+  setup by 31.5 ps on the L2 fills and clock-pin slew (104.2 ps) on the
+  address registers moved beside their pins.
+- The hand-off of the base revision (`make BLOCK_VIEWS=routed handoff-base`)
+  was written from run f2's layout and passes `scripts/handoff_check.sh`;
+  the ECO revision's hand-off waits for a signed-off ECO.
 - `resp_skid`'s assertions still use a reset flag set in an initial block
   (a synthesis warning, and a coverage exclusion for its branch): guarded by
   the reset alone they fired from the random starts of sign-off's
