@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 set eco_script [info script]
 
 # routed database with its extracted parasitics at both corners
@@ -13,51 +14,6 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-proc cell_state {} {
-    set state {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
-
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set names [lmap iterm [$net getITerms] {
-            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-        }]
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
-proc signal_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets [$net getName]
-        }
-    }
-    return $nets
-}
-
-proc count_markers {file} {
-    set count 0
-    set channel [open $file]
-    while {[gets $channel line] >= 0} {
-        if {[string match "*violation type:*" $line]} {
-            incr count
-        }
-    }
-    close $channel
-    return $count
-}
 
 # figures before the change
 report_corners eco_before
@@ -74,46 +30,6 @@ set pins_before [net_pins]
 # the channel between the bank rows, 270 um of wire, and sign-off read
 # those registers up to 155 ps after the mean. A buffer left without loads
 # goes too.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-proc tree_root {net} {
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![tree_cell $driver]} {
-            return [expr {$driver eq "NULL" ? "" : [$driver getName]}]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
-proc register_loads {net} {
-    lmap iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
-        set iterm
-    }
-}
-
-proc drop_idle_buffers {net} {
-    while {$net ne "NULL"} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![tree_cell $driver] || [llength [$net getITerms]] > 1} {
-            return
-        }
-        set input [[$driver findITerm A] getNet]
-        puts "eco: [$driver getName] left without loads, removed"
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $input
-    }
-}
-
 if {[info exists port_skew_late]} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -160,27 +76,8 @@ if {[info exists port_skew_late]} {
     # ps before the mean. The gated tree of the L2 output
     # register read 26 to 41 ps late on the routed wires of run f1. Resizing
     # that tree's buffers instead made it later on the new wires (run n4).
-    foreach gate [$block getInsts] {
-        if {![string match ICG* [[$gate getMaster] getName]]} {
-            continue
-        }
-        set members {}
-        set nets [list [[$gate findITerm GCLK] getNet]]
-        while {[llength $nets] > 0} {
-            set nets [lassign $nets net]
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm getIoType] ne "INPUT"} {
-                    continue
-                }
-                set name [string map {\\ {}} [$inst getName]]
-                if {[dict exists $offsets $name]} {
-                    lappend members $name
-                } elseif {[tree_cell $inst]} {
-                    lappend nets [output_net $inst]
-                }
-            }
-        }
+    foreach gate [clock_gates] {
+        set members [gate_port_registers $gate $offsets]
         if {[llength $members] == 0} {
             continue
         }
