@@ -87,3 +87,31 @@ proc extraction_options {} {
     }
     return {}
 }
+
+# Parasitics of a routed layout in OpenROAD, written to spef. The layout
+# tool's extraction leaves every via at 0 ohm: the kit's technology LEF
+# gives the cut layers no resistance, and the tool takes none from the
+# database's layers either (run e1: the top's SPEF came out byte for byte
+# the same with the kit's values set on them). Sign-off extracts in
+# OpenROAD with the kit's via resistances, and there the top's tree ran
+# about 4% later: the port budgets' reference register at 526.3 ps
+# against 505.1, and the fill enables 10 ps worse than at the ECO stage
+# (run f2). The stage writes its DEF, flow/extract.tcl extracts that in
+# OpenROAD, and the stage reads the SPEF back. Its SPEF equals sign-off's
+# but for the date line (run e1).
+set ::flow_dir [file dirname [file normalize [info script]]]
+proc extract_to_spef {spef} {
+    set def [file rootname $spef].extract.def
+    set log [file rootname $spef].extract.log
+    file delete -force $spef
+    write_def $def
+    if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+            openroad -no_init -no_splash -exit [file join $::flow_dir extract.tcl] >& $log} message]} {
+        error "extraction in OpenROAD failed ($message), see $log"
+    }
+    file delete $def
+    if {![file exists $spef] || [file size $spef] == 0} {
+        error "extraction in OpenROAD wrote no $spef, see $log"
+    }
+    puts "extraction: $spef from OpenROAD, see $log"
+}
