@@ -115,19 +115,29 @@ channels-$(TOP): $(BUILD)/$(TOP)/clock/clock.odb flow/channels.tcl
 	    $(LAYOUT) flow/channels.tcl 2>&1 | tee $(BUILD)/$(TOP)/channels/channels.log > /dev/null
 
 # timing ECO on the final database: repair on extracted wires, legalize
-# and reroute only what changed, fill again
+# and reroute only what changed, fill again. At a level of TOUCHUP_LEVELS
+# the stage's rounds write their layout to eco/rounds, and the touch-up
+# (flow/touchup.tcl) repairs what is left on OpenROAD's extraction into eco.
+TOUCHUP_LEVELS := $(TOP)
+touchup = $(filter $(TOUCHUP_LEVELS),$(1))
+eco_rounds_dir = $(BUILD)/$(1)/eco$(if $(call touchup,$(1)),/rounds)
 define eco_targets
 .PHONY: eco-$(1) eco-gds-$(1)
 eco-$(1): $(BUILD)/$(1)/eco/$(1).odb
 eco-gds-$(1): $(BUILD)/$(1)/eco/$(1).gds
 
 $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef \
-        $(BACKEND_COMMON) $(call sdc,$(1)) flow/$(1).tcl flow/eco.tcl
-	@mkdir -p $$(@D)
-	$(call level_env,$(1)) FLOW_STAGE=eco STAGE_DIR=$$(@D) INPUT_DB=$$< SPEF=$(BUILD)/$(1)/final/$(1).spef \
+        $(BACKEND_COMMON) $(call sdc,$(1)) flow/$(1).tcl flow/eco.tcl flow/eco_round.tcl flow/eco_procs.tcl \
+        $(if $(call touchup,$(1)),flow/touchup.tcl flow/extract.tcl)
+	@mkdir -p $(call eco_rounds_dir,$(1))
+	$(call level_env,$(1)) FLOW_STAGE=eco STAGE_DIR=$(call eco_rounds_dir,$(1)) INPUT_DB=$$< SPEF=$(BUILD)/$(1)/final/$(1).spef \
 	    ROUTE_SECONDS=$(call route_seconds,$(1)) \
-	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $$(@D)/eco.log > /dev/null
-	$(LOG_CHECK) $$(@D)/eco.log
+	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(call eco_rounds_dir,$(1))/eco.log > /dev/null
+	$(LOG_CHECK) $(call eco_rounds_dir,$(1))/eco.log
+	$(if $(call touchup,$(1)),$(call level_env,$(1)) FLOW_STAGE=eco STAGE_DIR=$$(@D) INPUT_DB=$(call eco_rounds_dir,$(1))/$(1).odb \
+	    ROUTE_SECONDS=$(call route_seconds,$(1)) \
+	    $(LAYOUT) flow/touchup.tcl 2>&1 | tee $$(@D)/touchup.log > /dev/null)
+	$(if $(call touchup,$(1)),$(LOG_CHECK) $$(@D)/touchup.log)
 $(BUILD)/$(1)/eco/$(1).def $(BUILD)/$(1)/eco/$(1).v $(BUILD)/$(1)/eco/$(1).spef: $(BUILD)/$(1)/eco/$(1).odb ;
 
 $(BUILD)/$(1)/eco/$(1).gds: $(BUILD)/$(1)/eco/$(1).def flow/gds.py $(call block_gds,$(1))

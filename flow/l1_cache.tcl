@@ -89,6 +89,24 @@ set eco_rounds 3
 set eco_hold_margin 10
 set eco_setup_margin 10
 
+# The touch-up after the ECO stage (flow/touchup.tcl) repairs what is left
+# on OpenROAD's extraction, past these margins, in up to touchup_rounds
+# rounds. A clock gate moved there for its enable takes a net within
+# enable_gate_reach um and keeps its port registers within
+# enable_skew_late ps after the mean. Sign-off read port skew at
+# about 0.9 times this extraction's late offsets (run f2: -45.9 ps of its
+# 47.15 at u_sd.bank_sd_ctx[4], -50.8 ps here), and the L2 output register
+# stands at +30.2 ps.
+set touchup_rounds 2
+set touchup_setup_margin 2
+set touchup_hold_margin 2
+set enable_skew_late 30.0
+set enable_gate_reach 20.0
+
+# Cells of a net that still misses slew there move this far in from the
+# die's edge, where the port wires fill the tracks (flow/touchup.tcl).
+set edge_keepout 14.0
+
 # clock gates whose registers come later than this after the mean are hung
 # on an earlier net of the tree (flow/clock.tcl)
 set late_gate 30.0
