@@ -169,18 +169,33 @@ FINAL_CHECK_FILES := $(foreach level,$(LEVELS),$(call final_files,$(level))) \
 SIGNOFF_FAILURES := $(BUILD)/signoff/failed_steps
 record_failure = echo "$(1)" >> $(SIGNOFF_FAILURES)
 
+# The ECO revision is built from the base's routed database while the
+# base's sign-off runs and the project checks go on, since it needs
+# nothing of theirs (about 45 minutes each way in run f2). Its log is
+# IO_ECO_LOG. That line names make through SIGNOFF_MAKE, so that make -n
+# leaves the sign-off runs on it alone.
+SIGNOFF_MAKE := $(MAKE)
+IO_ECO_LOG := $(BUILD)/signoff/io_eco_build.log
+
 .PHONY: signoff
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) -k $(PARTITION_BUILDS) || $(call record_failure,build of $(PARTITIONS))
 	if [ -s $(SIGNOFF_FAILURES) ]; then $(call record_failure,build of $(TOP): not run after its partitions failed); \
 	else $(MAKE) BLOCK_VIEWS=routed eco-gds-$(TOP) || $(call record_failure,build of $(TOP)); fi
-	@for level in $(SIGNOFF_LEVELS); do \
+	@if grep -q '^build of' $(SIGNOFF_FAILURES) 2>/dev/null; then \
+	    $(call record_failure,build of the ECO revision: not run after the base failed to build); \
+	else \
+	    echo "building the ECO revision beside the sign-off runs, log in $(IO_ECO_LOG)"; \
+	    ( $(SIGNOFF_MAKE) BLOCK_VIEWS=routed io-eco-gds io-eco-count io-eco-equivalence > $(IO_ECO_LOG) 2>&1 \
+	      || $(call record_failure,build of the ECO revision) ) & \
+	fi; \
+	for level in $(SIGNOFF_LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml || $(call record_failure,sign-off of $$level); \
-	done
-	$(MAKE) -f scripts/checks.mk BUILD=$(BUILD) $(FINAL_CHECK_FILES) checks || $(call record_failure,project checks)
-	if grep -q '^build of' $(SIGNOFF_FAILURES) 2>/dev/null; then $(call record_failure,build of the ECO revision: not run after the base failed to build); \
-	else $(MAKE) BLOCK_VIEWS=routed io-eco-gds io-eco-count io-eco-equivalence || $(call record_failure,build of the ECO revision); fi
+	done; \
+	$(SIGNOFF_MAKE) -f scripts/checks.mk BUILD=$(BUILD) $(FINAL_CHECK_FILES) checks || $(call record_failure,project checks); \
+	wait; \
+	if [ -f $(IO_ECO_LOG) ]; then echo "ECO revision build, end of $(IO_ECO_LOG):"; tail -n 5 $(IO_ECO_LOG); fi
 	@$(SIGNOFF) run signoff/$(TOP)_eco.toml || $(call record_failure,sign-off of $(TOP)_eco)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then sed 's/^/FAIL /' $(SIGNOFF_FAILURES); exit 1; fi
 	@echo "PASS sign-off of $(SIGNOFF_LEVELS), the project checks and the ECO revision"
