@@ -17,13 +17,15 @@ both.
 
 The figures below come from run f0, a build of the second floorplan
 whose partitions and top, up to the top's final database, are byte for
-byte those of the final run f2, unless a row names another run. Run f2
-differs only in the top's ECO stage, which hangs late leaves and the L2
-output register's clock gate on earlier tree nets and adds port buffers
-and return repeaters. The base revision's hand-off is written from run
-f2's layout. The sign-off result of every level in f2 is given in the
-README: both partitions give SIGNOFF PASS, and the top does not, so the
-views of the top are not fit for tape-out.
+byte those of the final run f3, unless a row names another run. Run f3
+differs in the top's ECO stage, which hangs late leaves and the L2 output
+register's clock gate on earlier tree nets and adds port buffers and
+return repeaters, and in its touch-up, which hangs the fill buffer's two
+clock gates on a later net, gives them LVT masters and moves three
+buffers off the west edge. Both revisions' hand-off is written from run
+f3's layouts. The sign-off result of every level in f3 is given in the
+README: the base revision gives SIGNOFF PASS at every level, and the I/O
+ECO revision's top does not, so its views are not fit for tape-out.
 
 Pins
 ----
@@ -622,7 +624,12 @@ run t7 its pick and that of the hand-off are 3.8 ps apart in arrival.
 
 ASAP7 has one set of extraction rules, which holds a single corner. Each
 level is therefore extracted once, and its three SPEF files are copies of
-that one extraction. Sign-off of run f0 also reads the same wire
+that one extraction. The base top's SPEF comes from OpenROAD with the
+kit's via resistances, as sign-off extracts it; the partitions' SPEF and
+the ECO revision's come from the layout tool, which gives every via 0 ohm
+(runs/top_touchup.rst). For the bank's slow view that changed the clock
+insertion by 1.4 ps (258.8 against 257.4 ps); the top's tree, with its
+longer M5 to M7 wires, read about 4% later with the vias counted. Sign-off of run f0 also reads the same wire
 capacitance at every corner (37.9 pF in the bank and 106.9 pF in
 ``u_resp``).
 

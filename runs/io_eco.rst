@@ -585,3 +585,51 @@ had and which is now removed.
 
 Every routing, DRC and LVS fault lies in the north-east corner or in the
 hub beside the clock and reset pins, as in i8 and i10.
+
+i12: the stage in run f3, on the touched-up base
+------------------------------------------------
+
+Run f3's ``make signoff`` built the ECO revision beside the base's
+sign-off runs, on f3's base, which signs off (runs/signoff_f3.rst). The
+base's DEF differs from f2's only by the touch-up (two clock gates hung
+on a later net and made LVT, three buffers moved off the west edge, six
+nets routed again), and the stage now reads the base's SPEF from
+OpenROAD, with the kit's via resistances.
+
+.. code-block:: text
+
+   io_eco: north channel cut at x 283.3 um: M2 150 of 258, M4 163 of 207, M6 100 of 156, 349 nets, 4 of them on L2 request ports
+   io_eco: 292 register and inverter cells moved beside their pins
+   io_eco: north channel cut at x 283.3 um: M2 211 of 258, M4 227 of 207, M6 141 of 156, 514 nets, 290 of them on L2 request ports
+   io_eco: io_eco_round2 leaves 56 ends late
+   io_eco: 66 cells added, 2094 resized, 745 moved, 0 removed
+   io_eco: 1585 DRC violations
+   PASS eco_count: l1_cache 66 added, 745 moved, 811 of at most 3,672 (10% of 36,722); 2,094 resized, 0 removed
+   PASS eco_count: l1_bank 0 added, 0 moved, 0 of at most 730 (3% of 24,334); 0 resized, 0 removed
+   PASS eco_count: l1_resp 0 added, 0 moved, 0 of at most 1,047 (3% of 34,915); 0 resized, 0 removed
+
+The proof with the frozen RTL ended EQUIVALENT. Sign-off
+(``runs/signoff/l1_cache_eco_f3.txt``) ended SIGNOFF OPEN with 24 checks
+passed, every failure under a pending row: routing and DRC (the router's
+unfinished places round x 284 to 291 um, y 333 to 343 um, and a few
+beside the west edge), LVS (110 shorts among the L2 request data wires),
+slack (setup -56.7 ps on 84 ends, worst ``u_fill.head_entry[58]`` to
+``u_bank3/fill_data[58]``), clocks (clock-pin slew 108.2 ps at the
+address registers beside their pins) and electrical (7 slew pins, worst
+571 ps). Port skew, frozen, equiv, IR, power and gatesim pass.
+
+The same stage run an hour earlier on e7's base, whose DEF equals f3's,
+while fewer runs shared the machine, gave 54 added, 769 moved and 1,632
+router violations. The stage's repair sweeps stop after 300 s of wall
+time (``sweep stopped after 300 s with 470 ends left`` in f3, 467 in the
+earlier run), so its result depends on the machine's load: a weakness of
+the stage, which the base's stages do not share.
+
+The cut above ``u_bank1`` carries 349 nets before the pins move and 514
+after, against 621 tracks, 83% where the plan's budget allows 70%. Within
+the ECO's rules (tree frozen, at most 10% of the top's instances moved or
+added, the top's layers M2 to M7, partitions as signed off) no run from
+i5 to i12 has routed that corner clean; the L2 request bus would need the
+middle channel and the east channel, which its frozen clock leaves and
+its registers' wires do not reach, or a layer above M7, for which the
+kit's extraction rules have no patterns.

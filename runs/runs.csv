@@ -122,3 +122,7 @@ f2,l1_cache,sign-off (make signoff from a clean checkout of d15ba46),-10.4,-17.9
 i11,l1_cache,io eco on f2's base (make in f2's checkout),-37.7,-375.3,-37.7,4.9,2490,1468,5252,86.7%,36790,io_eco.rst
 e2,l1_cache,ECO stage on OpenROAD's extraction of f2's final database (four rounds),-414.8,-2332.9,-414.8,8.8,not recorded,1075,5399,86.9%,38146,top_touchup.rst
 e7,l1_cache,touch-up on OpenROAD's extraction of f2's ECO database,8.6,0.0,0.0,3.4,not recorded,0,5261,86.7%,36717,top_touchup.rst
+f3,l1_bank,sign-off (make signoff from a clean checkout of c2aa8c7),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f3.rst
+f3,l1_resp,sign-off (make signoff from a clean checkout of c2aa8c7),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f3.rst
+f3,l1_cache,sign-off (make signoff from a clean checkout of c2aa8c7),7.8,0.0,7.8,0.8,2979,0,5261,86.7%,36717,signoff_f3.rst
+i12,l1_cache,io eco on f3's base (built by make signoff in run f3),-53.3,-180.0,-53.3,4.8,not recorded,1585,5250,86.7%,36783,io_eco.rst

@@ -55,7 +55,11 @@ What is left at the top:
 
 The ECO stage read the enable path at +3.7 ps and could not reach its
 10 ps margin, and sign-off reads it 14 ps worse, as it read the same path
-in run n5. The port budgets count from the register that
+in run n5. (Runs e1 to e7, runs/top_touchup.rst, later found the cause of
+that gap in extraction: the layout tool gives every via 0 ohm, sign-off
+the kit's via resistances, and with sign-off's SPEF the flow's own session
+reads -10.4 ps and picks the same reference register as sign-off. The
+explanation by the reference register below was wrong.) The port budgets count from the register that
 ``at_mean_arrival`` picks, and the pick differs: sign-off's session at the
 slow corner takes ``u_lane1.newer_mask[25]/CLK``, clocked 526.2 ps late,
 and the stage, with both corners loaded, a register clocked 504.5 ps late

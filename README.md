@@ -13,44 +13,47 @@ what the shader core's integrator needs is in
 
 ![l1_cache routed: u_bank0 and u_bank1 above, u_bank2 and u_bank3 below, u_resp at the south](runs/l1_cache.png)
 
-**Status: not signed off.** The two partitions give SIGNOFF PASS. The top
-routes clean and passes DRC, LVS, IR and its clock checks, but its sign-off
-run still misses setup by 10.4 ps on the L2 fill port's clock-gate enables
-and slew at 2 pins, so the design as a whole is not signed off and release
-1.0 is not declared. The I/O ECO revision is built but does not route clean.
-The figures below come from run f2, one `make signoff` from a clean
-checkout of commit d15ba46 (86 minutes, no step done by hand), unless a row
-names another run. Each figure names the run that made it (records in
-[runs/](runs/), run f2 in [runs/signoff_f2.rst](runs/signoff_f2.rst)).
+**Status: the base revision is signed off at every level; the I/O ECO
+revision is not, and release 1.0 is not declared.** Run f3, one
+`make signoff` from a clean checkout of commit c2aa8c7 (no step done by
+hand), gave SIGNOFF PASS at `l1_bank`, `l1_resp` and `l1_cache`. Four of
+the project's own checks pass on its layouts; flat timing across the
+hierarchy and the clock-tree check across the hierarchy do not. The I/O
+ECO revision builds, stays within its instance budgets and proves equal
+to the RTL, but does not route clean at the north-east corner, so its
+sign-off fails. The figures below come from run f3 unless a row names
+another run (records in [runs/](runs/), run f3 in
+[runs/signoff_f3.rst](runs/signoff_f3.rst)).
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f2, sign-off |
-| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f2, sign-off |
-| core clock, top | 943 ps | setup -10.4 ps on 2 endpoints (`l2fill_valid` to the fill port's clock-gate enables), hold +3.2 ps; 0 router violations, DRC and LVS clean; SIGNOFF FAIL | f2, sign-off |
-| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f2 |
-| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f2 |
-| L2 fill and request delay | 420 ps, north edge (ECO east edge) | the fill valid input misses by 10.4 ps at the clock-gate enables; the rest met | f2, sign-off |
-| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f2 |
-| port registers | within 5% of the period of the mean arrival | bank 22.4 ps, resp 22.8 ps, top 45.9 ps (at most 47.15) | f2, sign-off |
-| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.5 ps | f2, sign-off |
-| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f2 |
-| SLVT share | at most 25% a level | worst 16.3% (top) | f2, checks |
-| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f2, bench |
-| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f2, bench `workload` |
-| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f2, checks |
-| top channels | at most 10 um | 9.8 um; the outline check passes | f2, checks |
-| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f2, sign-off |
-| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.46% | f2, sign-off |
-| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f2 |
-| scan | every chain shifts | 12 chains, 42,826 flops | f2, checks |
-| cells | bank about 20,000, resp 19,000, top 13,000 (estimates) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,354 / 36,717 | f2 |
+| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f3, sign-off |
+| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f3, sign-off |
+| core clock, top | 943 ps | setup +7.8 ps, hold +0.8 ps; 0 router violations, DRC and LVS clean; SIGNOFF PASS | f3, sign-off |
+| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f3 |
+| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f3 |
+| L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top; worst `l2req_ready` to the L2 output register, +7.8 ps | f3, sign-off |
+| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f3 |
+| port registers | within 5% of the period of the mean arrival | bank 22.4 ps, resp 22.8 ps, top 46.7 ps (at most 47.15) | f3, sign-off |
+| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.5 ps | f3, sign-off |
+| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f3 |
+| SLVT share | at most 25% a level | worst 16.3% (top) | f3, checks |
+| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f3, bench |
+| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f3, bench `workload` |
+| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f3, checks |
+| top channels | at most 10 um | 9.8 um; the outline check passes | f3, checks |
+| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f3, sign-off |
+| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.46% | f3, sign-off |
+| power | (no limit) | 201.2 mW at the typical corner on the sustained workload, partitions included | f3, sign-off |
+| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f3 |
+| scan | every chain shifts | 12 chains, 42,826 flops, pattern and complement shifted through each | f3, checks |
+| cells | bank about 20,000, resp 19,000, top 13,000 (estimates) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,354 / 36,717 | f3 |
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
-| flat timing across the hierarchy | met | setup +8.9 ps, hold -5.1 ps (shift, fast) | f2, checks |
-| clock skew across the hierarchy | 47.2 ps | 90.3 ps (fast) and 116.1 ps (slow) over all sinks | f2, checks |
-| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f2's base (run i11): 73 added and 727 moved, 800 of 3,672 top instances, 0 in the partitions, proved equal to the RTL, port skew met; 1,468 router violations at the north-east corner, setup -31.5 ps on the L2 fills; sign-off FAIL (routing, DRC, LVS, slack, clock-pin slew, electrical) | i11 |
+| flat timing across the hierarchy | met | setup +8.3 ps (func, slow); hold -17.0 ps (func, fast) at the top's inputs: FAIL | f3, checks |
+| clock skew across the hierarchy | 47.2 ps | 101.5 ps (fast) and 131.4 ps (slow) over all sinks; the top's own registers spread over 90.1 ps at the fast corner: FAIL | f3, checks |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f3's base (i12): 66 added and 745 moved, 811 of 3,672 top instances, 0 in the partitions, proved equal to the RTL, port skew met; 1,585 router violations at the north-east corner, 110 shorts, setup -56.7 ps on the fill bus; sign-off OPEN (routing, DRC, LVS, slack, clock-pin slew, electrical, record) | f3 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
@@ -63,57 +66,69 @@ and its review table (findings T1 to T15 in
 (`make model`), the RTL at full size, frozen with its outline, the
 self-checking testbench (12 runs; lines and branches 100% at every level;
 mutants caught 28 of 30 at the bank and 29 of 30 at the top), the
-constraints of both modes, and CI. Both partitions sign off. The top's
-second floorplan ([runs/top_second_floorplan.rst](runs/top_second_floorplan.rst))
-routes clean (global route 2,979 tracks over, 0 router violations) with an
-IR drop of 0.46%. Its ECO stage ([runs/top_eco_closure.rst](runs/top_eco_closure.rst))
-now brings the port registers within sign-off's window (45.9 ps against
-47.15 ps; 155.5 ps in f1) by hanging late leaves and the L2 output
-register's clock gate on earlier nets of the tree, puts a buffer on every
-port that lacked one, adds repeaters to the returns whose edge at u_resp's
-pins was too slow, and repeats its repair on fresh extraction. The
-hand-off target (`make handoff`) and the I/O ECO stage (`make io-eco-gds`)
-exist, and `make signoff` runs the ECO after the base.
+constraints of both modes, and CI. The base revision signs off at every
+level. The top's second floorplan
+([runs/top_second_floorplan.rst](runs/top_second_floorplan.rst)) routes
+clean (global route 2,979 tracks over, 0 router violations) with an IR
+drop of 0.46%. Its ECO stage ([runs/top_eco_closure.rst](runs/top_eco_closure.rst))
+brings the port registers within sign-off's window, buffers every port,
+adds repeaters to the returns at u_resp's pins and repairs on fresh
+extraction. The touch-up after it ([runs/top_touchup.rst](runs/top_touchup.rst))
+repairs the last misses on OpenROAD's extraction, which equals sign-off's:
+the layout tool's own extraction gives every via 0 ohm, and that, not the
+choice of the port budgets' reference register, was the whole of run f2's
+10 ps setup gap. The hand-off target (`make handoff`) writes both
+revisions, and `make signoff` builds and signs off the ECO revision after
+the base.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's sign-off (run f2) misses setup by 10.4 ps at the enables of the
-  fill port's clock gates, from `l2fill_valid`, which the ECO stage reads
-  14 ps better than sign-off, and slew at 2 pins of one scan link that the
-  last ECO round rerouted and did not read again.
-- Flat timing across the hierarchy holds setup (+8.9 ps) but misses hold
-  by 5.1 ps in shift mode at the fast corner, and the project's clock-tree
-  check reads 90.3 ps and 116.1 ps of skew over all sinks against 47.2 ps.
-- The north-east corner of the top, where the die's fill pins, the fill
-  register, `u_bank1`'s fill pins and the fill bus to `u_bank3` meet, is the
-  top's weakest place: the router closed there in runs w4, f1 and f2, and
-  not in w5, w7 or n3, where the layout before the ECO stage changed.
+- Flat timing across the hierarchy holds setup (+8.3 ps) but misses hold
+  by 17.0 ps at the fast corner, at the top's inputs: the partitions'
+  registers clock up to 46 ps before the top's, so the flat mean that the
+  port budgets count from lies earlier than the top's own. The project's
+  clock-tree check reads 101.5 ps and 131.4 ps of skew over all sinks
+  against 47.2 ps, and the top's own tree spreads its registers over
+  90.1 ps. Both need the top's tree rebuilt against the partitions'
+  insertion delay; runs f1, f2 and f3 moved the figures but none met them.
 - The top holds about 10,800 hold and delay cells against the goal of
   3,000, and 36,717 cells against 25,000: the derates on its 500 ps tree
   make every input ask for 50 to 80 ps.
+- The top's hold is met by 0.8 ps at the fast corner (`req1_data[18]`),
+  and its port skew by 0.4 ps (46.7 ps of 47.15 ps). The touch-up takes
+  its port budgets' reference with both corners loaded and read that hold
+  path 2.6 ps better than sign-off's one-corner session.
 - u_resp buffers its return inputs up to 98 um inside its pins, so its pins
   load the banks' M7 returns with up to 32 fF. Buffered at the pins (run
   n1) u_resp signs off, but the top rebuilt on it did not route (run n3),
   so the top's ECO stage adds repeaters instead.
 - The I/O ECO revision ([runs/io_eco.rst](runs/io_eco.rst)) moves the 617
-  L2 ports to the east edge with the tree frozen, counts added and moved
-  instances, and proves the netlist equal to the RTL. On the second
-  floorplan's base it cannot route the north-east corner clean: 523 nets
-  cross the north channel above `u_bank1` against 621 tracks, and the
-  repair rounds reroute part of the hub (run i8: 3,048 router violations,
-  setup -247.6 ps; run i10: 2,791 violations). Its build in run f2 stopped
-  on the base's new port buffers, which its size sweep now leaves alone;
-  run i11 on f2's base then left 1,468 violations and 104 shorts, missed
-  setup by 31.5 ps on the L2 fills and clock-pin slew (104.2 ps) on the
-  address registers moved beside their pins.
-- The hand-off of the base revision (`make BLOCK_VIEWS=routed handoff-base`)
-  was written from run f2's layout and passes `scripts/handoff_check.sh`;
-  the ECO revision's hand-off waits for a signed-off ECO.
+  L2 ports to the east edge with the tree frozen, stays within its
+  instance budgets (811 of 3,672 at the top, none in the partitions) and
+  proves the netlist equal to the RTL, but cannot route the north-east
+  corner clean: 514 nets cross the north channel above `u_bank1` against
+  621 tracks (349 before the pins move). Run i12, built by f3, left 1,585
+  router violations and 110 shorts, missed setup by 56.7 ps on the fill bus
+  to `u_bank3` and clock-pin slew (108.2 ps) on the address registers moved
+  beside their pins. Runs i5 to i12 tried pin groups, registers beside the
+  pins and repairs ahead of the pins; none closed the corner. The stage's
+  repair sweeps stop on wall time, so its result depends on the machine's
+  load (run i12 against an earlier run on the same base).
+- The hand-off of both revisions (`make BLOCK_VIEWS=routed handoff-base
+  handoff-eco`) was written from run f3's layouts; the ECO revision's views
+  are of a layout that does not sign off.
 - `resp_skid`'s assertions still use a reset flag set in an initial block
   (a synthesis warning, and a coverage exclusion for its branch): guarded by
   the reset alone they fired from the random starts of sign-off's
   gate-level runs (run b33).
-- Release 1.0 is not declared, since neither revision signs off at the top.
+- The partitions are still extracted by the layout tool, with vias at
+  0 ohm, for their ECO stage, their timing views and their hand-off SPEF;
+  their own sign-off extracts them with the kit's via values and passes.
+  For the bank's slow view the clock insertion came out 257.4 ps from
+  OpenROAD's extraction against 258.8 ps from the flow's (probe on f2's
+  layout), so the views stand, but they were not rewritten.
+- Release 1.0 is not declared, since the I/O ECO revision does not sign
+  off.
 
 ## Building and testing
 
@@ -130,7 +145,7 @@ and can be removed at any time.
 | `make model` | the two protocol models (outside CI) |
 | `make place` | every level through placement, with layout pictures |
 | `make gds-l1_bank views-l1_bank` | a partition to GDS and its LEF and Liberty views |
-| `make signoff` | the partitions to GDS and views, then the top on their routed views, then `signoff run` on each level, the project's own checks on the final layouts, and the I/O ECO revision of the top with its own sign-off |
+| `make signoff` | the partitions to GDS and views, then the top on their routed views, then `signoff run` on each level and the project's own checks on the final layouts, with the I/O ECO revision of the top built beside them, then its own sign-off |
 | `make io-eco-gds` | the I/O ECO revision of the top on the base's routed database |
 | `make handoff` | the hand-off views of both revisions under `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF per corner, SDC per mode) |
 | `make -f scripts/checks.mk checks` | the project's own checks: four-state reset, scan shift through every chain, SLVT share, flat timing, clock tree, partition utilization and channel widths |
