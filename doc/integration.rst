@@ -650,7 +650,7 @@ names the level and ``clk`` and reads no other file.
    :header-rows: 1
    :widths: 22 12 22 22 22
 
-   * - constraints (slow corner, t7 layout)
+   * - constraints (slow corner, f3 layout)
      - mode
      - timed ends, setup and hold
      - worst setup slack
@@ -658,30 +658,38 @@ names the level and ``clk`` and reads no other file.
    * - ``l1_bank_func.sdc``
      - ``func``
      - 14,251 and 14,251
-     - 4.3 ps
-     - 19.2 ps
+     - 17.2 ps
+     - 21.5 ps
    * - ``l1_resp_func.sdc``
      - ``func``
      - 20,516 and 20,516
-     - 8.7 ps
-     - 11.7 ps
+     - 4.7 ps
+     - 13.8 ps
    * - ``l1_cache_func.sdc``
      - ``func``
-     - 19,501 and 19,356
-     - -24.4 ps
-     - 8.8 ps
+     - 19,481 and 19,336
+     - 7.1 ps
+     - 17.9 ps
    * - ``l1_cache_shift.sdc``
      - ``shift``
-     - 19,501 and 19,356
-     - 350.9 ps
-     - 8.8 ps
+     - 19,481 and 19,336
+     - 203.8 ps
+     - 17.9 ps
+   * - ``l1_cache_func.sdc``, ECO revision
+     - ``func``
+     - 19,481 and 19,336
+     - -53.3 ps
+     - 20.2 ps
 
-These figures come from the layouts of run t7, on the first floorplan,
-with the extraction of the layout flow and the routed views of the
-partitions, and the written constraints reproduce them exactly.
-They differ from those of sign-off, which extracts each layout itself. The
-setup slack that sign-off gave at the slow corner in run t7 is 4.2 ps for
-the bank, 14.4 ps for ``u_resp`` and -49.2 ps for the top.
+These figures come from the layouts of run f3, with the SPEF that each
+level's layout flow wrote and the routed views of the partitions, and the
+written constraints reproduce them exactly. They differ from those of
+sign-off, which extracts each layout itself and times hold at the fast
+corner. The setup slack that sign-off gave at the slow corner in run f3 is
+17.9 ps for the bank, 12.4 ps for ``u_resp`` and 7.8 ps for the top; the
+partitions' and the ECO revision's SPEF leave the vias at 0 ohm, and
+``u_resp``'s hand-off session reads 4.7 ps where its sign-off reads
+12.4 ps.
 
 SRAM views
 ----------
