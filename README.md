@@ -115,8 +115,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   repair sweeps stop on wall time, so its result depends on the machine's
   load (run i12 against an earlier run on the same base).
 - The hand-off of both revisions (`make BLOCK_VIEWS=routed handoff-base
-  handoff-eco`) was written from run f3's layouts; the ECO revision's views
-  are of a layout that does not sign off.
+  handoff-eco`) was written from run f3's layouts and passes
+  `scripts/handoff_check.sh`; the ECO revision's views are of a layout that
+  does not sign off.
 - `resp_skid`'s assertions still use a reset flag set in an initial block
   (a synthesis warning, and a coverage exclusion for its branch): guarded by
   the reset alone they fired from the random starts of sign-off's
