@@ -325,8 +325,11 @@ proc repair_round {name} {
     # because sign-off read those respK_ready paths 3.6 ps worse than this
     # stage. Each end costs about 10 s, and on this base the repair leaves
     # some 900 ends under the margin, so the sweep takes late port paths
-    # alone and stops after sweep_seconds (run i4 was still in it after
-    # 90 minutes).
+    # alone and stops after sweep_ends of them (run i4 was still in it after
+    # 90 minutes). It counts ends, not seconds, so that the stage repeats
+    # exactly: stopped after 300 s, two runs on the same base swept 9 and 12
+    # ends in their first sweep, depending on the machine's load, and ended
+    # 1,585 and 1,632 router violations apart (run i12).
     unset_dont_use $delay_cells
     set short [late_ends $setup_margin]
     set late {}
@@ -337,12 +340,11 @@ proc repair_round {name} {
         }
     }
     puts "io_eco: $name, [llength $short] ends short of the setup margin after the repair, [llength $late] port paths late"
-    set sweep_seconds 300
-    set sweep_end [expr {[clock seconds] + $sweep_seconds}]
+    set sweep_ends 24
     set swept 0
     foreach end $late {
-        if {[clock seconds] > $sweep_end} {
-            puts "io_eco: $name, sweep stopped after $sweep_seconds s with [expr {[llength $late] - $swept}] ends left"
+        if {$swept >= $sweep_ends} {
+            puts "io_eco: $name, sweep stopped after $sweep_ends ends with [expr {[llength $late] - $swept}] ends left"
             break
         }
         incr swept
@@ -676,18 +678,11 @@ extract io_eco_pins
 report_corners io_eco_pins
 port_paths io_eco_pins
 
-# repair after the pins
-# A second round starts only while these rounds have run under half an
-# hour.
+# repair after the pins, in up to repair_rounds rounds; the rounds are
+# counted, not timed, so that the stage repeats exactly
 set repair_rounds 2
-set repair_seconds 1800
-set repair_start [clock seconds]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     if {[repair_round io_eco_round$round] == 0} {
-        break
-    }
-    if {$round < $repair_rounds && [clock seconds] - $repair_start > $repair_seconds} {
-        puts "io_eco: no round [expr {$round + 1}], the repair has run [expr {[clock seconds] - $repair_start}] s"
         break
     }
 }
