@@ -633,3 +633,36 @@ i5 to i12 has routed that corner clean; the L2 request bus would need the
 middle channel and the east channel, which its frozen clock leaves and
 its registers' wires do not reach, or a layer above M7, for which the
 kit's extraction rules have no patterns.
+
+i13: the stage repeats exactly
+------------------------------
+
+Commit 3fbb59d makes each setup sweep take 24 ends and always runs both
+repair rounds, in place of the 300 s and 30 minute bounds. i13 is ``make
+BLOCK_VIEWS=routed io-eco-gds io-eco-count io-eco-equivalence`` at that
+commit, twice side by side in two checkouts on f3's base; the two DEFs are
+equal byte for byte.
+
+.. code-block:: text
+
+   io_eco: io_eco_ports, sweep stopped after 24 ends with 455 ends left
+   io_eco: io_eco_round1, sweep stopped after 24 ends with 33 ends left
+   io_eco: io_eco_round2, sweep stopped after 24 ends with 13 ends left
+   io_eco: north channel cut at x 283.3 um: M2 224 of 258, M4 228 of 207, M6 142 of 156, 509 nets, 287 of them on L2 request ports
+   io_eco: 73 cells added, 2124 resized, 789 moved, 0 removed
+   io_eco: 1863 DRC violations
+   PASS eco_count: l1_cache 73 added, 789 moved, 862 of at most 3,672 (10% of 36,722); 2,124 resized, 0 removed
+   PASS eco_count: l1_bank 0 added, 0 moved, 0 of at most 730 (3% of 24,334); 0 resized, 0 removed
+   PASS eco_count: l1_resp 0 added, 0 moved, 0 of at most 1,047 (3% of 34,915); 0 resized, 0 removed
+
+The proof ended EQUIVALENT. Sign-off (``signoff run
+signoff/l1_cache_eco.toml --out build/so_i13`` in one of the checkouts,
+with f3's partitions and their f3 sign-off runs; excerpt in
+``runs/signoff/l1_cache_eco_i13.txt``) ended SIGNOFF OPEN with 24 checks
+passed: routing, DRC (M4.S.2 218 and more at the corner), LVS (139
+shorts), slack (setup -169.1 ps on 72 ends at the slow corner, worst
+``l2fill_data[102]`` to ``u_fill.tail_entry[102]``, which misses at the
+typical and fast corners too), clocks (clock-pin slew 100.6 ps, and port
+skew 47.25 ps against 47.15), electrical (13 slew pins) and record. The
+result is worse than i12's, and it is the one that ``make signoff`` at
+this commit gives: the corner's reroute decides it, not the sweeps.

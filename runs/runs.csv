@@ -126,3 +126,4 @@ f3,l1_bank,sign-off (make signoff from a clean checkout of c2aa8c7),17.9,0.0,17.
 f3,l1_resp,sign-off (make signoff from a clean checkout of c2aa8c7),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f3.rst
 f3,l1_cache,sign-off (make signoff from a clean checkout of c2aa8c7),7.8,0.0,7.8,0.8,2979,0,5261,86.7%,36717,signoff_f3.rst
 i12,l1_cache,io eco on f3's base (built by make signoff in run f3),-53.3,-180.0,-53.3,4.8,not recorded,1585,5250,86.7%,36783,io_eco.rst
+i13,l1_cache,io eco on f3's base (make at 3fbb59d; two runs equal),-174.1,-320.9,-174.1,3.9,not recorded,1863,5251,86.7%,36790,io_eco.rst

@@ -70,7 +70,10 @@ The ECO revision, built beside the base's sign-off runs as run i12
 top and none in the partitions, and its proof ended EQUIVALENT. Its
 sign-off ended SIGNOFF OPEN with 24 checks passed; routing, DRC, LVS,
 slack, clocks, electrical and record fail, each under its pending row
-(``runs/signoff/l1_cache_eco_f3.txt``). make signoff therefore ends with
+(``runs/signoff/l1_cache_eco_f3.txt``). That stage stopped its repair
+sweeps on wall time; commit 3fbb59d makes them count ends, and run i13 at
+that commit gives the ECO revision that ``make signoff`` now builds
+(runs/io_eco.rst). make signoff therefore ends with
 ``FAIL project checks``, for flat timing and the clock-tree check.
 
 .. code-block:: text

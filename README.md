@@ -22,7 +22,8 @@ hierarchy and the clock-tree check across the hierarchy do not. The I/O
 ECO revision builds, stays within its instance budgets and proves equal
 to the RTL, but does not route clean at the north-east corner, so its
 sign-off fails. The figures below come from run f3 unless a row names
-another run (records in [runs/](runs/), run f3 in
+another run; the ECO revision's come from run i13, at commit 3fbb59d, whose
+ECO stage repeats exactly where f3's did not (records in [runs/](runs/), run f3 in
 [runs/signoff_f3.rst](runs/signoff_f3.rst)).
 
 ## Targets and results
@@ -53,7 +54,7 @@ another run (records in [runs/](runs/), run f3 in
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
 | flat timing across the hierarchy | met | setup +8.3 ps (func, slow); hold -17.0 ps (func, fast) at the top's inputs: FAIL | f3, checks |
 | clock skew across the hierarchy | 47.2 ps | 101.5 ps (fast) and 131.4 ps (slow) over all sinks; the top's own registers spread over 90.1 ps at the fast corner: FAIL | f3, checks |
-| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f3's base (i12): 66 added and 745 moved, 811 of 3,672 top instances, 0 in the partitions, proved equal to the RTL, port skew met; 1,585 router violations at the north-east corner, 110 shorts, setup -56.7 ps on the fill bus; sign-off OPEN (routing, DRC, LVS, slack, clock-pin slew, electrical, record) | f3 |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f3's base (run i13, make's ECO targets at commit 3fbb59d): 73 added and 789 moved, 862 of 3,672 top instances, 0 in the partitions, proved equal to the RTL; 1,863 router violations at the north-east corner, 139 shorts, setup -169.1 ps on the fill inputs, clock-pin slew 100.6 ps, port skew 47.25 ps; sign-off OPEN (routing, DRC, LVS, slack, clocks, electrical, record) | i13 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
@@ -104,16 +105,18 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   so the top's ECO stage adds repeaters instead.
 - The I/O ECO revision ([runs/io_eco.rst](runs/io_eco.rst)) moves the 617
   L2 ports to the east edge with the tree frozen, stays within its
-  instance budgets (811 of 3,672 at the top, none in the partitions) and
+  instance budgets (862 of 3,672 at the top, none in the partitions) and
   proves the netlist equal to the RTL, but cannot route the north-east
-  corner clean: 514 nets cross the north channel above `u_bank1` against
+  corner clean: 509 nets cross the north channel above `u_bank1` against
   621 tracks (349 before the pins move). Run i12, built by f3, left 1,585
-  router violations and 110 shorts, missed setup by 56.7 ps on the fill bus
-  to `u_bank3` and clock-pin slew (108.2 ps) on the address registers moved
-  beside their pins. Runs i5 to i12 tried pin groups, registers beside the
-  pins and repairs ahead of the pins; none closed the corner. The stage's
-  repair sweeps stop on wall time, so its result depends on the machine's
-  load (run i12 against an earlier run on the same base).
+  router violations and missed setup by 56.7 ps. Its repair sweeps stopped
+  on wall time, so its result followed the machine's load; commit 3fbb59d
+  makes them count ends, and run i13 at that commit, twice side by side,
+  gave the same layout both times: 1,863 router violations, 139 shorts,
+  setup -169.1 ps on the fill inputs, clock-pin slew 100.6 ps on the
+  address registers moved beside their pins, and port skew 47.25 ps.
+  Runs i5 to i13 tried pin groups, registers beside the pins and repairs
+  ahead of the pins; none closed the corner.
 - The hand-off of both revisions (`make BLOCK_VIEWS=routed handoff-base
   handoff-eco`) was written from run f3's layouts and passes
   `scripts/handoff_check.sh`; the ECO revision's views are of a layout that
