@@ -22,8 +22,9 @@ differs in the top's ECO stage, which hangs late leaves and the L2 output
 register's clock gate on earlier tree nets and adds port buffers and
 return repeaters, and in its touch-up, which hangs the fill buffer's two
 clock gates on a later net, gives them LVT masters and moves three
-buffers off the west edge. Both revisions' hand-off is written from run
-f3's layouts. The sign-off result of every level in f3 is given in the
+buffers off the west edge. The base revision's hand-off is written from
+run f3's layouts, the ECO revision's from run i13's (f3's base, the ECO
+stage at commit 3fbb59d). The sign-off result of every level in f3 is given in the
 README: the base revision gives SIGNOFF PASS at every level, and the I/O
 ECO revision's top does not, so its views are not fit for tape-out.
 
@@ -675,13 +676,13 @@ names the level and ``clk`` and reads no other file.
      - 19,481 and 19,336
      - 203.8 ps
      - 17.9 ps
-   * - ``l1_cache_func.sdc``, ECO revision
+   * - ``l1_cache_func.sdc``, ECO revision (run i13)
      - ``func``
      - 19,481 and 19,336
-     - -53.3 ps
-     - 20.2 ps
+     - -177.7 ps
+     - 17.4 ps
 
-These figures come from the layouts of run f3, with the SPEF that each
+These figures come from the layouts of runs f3 and i13, with the SPEF that each
 level's layout flow wrote and the routed views of the partitions, and the
 written constraints reproduce them exactly. They differ from those of
 sign-off, which extracts each layout itself and times hold at the fast

@@ -118,9 +118,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   Runs i5 to i13 tried pin groups, registers beside the pins and repairs
   ahead of the pins; none closed the corner.
 - The hand-off of both revisions (`make BLOCK_VIEWS=routed handoff-base
-  handoff-eco`) was written from run f3's layouts and passes
-  `scripts/handoff_check.sh`; the ECO revision's views are of a layout that
-  does not sign off.
+  handoff-eco`) was written from run f3's base layouts and run i13's ECO
+  top, and both pass `scripts/handoff_check.sh`; the ECO revision's views
+  are of a layout that does not sign off.
 - `resp_skid`'s assertions still use a reset flag set in an initial block
   (a synthesis warning, and a coverage exclusion for its branch): guarded by
   the reset alone they fired from the random starts of sign-off's
