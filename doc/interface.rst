@@ -354,7 +354,12 @@ An APB reset returns ``CTRL`` to enable 1 with no invalidate-all pending and
 does not disturb the core. The core sees enable at 1 within 8 ``clk`` cycles
 after the APB domain leaves reset, and an invalidate-all already started in
 the core runs to its end. A ``CTRL`` write that completes at edges 1 to 4 of
-an APB reset may or may not take effect.
+an APB reset may or may not take effect. An APB reset does not clear
+``STATUS`` or the counters, but it clears the snapshot that their reads
+return, so a read of any of them that completes at release edge 8 or earlier
+returns 0. With the core out of reset, a read that completes from release
+edge 9 on returns a snapshot as described under APB registers, and the counts
+include the events from before the APB reset.
 
 Both resets together combine the two outcomes.
 

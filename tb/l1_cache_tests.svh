@@ -1136,9 +1136,36 @@
     default_l2();
   endtask
 
+  // a read of a status or counter register after an APB reset alone, at a delay after its release, against a read
+  // just before the reset: 0 up to release edge 8, then the count since the last core reset, which equals the
+  // earlier read on an idle core and is no less than it under traffic
+  task automatic read_after_apb_reset(bit [11:0] address, int delay, bit idle, output int release_edge);
+    bit [31:0] earlier;
+    bit [31:0] value;
+    bit error_flag;
+    wait_apb_cycles(12);
+    apb_read(address, earlier, error_flag);
+    apb_reset(4);
+    wait_apb_cycles(delay);
+    apb_read(address, value, error_flag);
+    release_edge = apb_release_edges;
+    if (error_flag) begin
+      model.error($sformatf("APB read %03h gave pslverr after an APB reset", address));
+    end else if (release_edge <= 8 && value != 0) begin
+      model.error($sformatf("APB read %03h at release edge %0d gave %08h, expected 0", address, release_edge, value));
+    end else if (release_edge > 8 && (idle ? value != earlier : value < earlier)) begin
+      model.error($sformatf("APB read %03h at release edge %0d gave %08h, %s %08h read before the APB reset", address,
+                            release_edge, value, idle ? "expected the" : "below the", earlier));
+    end
+  endtask
+
   task automatic test_reset_apb();
     bit [31:0] value;
     bit error_flag;
+    bit [11:0] snapshot_registers [5] = '{12'h008, 12'h010, 12'h014, 12'h018, 12'h01C};
+    int release_edge;
+    int cleared_reads = 0;
+    int snapshot_reads = 0;
     build_pool(48, 3, 8, 4);
     store_percent = 25;
     shootdown_percent = 3;
@@ -1179,8 +1206,27 @@
         end
       join
     end
+
+    // counter reads in the first cycles after an APB reset, mid-traffic and then on an idle core
+    for (int delay = 0; delay < 9; delay++) begin
+      read_after_apb_reset(12'h010, delay, 0, release_edge);
+    end
     traffic_on = 0;
     wait_idle();
+    for (int delay = 4; delay < 8; delay++) begin
+      foreach (snapshot_registers[i]) begin
+        read_after_apb_reset(snapshot_registers[i], delay, 1, release_edge);
+        if (release_edge <= 8) begin
+          cleared_reads++;
+        end else begin
+          snapshot_reads++;
+        end
+      end
+    end
+    $display("APB reset: %0d idle reads by release edge 8, %0d after it", cleared_reads, snapshot_reads);
+    if (cleared_reads == 0 || snapshot_reads == 0) begin
+      model.error("the reads after an APB reset missed one side of release edge 8");
+    end
     check_counters();
   endtask
 
