@@ -39,7 +39,6 @@ module resp_skid
   logic                        head_clk;
   logic [WIDTH-1:0]            incoming;
   logic [WIDTH-1:0]            oldest;
-  logic                        reset_seen;
 
   // the oldest entry waits in the head register, so the crossbar starts from flops
   assign incoming = {in_lane, in_id, in_offset, in_data};
@@ -72,20 +71,23 @@ module resp_skid
     end
   end
 
+  // The checks and their flag stay out of synthesis, which keeps no start
+  // value. The flag is set without a branch, so coverage has no arm to exclude.
+`ifndef SYNTHESIS
   // the checks wait for a first reset, because a random start state need not meet them
-  initial begin
-    reset_seen = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
   end
 
   // the sender holds a credit for every free entry, so a write never meets an occupied slot
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
-      assert (!(array_write && (|(occupied & write_slot))));
-      assert (!(pop && !head_valid));
-    end
-  end
+  slot_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(array_write && (|(occupied & write_slot))));
+
+  head_filled: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(pop && !head_valid));
+`endif
 
   // entries behind the head
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_entry

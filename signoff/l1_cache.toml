@@ -96,8 +96,3 @@ reason = "test_mode is held at 0 in functional operation (interface specificatio
 module = "l1_resp"
 text = ["assign rst_int_n = test_mode ? rst_n : rst_q;"]
 reason = "test_mode is held at 0 in functional operation (interface specification, section Ports) and is 1 only in scan test. The arm bypasses the reset register for scan capture, which the functional testbench does not model."
-
-[[coverage.exclude]]
-module = "resp_skid"
-text = ["end else if (reset_seen) begin"]
-reason = "The implicit else is taken only at an edge with rst_n high before the skid buffer has ever been reset. The partition's reset register starts at 0 in the coverage simulation, so the first edge already takes the reset arm whatever the pins do. The branch only guards two assertions."
