@@ -91,21 +91,44 @@ set eco_setup_margin 10
 
 # The touch-up after the ECO stage (flow/touchup.tcl) repairs what is left
 # on OpenROAD's extraction, past these margins, in up to touchup_rounds
-# rounds. A clock gate moved there for its enable takes a net within
-# enable_gate_reach um and keeps its port registers within
-# enable_skew_late ps after the mean. Sign-off read port skew at
-# about 0.9 times this extraction's late offsets (run f2: -45.9 ps of its
-# 47.15 at u_sd.bank_sd_ctx[4], -50.8 ps here), and the L2 output register
-# stands at +30.2 ps.
+# rounds. The setup margin covers the register that the port budgets count
+# from, which the touch-up's two corners pick apart from sign-off's: the L2
+# output register's write bit read 3.9 ps better here than there (run m3).
+# A clock gate moved for its enable takes a net within enable_gate_reach um
+# and aims at enable_margin, since the faster flavour that it may take next
+# gains more. Gates keep their port registers within enable_skew_late ps
+# after the mean and early_port_skew ps before it on this extraction, which
+# sign-off reads at about 0.9 times (run m3: -47.1 ps of its 47.15 at
+# u_sd.bank_sd_ctx[4], -52.1 ps here), and the L2 output register stands at
+# +29.2 ps.
+set enable_margin 2
 set touchup_rounds 2
-set touchup_setup_margin 2
+set touchup_setup_margin 6
 set touchup_hold_margin 2
 set enable_skew_late 30.0
 set enable_gate_reach 20.0
+set early_port_skew 46.0
 
 # Cells of a net that still misses slew there move this far in from the
 # die's edge, where the port wires fill the tracks (flow/touchup.tcl).
 set edge_keepout 14.0
+
+# Flat timing across the hierarchy counts the port budgets from the mean
+# over every register, the partitions' too, which lies before the top's
+# own: it read hold at the request and fill inputs 19.9 to 20.0 ps worse
+# at the fast corner than the top alone does (run f3, 219 ends short by up
+# to 17.0 ps), and setup at the response outputs 22.1 ps worse at the slow
+# corner (run m1). The touch-up repairs hold at these inputs against a
+# reference flat_hold_offset ps earlier, and setup at these outputs against
+# one flat_setup_offset ps earlier, with the outputs' budget of the
+# constraints (lane_out). Only the data and mask buses take the offset,
+# since each bit loads one register with over 200 ps of setup to spare:
+# padded as well, l2req_ready took 9.7 ps of setup from the L2 output
+# register's write bit (run m2).
+set flat_hold_offset 20.0
+set flat_hold_inputs {req?_data* req?_mask* l2fill_data*}
+set flat_setup_offset 26.0
+set flat_setup_outputs {resp?_valid resp?_data* resp?_id*}
 
 # clock gates whose registers come later than this after the mean are hung
 # on an earlier net of the tree (flow/clock.tcl)

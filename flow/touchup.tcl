@@ -46,6 +46,73 @@ report_corners touchup_before
 set misses [touchup_misses]
 puts [format "touchup: the ECO stage's layout at setup %.1f ps, hold %.1f ps, %d slew or load misses" {*}$misses]
 
+# free-running tree nets, with the earliest arrival at their loads and the
+# place of their driver
+proc free_tree_nets {} {
+    set block [ord::get_db_block]
+    set free_nets {}
+    foreach net [$block getNets] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![tree_cell $driver] || [$net getSigType] ne "CLOCK" || [tree_root $net] ne ""} {
+            continue
+        }
+        set arrivals [lmap iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+        }]
+        if {[llength $arrivals] > 0} {
+            lappend free_nets [list [$net getName] [tcl::mathfunc::min {*}$arrivals] {*}[$driver getLocation]]
+        }
+    }
+    return $free_nets
+}
+
+# worst hold at the data pins of a gate's registers, or 1e6
+proc members_hold {members} {
+    set holds [lmap member $members {
+        set pins [get_pins -quiet $member/D]
+        if {[llength $pins] == 0} continue
+        set value [get_property $pins slack_min]
+        if {![string is double -strict $value]} continue
+        set value
+    }]
+    expr {[llength $holds] ? [tcl::mathfunc::min {*}$holds] : 1e6}
+}
+
+# The gate's clock pin moves to the net within enable_gate_reach um that
+# gives the smallest shift covering need ps, or else the largest within
+# room ps. Returns the shift, the net and its distance, or nothing.
+proc move_gate_clock {gate free_nets need room} {
+    global enable_gate_reach gate_wire_delay
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set now [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    lassign [$gate getLocation] x y
+    set best ""
+    foreach candidate $free_nets {
+        lassign $candidate net_name arrival cx cy
+        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+        set shift [expr {$arrival - $now + $gate_wire_delay * $distance}]
+        if {$distance > $enable_gate_reach || $shift <= 0 || $shift > $room} {
+            continue
+        }
+        set score [expr {$shift >= $need ? $shift : 1000.0 - $shift}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $shift $net_name $distance]
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    lassign $best score shift net_name distance
+    set pin [$gate findITerm CLK]
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect [$block findNet $net_name]
+    drop_idle_buffers $old
+    list $shift $net_name $distance
+}
+
 # A clock gate whose enable misses setup is hung on a later net of the
 # free-running tree within enable_gate_reach um, so that the enable gains
 # the shift. The new clock wire stays short, since its delay is only
@@ -61,9 +128,7 @@ puts [format "touchup: the ECO stage's layout at setup %.1f ps, hold %.1f ps, %d
 # enable's miss and the margin is taken, or else the largest that the
 # bounds allow.
 proc rehang_gates_for_enables {margin hold_margin} {
-    global enable_skew_late enable_gate_reach gate_wire_delay
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    global enable_skew_late
     lassign [port_register_offsets] mean offsets
     set_case_analysis 0 [get_ports scan_en]
     set short {}
@@ -77,20 +142,7 @@ proc rehang_gates_for_enables {margin hold_margin} {
     if {[llength $short] == 0} {
         return 0
     }
-    set free_nets {}
-    foreach net [$block getNets] {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![tree_cell $driver] || [$net getSigType] ne "CLOCK" || [tree_root $net] ne ""} {
-            continue
-        }
-        set arrivals [lmap iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
-        }]
-        if {[llength $arrivals] > 0} {
-            lappend free_nets [list [$net getName] [tcl::mathfunc::min {*}$arrivals] {*}[$driver getLocation]]
-        }
-    }
+    set free_nets [free_tree_nets]
     set moved 0
     foreach entry $short {
         lassign $entry gate slack
@@ -101,46 +153,123 @@ proc rehang_gates_for_enables {margin hold_margin} {
             continue
         }
         set latest [tcl::mathfunc::max {*}[lmap member $members {dict get $offsets $member}]]
-        set holds [lmap member $members {
-            set pins [get_pins -quiet $member/D]
-            if {[llength $pins] == 0} continue
-            set value [get_property $pins slack_min]
-            if {![string is double -strict $value]} continue
-            set value
-        }]
-        set hold [expr {[llength $holds] ? [tcl::mathfunc::min {*}$holds] : 1e6}]
+        set hold [members_hold $members]
         set clock [get_pins $name/CLK]
-        set now [get_property $clock arrival_max_rise]
-        set ratio [expr {[get_property $clock arrival_min_rise] / $now}]
+        set ratio [expr {[get_property $clock arrival_min_rise] / [get_property $clock arrival_max_rise]}]
         set room [tcl::mathfunc::min [expr {$enable_skew_late - $latest}] [expr {($hold - $hold_margin) / $ratio}]]
-        set need [expr {$margin - $slack}]
-        lassign [$gate getLocation] x y
-        set best ""
-        foreach candidate $free_nets {
-            lassign $candidate net_name arrival cx cy
-            set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-            set shift [expr {$arrival - $now + $gate_wire_delay * $distance}]
-            if {$distance > $enable_gate_reach || $shift <= 0 || $shift > $room} {
-                continue
-            }
-            set score [expr {$shift >= $need ? $shift : 1000.0 - $shift}]
-            if {$best eq "" || $score < [lindex $best 0]} {
-                set best [list $score $shift $net_name $distance]
-            }
-        }
-        if {$best eq ""} {
+        set result [move_gate_clock $gate $free_nets [expr {$margin - $slack}] $room]
+        if {$result eq ""} {
             puts [format "touchup: gate %s stays, enable at %+.1f ps, no net within %.1f ps later" $name $slack $room]
             continue
         }
-        lassign $best score shift net_name distance
-        set pin [$gate findITerm CLK]
-        set old [$pin getNet]
-        $pin disconnect
-        $pin connect [$block findNet $net_name]
-        drop_idle_buffers $old
+        lassign $result shift net_name distance
         incr moved
         puts [format "touchup: gate %s on %s, %.1f um away, enable at %+.1f ps later by about %.1f ps, its %d port registers up to %+.1f ps, their hold %.1f ps" \
             $name $net_name $distance $slack $shift [llength $members] [expr {$latest + $shift}] $hold]
+    }
+    return $moved
+}
+
+# Where no later net lies within reach, a buffer goes ahead of the gate's
+# clock pin, beside the gate, of the strongest master whose delay covers
+# the shift that is needed within the room, or else of the one that comes
+# nearest. Returns the shift, the buffer's net and 0, or nothing.
+proc delay_gate_clock {gate need room} {
+    set block [ord::get_db_block]
+    regexp {_ASAP7_75t_[A-Z]+$} [[$gate getMaster] getName] flavour
+    set pin [$gate findITerm CLK]
+    set input [$pin getNet]
+    set clock [get_pins [$gate getName]/CLK]
+    set start [get_property $clock arrival_max_rise]
+    set name [string map {. _ / _ [ _ ] _} [$gate getName]]_skew_delay
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f$flavour] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $input
+    [$cell findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    $cell setLocation {*}[$gate getLocation]
+    $cell setPlacementStatus PLACED
+    set best ""
+    foreach size {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2} {
+        $cell swapMaster [[ord::get_db] findMaster $size$flavour]
+        set shift [expr {[get_property $clock arrival_max_rise] - $start}]
+        if {$shift > $room} {
+            continue
+        }
+        set score [expr {$shift >= $need ? $shift : 1000.0 - $shift}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $size $shift]
+        }
+    }
+    if {$best eq ""} {
+        $pin disconnect
+        $pin connect $input
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        return ""
+    }
+    lassign $best score size shift
+    $cell swapMaster [[ord::get_db] findMaster $size$flavour]
+    list $shift "$name (${size})" 0.0
+}
+
+# A clock gate whose earliest port register comes more than
+# early_port_skew ps before the mean on this reading is hung on a later
+# net in the same way, by what brings that register to the bound. Sign-off
+# reads these offsets at about 0.9 times (run m3: u_sd.bank_sd_ctx[4] at
+# -47.1 ps of its 47.15 there, -52.1 ps here, under u_sd.u_range_gate).
+# The registers' outputs launch later by the shift, so their setup bounds
+# it too, besides their hold and the late side of the window.
+proc rehang_gates_for_skew {margin hold_margin} {
+    global enable_skew_late early_port_skew
+    lassign [port_register_offsets] mean offsets
+    set free_nets ""
+    set moved 0
+    foreach gate [clock_gates] {
+        set name [$gate getName]
+        set members [gate_port_registers $gate $offsets]
+        if {[llength $members] == 0} {
+            continue
+        }
+        set times [lmap member $members {dict get $offsets $member}]
+        set earliest [tcl::mathfunc::min {*}$times]
+        if {$earliest >= -$early_port_skew} {
+            continue
+        }
+        if {$free_nets eq ""} {
+            set free_nets [free_tree_nets]
+        }
+        set latest [tcl::mathfunc::max {*}$times]
+        set hold [members_hold $members]
+        set_case_analysis 0 [get_ports scan_en]
+        set launch [tcl::mathfunc::min 1e6 {*}[lmap member $members {
+            set pins [get_pins -quiet $member/QN]
+            if {[llength $pins] == 0} continue
+            set value [get_property $pins slack_max]
+            if {![string is double -strict $value]} continue
+            set value
+        }]]
+        unset_case_analysis [get_ports scan_en]
+        set clock [get_pins $name/CLK]
+        set ratio [expr {[get_property $clock arrival_min_rise] / [get_property $clock arrival_max_rise]}]
+        set room [tcl::mathfunc::min [expr {$enable_skew_late - $latest}] \
+            [expr {($hold - $hold_margin) / $ratio}] [expr {$launch - $margin}]]
+        set need [expr {-$early_port_skew - $earliest}]
+        set result [move_gate_clock $gate $free_nets $need $room]
+        if {$result eq ""} {
+            set result [delay_gate_clock $gate $need $room]
+        }
+        if {$result eq ""} {
+            puts [format "touchup: gate %s stays, its %d port registers from %+.1f ps, no net within %.1f ps later" \
+                $name [llength $members] $earliest $room]
+            continue
+        }
+        lassign $result shift net_name distance
+        incr moved
+        puts [format "touchup: gate %s on %s, %.1f um away, later by about %.1f ps, its %d port registers from %+.1f to %+.1f ps, their hold %.1f ps and launch setup %.1f ps" \
+            $name $net_name $distance $shift [llength $members] [expr {$earliest + $shift}] [expr {$latest + $shift}] $hold $launch]
     }
     return $moved
 }
@@ -322,13 +451,40 @@ proc reroute_nets {names} {
     return $nets
 }
 
+# Hold at the core inputs and setup at the response outputs are repaired
+# against flat timing's earlier reference once the gates have moved and
+# taken their flavours, since both steps are bounded by the gated
+# registers' slack against the top's own reference.
+proc port_direction {patterns direction} {
+    lmap port [get_ports $patterns] {
+        if {[get_property $port direction] ne $direction} continue
+        set port
+    }
+}
+set flat_inputs {}
+set flat_outputs {}
+if {[info exists flat_hold_offset]} {
+    set flat_inputs [port_direction $flat_hold_inputs input]
+    set flat_outputs [port_direction $flat_setup_outputs output]
+}
+
 set rerouted {}
-if {![touchup_clean $misses]} {
+if {![touchup_clean $misses] || [llength $flat_inputs] > 0} {
     remove_fillers
     set cells_first [cell_state]
     set cells_before $cells_first
     set pins_before [net_pins]
-    rehang_gates_for_enables $touchup_setup_margin $touchup_hold_margin
+    rehang_gates_for_enables $enable_margin $touchup_hold_margin
+    rehang_gates_for_skew $touchup_setup_margin $touchup_hold_margin
+    swap_gates_for_enables $touchup_setup_margin $touchup_hold_margin
+
+    # ports against flat timing's reference
+    if {[llength $flat_inputs] > 0} {
+        set_input_delay {*}$::core -min [expr {-$flat_hold_offset}] $flat_inputs
+        set_output_delay {*}$::core -max [expr {$::lane_out + $flat_setup_offset}] $flat_outputs
+        puts [format "touchup: hold at %d inputs from %.1f ps and setup at %d outputs from %.1f ps before the top's reference, setup %.1f ps, hold %.1f ps, %d slew or load misses" \
+            [llength $flat_inputs] $flat_hold_offset [llength $flat_outputs] $flat_setup_offset {*}[touchup_misses]]
+    }
 
     # the rounds of flow/eco_round.tcl, with this stage's margins
     set eco_setup_margin $touchup_setup_margin
