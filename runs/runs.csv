@@ -127,3 +127,7 @@ f3,l1_resp,sign-off (make signoff from a clean checkout of c2aa8c7),12.4,0.0,12.
 f3,l1_cache,sign-off (make signoff from a clean checkout of c2aa8c7),7.8,0.0,7.8,0.8,2979,0,5261,86.7%,36717,signoff_f3.rst
 i12,l1_cache,io eco on f3's base (built by make signoff in run f3),-53.3,-180.0,-53.3,4.8,not recorded,1585,5250,86.7%,36783,io_eco.rst
 i13,l1_cache,io eco on f3's base (make at 3fbb59d; two runs equal),-174.1,-320.9,-174.1,3.9,not recorded,1863,5251,86.7%,36790,io_eco.rst
+m1,l1_cache,touch-up on f3's ECO rounds; sign-off slack and clocks,-2.5,-2.5,-2.5,5.1,not recorded,0,not recorded,86.7%,not counted,top_touchup.rst
+m2,l1_cache,touch-up on f3's ECO rounds; sign-off slack,-1.9,-1.9,-1.9,not recorded,not recorded,0,not recorded,86.7%,not counted,top_touchup.rst
+m3,l1_cache,touch-up on f3's ECO rounds; sign-off slack and clocks,-0.7,-0.7,-0.7,5.4,not recorded,0,not recorded,86.7%,not counted,top_touchup.rst
+m5,l1_cache,touch-up on f3's ECO rounds; sign-off slack and clocks,7.0,0.0,7.0,5.1,not recorded,0,not recorded,86.7%,36723,top_touchup.rst

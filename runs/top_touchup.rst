@@ -1,5 +1,5 @@
-The top's last misses: extraction, runs e1 to e7
-===============================================
+The top's last misses, runs e1 to e7 and m1 to m5
+=================================================
 
 Run f2 left the top at SIGNOFF FAIL on two classes: setup -10.4 ps from
 ``l2fill_valid`` to the enables of ``u_fill``'s two clock gates, which the
@@ -134,3 +134,77 @@ another checkout, from f2's final database and SPEF. The rounds' DEF
 (``eco/rounds/l1_cache.def``) equals f2's ECO DEF byte for byte, and the
 touch-up's DEF equals e7's: the stage is deterministic at four threads,
 and ``make signoff`` from a clean checkout gives this layout.
+
+Flat timing and port skew, runs m1 to m5
+----------------------------------------
+
+On run f3's layouts, flat timing across the hierarchy missed hold by up to
+17.0 ps at the fast corner on 219 ends, all request data and mask bits into
+the lane registers (113 into ``u_lane1``) and 17 fill data bits into
+``u_fill``, while the top's own sign-off read the same paths 19.9 to
+20.0 ps better. The port budgets count from the mean clock arrival over the
+registers. Flat, that mean takes in the partitions' 34,809 registers,
+which clock 8 to 46 ps (fast) and 17 to 51 ps (slow) before the top's
+(``u_bank3`` the earliest), so the reference lies earlier than the top's
+alone. These setup paths had over 200 ps to spare.
+
+A probe first tried to bring the partitions later, with buffers ahead of
+the buffer at each partition's clock pin. One buffer added 6 to 11 ps at
+the fast corner and 19 to 29 ps at the slow one. The gaps to close stand
+in a ratio of 1.1 to 1.2 between the corners, since the top's tree is
+mostly wire, so buffers that close them at one corner open them 20 to
+50 ps at the other, and the slow corner's setup from ``u_resp`` (16.9 ps
+in the top's session) allowed no move of that partition. The fix was
+taken at the ports instead. Runs m1 to m5 ran the touch-up alone on f3's
+ECO rounds (``eco/rounds``), with f3's partitions, at four threads, and
+were judged by ``signoff run signoff/l1_cache.toml --only
+slack,clocks,electrical`` and the flat-timing check.
+
+====  ==========================================================  ==============  ==============  =============
+run   touch-up                                                    sign-off        flat timing     port skew
+====  ==========================================================  ==============  ==============  =============
+f3    as built                                                    +7.8 / +0.8     +8.3 / -17.0    46.7
+m1    hold at every core input 22 ps early, after the gate moves  -2.5 / +5.1     -3.7 / +3.2     47.54 (over)
+m2    gates' flavours first, response outputs' setup 26 ps early  -1.9            +7.6 / +3.5     not run
+m3    only the data and mask buses 20 ps early                    -0.7 / +5.4     +9.8 / +3.1     47.06
+m5    setup margin 6 ps, shootdown range gate 34 ps later         +7.0 / +5.1     +9.2 / +2.6     42.9
+====  ==========================================================  ==============  ==============  =============
+
+Slack is worst setup and hold in ps, sign-off's at its three corners and
+flat timing's at slow and fast in both modes; port skew is sign-off's worst
+in ps, against 47.15.
+
+- m1: the fill buffer's head gate could not take its LVT flavour, since
+  the early reference had already taken its registers' hold under the
+  margin, and its enable ended at -2.5 ps. Flat setup then failed at the
+  response outputs, where the flat session's reference register moved from
+  ``u_resp``, whose common clock path had credited 46.4 ps, to ``u_bank1``,
+  which credits nothing. The top's session read those outputs 22.1 ps
+  better than flat timing.
+- m2: the gates now move and take their flavours against the top's own
+  reference before the ports take the earlier one, and the response
+  outputs' setup is repaired against a reference 26 ps earlier. Padding
+  ``l2req_ready`` as well took 9.7 ps of setup from
+  ``u_l2_request.l2req_write``, which sign-off read at -1.9 ps.
+- m3: only ``req?_data``, ``req?_mask`` and ``l2fill_data`` take the
+  earlier reference, 20 ps, the gap measured. The touch-up read the write
+  bit at +3.2 ps and sign-off at -0.7 ps: its two-corner session takes
+  another reference register. Port skew passed by 0.09 ps at
+  ``u_sd.bank_sd_ctx[4]``.
+- m4 (stopped before routing): with a setup margin of 6 ps, the tail
+  gate's enable asked for a net 35.7 ps later, and no later net lay within
+  20 um of ``u_sd.u_range_gate``.
+- m5: gates moved for their enables aim at 2 ps, since their LVT
+  flavour gains the rest; a gate whose port registers come more than 46 ps
+  before the mean on the touch-up's reading (sign-off reads 0.9 times that)
+  moves to a later net, or else takes a buffer ahead of its clock pin.
+  ``u_sd.u_range_gate`` took a BUFx6f, 34.2 ps later, which its
+  registers' hold (41.1 ps) and launch setup (47.0 ps) allowed. The
+  touch-up added 2 cells, resized 617 and routed 1,182 nets again, with no
+  DRC marker.
+
+The hold repair on the data inputs mostly changed the masters of existing
+hold cells, so the top's cell count stayed at 36,723. The clock-tree check
+still reads 101.5 ps (fast) and 131.4 ps (slow) against 47.2, unchanged
+from f3: its extremes are ``u_bank3``'s earliest register and the L2 store
+queues' latest.
