@@ -1,5 +1,5 @@
-I/O ECO revision on the base database, runs i1 to i8
-====================================================
+I/O ECO revision on the base database, runs i1 to i14
+=====================================================
 
 Each run is one ``make io-eco`` on the top's routed database of run t7 (a
 clean build of commit c5124ce, the base revision after its timing ECO
@@ -666,3 +666,41 @@ typical and fast corners too), clocks (clock-pin slew 100.6 ps, and port
 skew 47.25 ps against 47.15), electrical (13 slew pins) and record. The
 result is worse than i12's, and it is the one that ``make signoff`` at
 this commit gives: the corner's reroute decides it, not the sweeps.
+
+i14: the stage on run f4's base
+-------------------------------
+
+Run f4's ``make signoff`` built the stage at commit 287d5b5 on f4's base,
+whose top carries the touch-up of run m5 (runs/top_touchup.rst), and an
+earlier run of the same recipe on m5's layout, whose DEF f4's equals, gave
+the same counts and the same router result.
+
+.. code-block:: text
+
+   io_eco: io_eco_ports, sweep stopped after 24 ends with 479 ends left
+   io_eco: io_eco_round1, sweep stopped after 24 ends with 351 ends left
+   io_eco: io_eco_round2, sweep stopped after 24 ends with 47 ends left
+   io_eco: north channel cut at x 283.3 um: M2 238 of 258, M4 224 of 207, M6 129 of 156, 513 nets, 291 of them on L2 request ports
+   io_eco: 632 cells added, 2435 resized, 1328 moved, 0 removed
+   io_eco: 1773 DRC violations
+   PASS eco_count: l1_cache 632 added, 1,328 moved, 1,960 of at most 3,672 (10% of 36,723); 2,435 resized, 0 removed
+   PASS eco_count: l1_bank 0 added, 0 moved, 0 of at most 730 (3% of 24,334); 0 resized, 0 removed
+   PASS eco_count: l1_resp 0 added, 0 moved, 0 of at most 1,047 (3% of 34,915); 0 resized, 0 removed
+
+The proof ended EQUIVALENT. The base's touch-up left more ends near the
+ECO constraints' margins, so the first sweep started from 851 ends short
+of the margin (455 in i13), and the stage changed more than twice as many
+instances as in i13, still within the budget. Sign-off (excerpt in
+``runs/signoff/l1_cache_eco_f4.txt``) ended SIGNOFF OPEN with 24 checks
+passed. Open, each under its pending row: routing (1,773 violations,
+most at x 282 to 291 um, y 333 to 343 um, and a few beside the west edge
+at y 158 to 175 um), DRC (M4.S.2 170, M5.S.2 100 and fewer of other
+rules at the same places), LVS (147 shorts among the L2 request data
+wires), slack (setup -335.3 ps on 19 ends at the slow corner, worst
+``l2fill_data[75]`` to ``u_fill.tail_entry[75]``, which misses at the
+typical and fast corners too), clocks (clock-pin slew 97.3 ps on 56 pins,
+worst ``u_l2_request.l2req_va[28]``), electrical (slew over 320 ps on 9
+pins, worst 1,168 ps at ``load_slew6932/A``) and record. Port skew now
+passes (43.8 ps), as do frozen, equiv, IR, power, gatesim and mutants.
+The cut above ``u_bank1`` carries 513 nets against 621 tracks, 83%, as
+in i13.

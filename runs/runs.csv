@@ -131,3 +131,7 @@ m1,l1_cache,touch-up on f3's ECO rounds; sign-off slack and clocks,-2.5,-2.5,-2.
 m2,l1_cache,touch-up on f3's ECO rounds; sign-off slack,-1.9,-1.9,-1.9,not recorded,not recorded,0,not recorded,86.7%,not counted,top_touchup.rst
 m3,l1_cache,touch-up on f3's ECO rounds; sign-off slack and clocks,-0.7,-0.7,-0.7,5.4,not recorded,0,not recorded,86.7%,not counted,top_touchup.rst
 m5,l1_cache,touch-up on f3's ECO rounds; sign-off slack and clocks,7.0,0.0,7.0,5.1,not recorded,0,not recorded,86.7%,36723,top_touchup.rst
+f4,l1_bank,sign-off (make signoff from a clean checkout of 287d5b5),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f4.rst
+f4,l1_resp,sign-off (make signoff from a clean checkout of 287d5b5),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f4.rst
+f4,l1_cache,sign-off (make signoff from a clean checkout of 287d5b5),7.0,0.0,7.0,5.1,2979,0,5265,86.7%,36723,signoff_f4.rst
+i14,l1_cache,io eco on f4's base (built by make signoff in run f4),-335.3,-501.6,-335.3,0.6,not recorded,1773,not recorded,86.7%,not counted,io_eco.rst
