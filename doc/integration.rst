@@ -17,16 +17,19 @@ both.
 
 The figures below come from run f0, a build of the second floorplan
 whose partitions and top, up to the top's final database, are byte for
-byte those of the final run f3, unless a row names another run. Run f3
+byte those of the final run f4, unless a row names another run. Run f4
 differs in the top's ECO stage, which hangs late leaves and the L2 output
 register's clock gate on earlier tree nets and adds port buffers and
 return repeaters, and in its touch-up, which hangs the fill buffer's two
-clock gates on a later net, gives them LVT masters and moves three
-buffers off the west edge. The base revision's hand-off is written from
-run f3's layouts, the ECO revision's from run i13's (f3's base, the ECO
-stage at commit 3fbb59d). The sign-off result of every level in f3 is given in the
-README: the base revision gives SIGNOFF PASS at every level, and the I/O
-ECO revision's top does not, so its views are not fit for tape-out.
+clock gates on a later net and gives them LVT masters, puts a buffer
+ahead of the shootdown range gate's clock pin, repairs hold at the
+request and fill data inputs and setup at the response outputs against
+the mean clock arrival over the whole hierarchy, and moves three buffers
+off the west edge. The base revision's hand-off is written from run f4's
+layouts, the ECO revision's from run i14's (f4's base). The sign-off
+result of every level in f4 is given in the README: the base revision
+gives SIGNOFF PASS at every level, and the I/O ECO revision's top does
+not, so its views are not fit for tape-out.
 
 Pins
 ----
@@ -292,7 +295,12 @@ Clock
 through the pins given above and are buffered inside the block. Every
 budget counts from the mean clock arrival at the registers of the top, so
 the shader core must clock the registers at the far end of each port path
-at that latency, as the top does with its partitions. By the clock stage of
+at that latency, as the top does with its partitions. Taken over the
+partitions' registers too, the mean comes 20 ps (fast corner) and 22 ps
+(slow corner) earlier, since the partitions clock before the top's own
+registers. The top meets hold at the request and fill data inputs and
+setup at the response outputs against that earlier mean as well, so the
+budgets hold with either reference (flat timing in the README). By the clock stage of
 run f0 an input of budget 380 ps must then be valid about 868 ps after the
 edge at the ``clk`` pin at the slow corner. A parent timed with the Liberty
 views of the block gets this latency from their clock-tree arcs.
@@ -651,7 +659,7 @@ names the level and ``clk`` and reads no other file.
    :header-rows: 1
    :widths: 22 12 22 22 22
 
-   * - constraints (slow corner, f3 layout)
+   * - constraints (slow corner, f4 layout)
      - mode
      - timed ends, setup and hold
      - worst setup slack
@@ -669,25 +677,25 @@ names the level and ``clk`` and reads no other file.
    * - ``l1_cache_func.sdc``
      - ``func``
      - 19,481 and 19,336
-     - 7.1 ps
-     - 17.9 ps
+     - 6.9 ps
+     - 32.4 ps
    * - ``l1_cache_shift.sdc``
      - ``shift``
      - 19,481 and 19,336
-     - 203.8 ps
-     - 17.9 ps
-   * - ``l1_cache_func.sdc``, ECO revision (run i13)
+     - 203.3 ps
+     - 32.4 ps
+   * - ``l1_cache_func.sdc``, ECO revision (run i14)
      - ``func``
      - 19,481 and 19,336
-     - -177.7 ps
-     - 17.4 ps
+     - -380.1 ps
+     - 7.8 ps
 
-These figures come from the layouts of runs f3 and i13, with the SPEF that each
+These figures come from the layouts of runs f4 and i14, with the SPEF that each
 level's layout flow wrote and the routed views of the partitions, and the
 written constraints reproduce them exactly. They differ from those of
 sign-off, which extracts each layout itself and times hold at the fast
-corner. The setup slack that sign-off gave at the slow corner in run f3 is
-17.9 ps for the bank, 12.4 ps for ``u_resp`` and 7.8 ps for the top; the
+corner. The setup slack that sign-off gave at the slow corner in run f4 is
+17.9 ps for the bank, 12.4 ps for ``u_resp`` and 7.0 ps for the top; the
 partitions' and the ECO revision's SPEF leave the vias at 0 ohm, and
 ``u_resp``'s hand-off session reads 4.7 ps where its sign-off reads
 12.4 ps.

@@ -14,47 +14,46 @@ what the shader core's integrator needs is in
 ![l1_cache routed: u_bank0 and u_bank1 above, u_bank2 and u_bank3 below, u_resp at the south](runs/l1_cache.png)
 
 **Status: the base revision is signed off at every level; the I/O ECO
-revision is not, and release 1.0 is not declared.** Run f3, one
-`make signoff` from a clean checkout of commit c2aa8c7 (no step done by
-hand), gave SIGNOFF PASS at `l1_bank`, `l1_resp` and `l1_cache`. Four of
-the project's own checks pass on its layouts; flat timing across the
-hierarchy and the clock-tree check across the hierarchy do not. The I/O
-ECO revision builds, stays within its instance budgets and proves equal
-to the RTL, but does not route clean at the north-east corner, so its
-sign-off fails. The figures below come from run f3 unless a row names
-another run; the ECO revision's come from run i13, at commit 3fbb59d, whose
-ECO stage repeats exactly where f3's did not (records in [runs/](runs/), run f3 in
-[runs/signoff_f3.rst](runs/signoff_f3.rst)).
+revision is not, and release 1.0 is not declared.** Run f4, one
+`make signoff` from a clean checkout of commit 287d5b5 (no step done by
+hand), gave SIGNOFF PASS at `l1_bank`, `l1_resp` and `l1_cache`. Five of
+the project's own checks pass on its layouts, flat timing across the
+hierarchy among them; the clock-tree check across the hierarchy does not.
+The I/O ECO revision builds, stays within its instance budgets and proves
+equal to the RTL, but does not route clean at the north-east corner, so
+its sign-off fails. The figures below come from run f4 unless a row names
+another run; the ECO revision's come from run i14, which f4 built (records
+in [runs/](runs/), run f4 in [runs/signoff_f4.rst](runs/signoff_f4.rst)).
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f3, sign-off |
-| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f3, sign-off |
-| core clock, top | 943 ps | setup +7.8 ps, hold +0.8 ps; 0 router violations, DRC and LVS clean; SIGNOFF PASS | f3, sign-off |
-| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f3 |
-| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f3 |
-| L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top; worst `l2req_ready` to the L2 output register, +7.8 ps | f3, sign-off |
-| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f3 |
-| port registers | within 5% of the period of the mean arrival | bank 22.4 ps, resp 22.8 ps, top 46.7 ps (at most 47.15) | f3, sign-off |
-| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.5 ps | f3, sign-off |
-| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f3 |
-| SLVT share | at most 25% a level | worst 16.3% (top) | f3, checks |
-| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f3, bench |
-| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f3, bench `workload` |
-| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f3, checks |
-| top channels | at most 10 um | 9.8 um; the outline check passes | f3, checks |
-| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f3, sign-off |
-| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.46% | f3, sign-off |
-| power | (no limit) | 201.2 mW at the typical corner on the sustained workload, partitions included | f3, sign-off |
-| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f3 |
-| scan | every chain shifts | 12 chains, 42,826 flops, pattern and complement shifted through each | f3, checks |
-| cells | bank about 20,000, resp 19,000, top 13,000 (estimates) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,354 / 36,717 | f3 |
+| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f4, sign-off |
+| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f4, sign-off |
+| core clock, top | 943 ps | setup +7.0 ps, hold +5.1 ps; 0 router violations, DRC and LVS clean; SIGNOFF PASS | f4, sign-off |
+| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f4 |
+| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f4 |
+| L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top; worst `l2req_ready` to the L2 output register, +7.0 ps | f4, sign-off |
+| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f4 |
+| port registers | within 5% of the period of the mean arrival | bank 22.4 ps, resp 22.8 ps, top 42.9 ps (at most 47.15) | f4, sign-off |
+| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.5 ps | f4, sign-off |
+| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f4 |
+| SLVT share | at most 25% a level | worst 16.4% (top) | f4, checks |
+| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f4, bench |
+| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f4, bench `workload` |
+| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f4, checks |
+| top channels | at most 10 um | 9.8 um; the outline check passes | f4, checks |
+| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f4, sign-off |
+| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.46% | f4, sign-off |
+| power | (no limit) | 201.2 mW at the typical corner on the sustained workload, partitions included | f4, sign-off |
+| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f4 |
+| scan | every chain shifts | 12 chains, 42,826 flops, pattern and complement shifted through each | f4, checks |
+| cells | bank about 20,000, resp 19,000, top 13,000 (estimates) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,354 / 36,723 | f4 |
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
-| flat timing across the hierarchy | met | setup +8.3 ps (func, slow); hold -17.0 ps (func, fast) at the top's inputs: FAIL | f3, checks |
-| clock skew across the hierarchy | 47.2 ps | 101.5 ps (fast) and 131.4 ps (slow) over all sinks; the top's own registers spread over 90.1 ps at the fast corner: FAIL | f3, checks |
-| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f3's base (run i13, make's ECO targets at commit 3fbb59d): 73 added and 789 moved, 862 of 3,672 top instances, 0 in the partitions, proved equal to the RTL; 1,863 router violations at the north-east corner, 139 shorts, setup -169.1 ps on the fill inputs, clock-pin slew 100.6 ps, port skew 47.25 ps; sign-off OPEN (routing, DRC, LVS, slack, clocks, electrical, record) | i13 |
+| flat timing across the hierarchy | met | setup +9.2 ps (func, slow), hold +2.6 ps (shift, fast): PASS (f3: hold -17.0 ps at the top's inputs) | f4, checks |
+| clock skew across the hierarchy | 47.2 ps | 101.5 ps (fast) and 131.4 ps (slow) over all sinks; the top's own registers spread over 93.6 ps at the fast corner, the bank's over 25.3 ps and u_resp's over 19.0 ps: FAIL | f4, checks |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f4's base (run i14, built by f4): 632 added and 1,328 moved, 1,960 of 3,672 top instances, 0 in the partitions, proved equal to the RTL; 1,773 router violations at the north-east corner, 147 shorts, setup -335.3 ps on the fill inputs, clock-pin slew 97.3 ps; port skew 43.8 ps passes; sign-off OPEN (routing, DRC, LVS, slack, clocks, electrical, record) | i14 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
@@ -66,7 +65,7 @@ and its review table (findings T1 to T15 in
 [doc/design_review.rst](doc/design_review.rst)), two protocol models
 (`make model`), the RTL at full size, frozen with its outline, the
 self-checking testbench (12 runs; lines and branches 100% at every level;
-mutants caught 28 of 30 at the bank and 29 of 30 at the top), the
+mutants caught 28 of 30 at the bank, 29 of 30 at u_resp and 29 of 30 at the top), the
 constraints of both modes, and CI. The base revision signs off at every
 level. The top's second floorplan
 ([runs/top_second_floorplan.rst](runs/top_second_floorplan.rst)) routes
@@ -78,53 +77,50 @@ extraction. The touch-up after it ([runs/top_touchup.rst](runs/top_touchup.rst))
 repairs the last misses on OpenROAD's extraction, which equals sign-off's:
 the layout tool's own extraction gives every via 0 ohm, and that, not the
 choice of the port budgets' reference register, was the whole of run f2's
-10 ps setup gap. The hand-off target (`make handoff`) writes both
-revisions, and `make signoff` builds and signs off the ECO revision after
-the base.
+10 ps setup gap. The touch-up also repairs hold at the request and fill
+data inputs and setup at the response outputs against the earlier
+reference that flat timing across the hierarchy counts the port budgets
+from, so flat timing now passes, and it brings the shootdown registers
+later for their port skew (runs m1 to m5). The skid buffer's checks in
+u_resp now stand outside synthesis with no branch for coverage to
+exclude, and the specification states what status and counter reads
+return in the first APB cycles after an APB reset, with a test that
+catches the top's control mutant 108. The hand-off target
+(`make handoff`) writes both revisions, and `make signoff` builds and
+signs off the ECO revision after the base.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Flat timing across the hierarchy holds setup (+8.3 ps) but misses hold
-  by 17.0 ps at the fast corner, at the top's inputs: the partitions'
-  registers clock up to 46 ps before the top's, so the flat mean that the
-  port budgets count from lies earlier than the top's own. The project's
-  clock-tree check reads 101.5 ps and 131.4 ps of skew over all sinks
-  against 47.2 ps, and the top's own tree spreads its registers over
-  90.1 ps. Both need the top's tree rebuilt against the partitions'
-  insertion delay; runs f1, f2 and f3 moved the figures but none met them.
-- The top holds about 10,800 hold and delay cells against the goal of
-  3,000, and 36,717 cells against 25,000: the derates on its 500 ps tree
-  make every input ask for 50 to 80 ps.
-- The top's hold is met by 0.8 ps at the fast corner (`req1_data[18]`),
-  and its port skew by 0.4 ps (46.7 ps of 47.15 ps). The touch-up takes
-  its port budgets' reference with both corners loaded and read that hold
-  path 2.6 ps better than sign-off's one-corner session.
+- The project's clock-tree check reads 101.5 ps (fast) and 131.4 ps (slow)
+  of skew over all sinks against 47.2 ps. The partitions' own trees spread
+  over 40.8 ps (bank) and 39.6 ps (u_resp) at the slow corner, which leaves
+  under 7 ps to align five partitions and the top's 7,338 registers, and a
+  buffer on a partition's clock feed adds 2.3 to 3.3 times as much at the
+  slow corner as at the fast one, where the gaps to close stand at 1.1 to
+  1.2 times. Meeting the bound needs all three trees rebuilt; no run has
+  done that.
+- The top holds 10,821 hold and delay cells against the goal of 3,000,
+  and 36,723 cells against 25,000: the derates on its 500 ps tree make
+  every input ask for 50 to 80 ps, mostly padded by chains of small
+  buffers.
 - u_resp buffers its return inputs up to 98 um inside its pins, so its pins
   load the banks' M7 returns with up to 32 fF. Buffered at the pins (run
   n1) u_resp signs off, but the top rebuilt on it did not route (run n3),
   so the top's ECO stage adds repeaters instead.
 - The I/O ECO revision ([runs/io_eco.rst](runs/io_eco.rst)) moves the 617
   L2 ports to the east edge with the tree frozen, stays within its
-  instance budgets (862 of 3,672 at the top, none in the partitions) and
-  proves the netlist equal to the RTL, but cannot route the north-east
-  corner clean: 509 nets cross the north channel above `u_bank1` against
-  621 tracks (349 before the pins move). Run i12, built by f3, left 1,585
-  router violations and missed setup by 56.7 ps. Its repair sweeps stopped
-  on wall time, so its result followed the machine's load; commit 3fbb59d
-  makes them count ends, and run i13 at that commit, twice side by side,
-  gave the same layout both times: 1,863 router violations, 139 shorts,
-  setup -169.1 ps on the fill inputs, clock-pin slew 100.6 ps on the
-  address registers moved beside their pins, and port skew 47.25 ps.
-  Runs i5 to i13 tried pin groups, registers beside the pins and repairs
+  instance budgets and proves the netlist equal to the RTL, but cannot
+  route the north-east corner clean: 513 nets cross the north channel above
+  `u_bank1` against 621 tracks (354 before the pins move). Run i14, built
+  by f4, left 1,773 router violations and 147 shorts, missed setup by
+  335.3 ps on the fill inputs and left clock-pin slew at 97.3 ps on the
+  address registers moved beside their pins; the stage repeats exactly.
+  Runs i5 to i14 tried pin groups, registers beside the pins and repairs
   ahead of the pins; none closed the corner.
 - The hand-off of both revisions (`make BLOCK_VIEWS=routed handoff-base
-  handoff-eco`) was written from run f3's base layouts and run i13's ECO
+  handoff-eco`) was written from run f4's base layouts and run i14's ECO
   top, and both pass `scripts/handoff_check.sh`; the ECO revision's views
   are of a layout that does not sign off.
-- `resp_skid`'s assertions still use a reset flag set in an initial block
-  (a synthesis warning, and a coverage exclusion for its branch): guarded by
-  the reset alone they fired from the random starts of sign-off's
-  gate-level runs (run b33).
 - The partitions are still extracted by the layout tool, with vias at
   0 ohm, for their ECO stage, their timing views and their hand-off SPEF;
   their own sign-off extracts them with the kit's via values and passes.
