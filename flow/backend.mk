@@ -128,7 +128,7 @@ eco-gds-$(1): $(BUILD)/$(1)/eco/$(1).gds
 
 $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef \
         $(BACKEND_COMMON) $(call sdc,$(1)) flow/$(1).tcl flow/eco.tcl flow/eco_round.tcl flow/eco_procs.tcl \
-        $(if $(call touchup,$(1)),flow/touchup.tcl flow/extract.tcl)
+        $(if $(call touchup,$(1)),flow/touchup.tcl flow/hold_trim.tcl flow/extract.tcl)
 	@mkdir -p $(call eco_rounds_dir,$(1))
 	$(call level_env,$(1)) FLOW_STAGE=eco STAGE_DIR=$(call eco_rounds_dir,$(1)) INPUT_DB=$$< SPEF=$(BUILD)/$(1)/final/$(1).spef \
 	    ROUTE_SECONDS=$(call route_seconds,$(1)) \

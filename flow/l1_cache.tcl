@@ -130,6 +130,17 @@ set flat_hold_inputs {req?_data* req?_mask* l2fill_data*}
 set flat_setup_offset 26.0
 set flat_setup_outputs {resp?_valid resp?_data* resp?_id*}
 
+# Hold cells whose chain keeps more than trim_hold_margin ps of hold at both
+# corners go at the end of the touch-up, while it does, where their driver
+# lies within trim_reach um of their loads (flow/hold_trim.tcl). The slack
+# counts from flat timing's reference at every input, which lay 19.9 to
+# 20.0 ps before the top's own at the fast corner in run f3.
+set trim_hold_margin 10.0
+set trim_reach 20.0
+set trim_hold_names {^(hold|pad_hold_|eco_hold)[0-9_]}
+set trim_flat_inputs {req* resp?_ready l2fill* l2req_ready sd_* scan_in* scan_en test_mode}
+set trim_flat_offset 20.0
+
 # clock gates whose registers come later than this after the mean are hung
 # on an earlier net of the tree (flow/clock.tcl)
 set late_gate 30.0

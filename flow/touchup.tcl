@@ -394,6 +394,19 @@ proc edge_cells {name} {
     return $moves
 }
 
+# the incremental global route's end and the detailed router, its
+# violations in STAGE_DIR/NAME.drc
+proc route_again {name} {
+    global stage_dir route_iterations
+    if {[info exists ::route_with_overflow] && $::route_with_overflow} {
+        global_route -end_incremental -allow_congestion
+    } else {
+        global_route -end_incremental
+    }
+    detailed_route -output_drc $stage_dir/$name.drc -droute_end_iter $route_iterations \
+        -droute_time_limit $::env(ROUTE_SECONDS) -verbose 1
+}
+
 proc reroute_nets {names} {
     global stage_dir route_iterations
     set block [ord::get_db_block]
@@ -441,13 +454,7 @@ proc reroute_nets {names} {
         }
         puts "touchup: $name routed again"
     }
-    if {[info exists ::route_with_overflow] && $::route_with_overflow} {
-        global_route -end_incremental -allow_congestion
-    } else {
-        global_route -end_incremental
-    }
-    detailed_route -output_drc $stage_dir/touchup_reroute.drc -droute_end_iter $route_iterations \
-        -droute_time_limit $::env(ROUTE_SECONDS) -verbose 1
+    route_again touchup_reroute
     return $nets
 }
 
@@ -467,6 +474,8 @@ if {[info exists flat_hold_offset]} {
     set flat_inputs [port_direction $flat_hold_inputs input]
     set flat_outputs [port_direction $flat_setup_outputs output]
 }
+
+source [file join [file dirname $eco_script] hold_trim.tcl]
 
 set rerouted {}
 if {![touchup_clean $misses] || [llength $flat_inputs] > 0} {
@@ -525,6 +534,9 @@ if {![touchup_clean $misses] || [llength $flat_inputs] > 0} {
         set misses [touchup_misses]
         puts [format "touchup: after %d nets routed again, setup %.1f ps, hold %.1f ps, %d slew or load misses" \
             [llength $detours] {*}$misses]
+    }
+    if {[info exists trim_hold_margin]} {
+        lappend rerouted {*}[trim_hold_cells]
     }
     set rerouted [lsort -unique $rerouted]
 
