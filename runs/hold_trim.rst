@@ -1,4 +1,4 @@
-Hold cells taken out after routing, trials x1 to x6
+Hold cells taken out after routing, trials x1 to x7
 ===================================================
 
 The top carried 10,821 hold and delay cells in run f4, against issue 9's
@@ -55,7 +55,8 @@ x2      trees, cells linked through logic kept, 20 um reach  5,502       3,164  
 x3      slack read scene by scene in the touch-up's session  4,095       2,409          setup +5.5 ps, hold +1.7 ps, 0 misses  no
 x4      x3 with 0.5 ps and 1 ps of tolerance in the test     4,095       2,409          setup +5.5 ps, hold +1.7 ps, 0 misses  yes
 x5      cones past eight cells or 200 counted as linked      4,022       2,373          setup -34.9 ps, 1 slew miss            no
-x6      x4 again, as committed                               4,095       2,409          equal to x4, DEF and netlist           yes
+x6      x4 without its report lines                          4,095       2,409          equal to x4, DEF and netlist           yes
+x7      x6 with the route step shared, as committed          4,095       2,409          equal to x4, DEF and netlist           yes
 ======  ===================================================  ==========  =============  =====================================  ==========
 
 In x1 and x2 the sessions of one corner picked another register as the port
@@ -100,3 +101,7 @@ delay at both corners would save about 1,034 more (an estimate from the
 cells' median delays, not run). The goal of 3,000 would need less hold at
 each input, which comes from the derates on the 500 ps tree, so the rows
 hold_cells and top_cells of signoff/pending stay open with x4's figures.
+
+Run f5, one ``make signoff`` from a clean checkout of the committed flow,
+built x4's layout again, byte for byte, and signed it off with the record
+check passing (runs/signoff_f5.rst).

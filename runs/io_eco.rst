@@ -704,3 +704,52 @@ pins, worst 1,168 ps at ``load_slew6932/A``) and record. Port skew now
 passes (43.8 ps), as do frozen, equiv, IR, power, gatesim and mutants.
 The cut above ``u_bank1`` carries 513 nets against 621 tracks, 83%, as
 in i13.
+
+i15: the stage on run f5's base
+-------------------------------
+
+Run f5's ``make signoff`` built the stage at commit fe36a24 on f5's base,
+whose touch-up now ends by taking out 4,095 hold cells
+(runs/hold_trim.rst). The top has 32,628 instances without fill and taps,
+so the limit is 3,262.
+
+.. code-block:: text
+
+   io_eco: 617 L2 pins on the east edge from y 343.170 to 297.132 um
+   io_eco: io_eco_pins global route over by 2548 tracks, 2438 of them in the north-east corner
+   io_eco: north channel cut at x 283.3 um: M2 213 of 258, M4 220 of 207, M6 141 of 156, 512 nets, 292 of them on L2 request ports
+   io_eco: io_eco_round2 leaves 188 ends late
+   io_eco: 46 cells added, 450 resized, 584 moved, 0 removed
+   io_eco: 2067 DRC violations
+   PASS eco_count: l1_cache 46 added, 584 moved, 630 of at most 3,262 (10% of 32,628); 450 resized, 0 removed
+   PASS eco_count: l1_bank 0 added, 0 moved, 0 of at most 730 (3% of 24,334); 0 resized, 0 removed
+   PASS eco_count: l1_resp 0 added, 0 moved, 0 of at most 1,047 (3% of 34,915); 0 resized, 0 removed
+
+The proof ended EQUIVALENT. Sign-off (excerpt in
+``runs/signoff/l1_cache_eco_f5.txt``) ended SIGNOFF OPEN with 24 checks
+passed, every failure under its pending row, and ``frozen`` found no change
+to the ports, logic, clock tree, outline or pins.
+
+=================================  ===============  ===============
+sign-off figure                    i14 (f4 base)    i15 (f5 base)
+=================================  ===============  ===============
+setup, func, slow                  -335.3 ps        -31.2 ps
+ends late at the slow corner       19               20
+hold, fast                         +0.6 ps          +0.2 ps
+clock-pin slew, typical            97.3 ps, 56      92.9 ps, 50
+port skew, worst corner            43.8 ps          43.0 ps
+slew pins over 320 ps, slow        9, 1,168 ps      1, 323 ps
+router violations (stage)          1,773            2,067
+shorts (LVS trace)                 147              56
+instances added and moved          1,960 of 3,672   630 of 3,262
+=================================  ===============  ===============
+
+Every routing, DRC and LVS fault lies at x 282 to 293 um, y 332 to 343 um,
+the north-east corner above ``u_bank1``, and none beside the west edge,
+where i14 had some. The fill inputs, which i14's reroute took round the
+corner, now meet setup. The worst path is ``req0_valid`` to the enable of
+``u_lane0``'s slot gate (-31.2 ps at the slow corner, +90.6 ps at the
+typical one), the request clock gates that already stood late against the
+ECO's 470 ps input budget before any cell moved. The cut above ``u_bank1``
+still carries 512 nets against 621 tracks, so the corner stays open, and
+the rows ``l1_cache_eco:*`` of ``signoff/pending`` now carry i15's figures.

@@ -136,4 +136,9 @@ f4,l1_resp,sign-off (make signoff from a clean checkout of 287d5b5),12.4,0.0,12.
 f4,l1_cache,sign-off (make signoff from a clean checkout of 287d5b5),7.0,0.0,7.0,5.1,2979,0,5265,86.7%,36723,signoff_f4.rst
 i14,l1_cache,io eco on f4's base (built by make signoff in run f4),-335.3,-501.6,-335.3,0.6,not recorded,1773,not recorded,86.7%,not counted,io_eco.rst
 x4,l1_cache,touch-up with the hold trim on f4's ECO rounds; sign-off of every check (record failed on the cell area),6.9,0.0,6.9,4.9,not recorded,0,4954,86.4%,32623,hold_trim.rst
-x6,l1_cache,x4's touch-up again at the committed code (DEF and netlist equal to x4's),5.5,0.0,5.5,1.7,not recorded,0,4954,86.4%,32623,hold_trim.rst
+x6,l1_cache,x4's touch-up again without its report lines (DEF and netlist equal to x4's),5.5,0.0,5.5,1.7,not recorded,0,4954,86.4%,32623,hold_trim.rst
+x7,l1_cache,x6 with the route step shared with the touch-up's reroute as committed in 125ac27 (DEF and netlist equal to x4's),5.5,0.0,5.5,1.7,not recorded,0,4954,86.4%,32623,hold_trim.rst
+f5,l1_bank,sign-off (make signoff from a clean checkout of fe36a24),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f5.rst
+f5,l1_resp,sign-off (make signoff from a clean checkout of fe36a24),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f5.rst
+f5,l1_cache,sign-off (make signoff from a clean checkout of fe36a24),6.9,0.0,6.9,4.9,2979,0,4954,86.4%,32623,signoff_f5.rst
+i15,l1_cache,io eco on f5's base (built by make signoff in run f5),-31.2,-202.9,-31.2,0.2,not recorded,2067,not recorded,not recorded,not counted,io_eco.rst
