@@ -17,7 +17,7 @@ both.
 
 The figures below come from run f0, a build of the second floorplan
 whose partitions and top, up to the top's final database, are byte for
-byte those of the final run f4, unless a row names another run. Run f4
+byte those of the final run f5, unless a row names another run. Run f5
 differs in the top's ECO stage, which hangs late leaves and the L2 output
 register's clock gate on earlier tree nets and adds port buffers and
 return repeaters, and in its touch-up, which hangs the fill buffer's two
@@ -25,9 +25,10 @@ clock gates on a later net and gives them LVT masters, puts a buffer
 ahead of the shootdown range gate's clock pin, repairs hold at the
 request and fill data inputs and setup at the response outputs against
 the mean clock arrival over the whole hierarchy, and moves three buffers
-off the west edge. The base revision's hand-off is written from run f4's
-layouts, the ECO revision's from run i14's (f4's base). The sign-off
-result of every level in f4 is given in the README: the base revision
+off the west edge, and it then takes out 4,095 hold cells that the global
+route's estimate of the clock wires asked for. The base revision's hand-off
+is written from run f5's layouts, the ECO revision's from run i15's (f5's
+base). The sign-off result of every level in f5 is given in the README: the base revision
 gives SIGNOFF PASS at every level, and the I/O ECO revision's top does
 not, so its views are not fit for tape-out.
 
@@ -659,7 +660,7 @@ names the level and ``clk`` and reads no other file.
    :header-rows: 1
    :widths: 22 12 22 22 22
 
-   * - constraints (slow corner, f4 layout)
+   * - constraints (slow corner, f5 layout)
      - mode
      - timed ends, setup and hold
      - worst setup slack
@@ -677,25 +678,25 @@ names the level and ``clk`` and reads no other file.
    * - ``l1_cache_func.sdc``
      - ``func``
      - 19,481 and 19,336
-     - 6.9 ps
-     - 32.4 ps
+     - 7.7 ps
+     - 33.2 ps
    * - ``l1_cache_shift.sdc``
      - ``shift``
      - 19,481 and 19,336
-     - 203.3 ps
-     - 32.4 ps
-   * - ``l1_cache_func.sdc``, ECO revision (run i14)
+     - 204.2 ps
+     - 33.2 ps
+   * - ``l1_cache_func.sdc``, ECO revision (run i15)
      - ``func``
      - 19,481 and 19,336
-     - -380.1 ps
-     - 7.8 ps
+     - -17.5 ps
+     - 10.0 ps
 
-These figures come from the layouts of runs f4 and i14, with the SPEF that each
+These figures come from the layouts of runs f5 and i15, with the SPEF that each
 level's layout flow wrote and the routed views of the partitions, and the
 written constraints reproduce them exactly. They differ from those of
 sign-off, which extracts each layout itself and times hold at the fast
-corner. The setup slack that sign-off gave at the slow corner in run f4 is
-17.9 ps for the bank, 12.4 ps for ``u_resp`` and 7.0 ps for the top; the
+corner. The setup slack that sign-off gave at the slow corner in run f5 is
+17.9 ps for the bank, 12.4 ps for ``u_resp`` and 6.9 ps for the top; the
 partitions' and the ECO revision's SPEF leave the vias at 0 ohm, and
 ``u_resp``'s hand-off session reads 4.7 ps where its sign-off reads
 12.4 ps.
