@@ -97,10 +97,27 @@ top's own registers at the slow corner, as before.
 
 The 6,726 hold cells that remain are 2,320 single cells and 1,038 pairs,
 and chains of three to ten. Merging each chain into HB cells of the same
-delay at both corners would save about 1,034 more (an estimate from the
-cells' median delays, not run). The goal of 3,000 would need less hold at
-each input, which comes from the derates on the 500 ps tree, so the rows
-hold_cells and top_cells of signoff/pending stay open with x4's figures.
+delay at both corners would save about 1,034 more by the cells' median
+delays, before any room is counted.
+
+Trial y1 tried that on run f5's final layout, in a probe script that is not
+part of the flow: each chain of single-load hold cells left after the trim
+took the fewest HB cells (one or two) whose median delays at both corners,
+3 ps and 2 ps above what the chain must keep, covered its delay less its
+room, placed where the chain's last cell stood, with the other cells locked.
+
+.. code-block:: text
+
+   touchup: 407 chains of hold cells to merge, 473 cells fewer
+   touchup: 407 chains merged, 473 cells fewer, 1108 nets routed again, setup 7.3 ps, hold -0.2 ps, 0 slew or load misses, 0 router violations
+   touchup: the merge is taken back
+
+Only 407 chains had room for fewer cells, and on some of them the new cells
+gave less delay than their masters' medians, so hold fell from +1.1 ps to
+-0.2 ps and the merge was undone. It would save 7% of the hold cells at
+best. The goal of 3,000 would need less hold at each input, which comes
+from the derates on the 500 ps tree, so the rows hold_cells and top_cells
+of signoff/pending stay open with f5's figures.
 
 Run f5, one ``make signoff`` from a clean checkout of the committed flow,
 built x4's layout again, byte for byte, and signed it off with the record

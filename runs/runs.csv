@@ -142,3 +142,4 @@ f5,l1_bank,sign-off (make signoff from a clean checkout of fe36a24),17.9,0.0,17.
 f5,l1_resp,sign-off (make signoff from a clean checkout of fe36a24),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f5.rst
 f5,l1_cache,sign-off (make signoff from a clean checkout of fe36a24),6.9,0.0,6.9,4.9,2979,0,4954,86.4%,32623,signoff_f5.rst
 i15,l1_cache,io eco on f5's base (built by make signoff in run f5),-31.2,-202.9,-31.2,0.2,not recorded,2067,not recorded,not recorded,not counted,io_eco.rst
+y1,l1_cache,probe: hold chains merged into fewer HB cells on f5's final layout; taken back (hold -0.2 ps),7.3,not recorded,7.3,-0.2,not recorded,0,not recorded,not recorded,not counted,hold_trim.rst
