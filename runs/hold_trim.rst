@@ -46,18 +46,58 @@ Each trial ran the touch-up again on run f4's ECO stage database, the same
 input as f4's own touch-up, whose rounds it repeats exactly (setup
 +5.6 ps, hold +1.7 ps after round 2 in every trial).
 
-======  ===================================================  ==========  =============  =====================================  ==========
-trial   change                                               cells out   nets rerouted  after the trim                         kept
-======  ===================================================  ==========  =============  =====================================  ==========
-x1      chains only; slack from a session per corner        6,972       4,011          setup -295.4 ps, hold -85.2 ps, 29     no
-                                                                                        slew misses, 0 router violations
-x2      trees, cells linked through logic kept, 20 um reach  5,502       3,164          setup +5.3 ps, hold -28.1 ps          no
-x3      slack read scene by scene in the touch-up's session  4,095       2,409          setup +5.5 ps, hold +1.7 ps, 0 misses  no
-x4      x3 with 0.5 ps and 1 ps of tolerance in the test     4,095       2,409          setup +5.5 ps, hold +1.7 ps, 0 misses  yes
-x5      cones past eight cells or 200 counted as linked      4,022       2,373          setup -34.9 ps, 1 slew miss            no
-x6      x4 without its report lines                          4,095       2,409          equal to x4, DEF and netlist           yes
-x7      x6 with the route step shared, as committed          4,095       2,409          equal to x4, DEF and netlist           yes
-======  ===================================================  ==========  =============  =====================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 12 26 8
+
+   * - trial
+     - change
+     - cells out
+     - nets rerouted
+     - after the trim
+     - kept
+   * - x1
+     - chains only; slack from a session per corner
+     - 6,972
+     - 4,011
+     - setup -295.4 ps, hold -85.2 ps, 29 slew misses, 0 router violations
+     - no
+   * - x2
+     - trees, cells linked through logic kept, 20 um reach
+     - 5,502
+     - 3,164
+     - setup +5.3 ps, hold -28.1 ps
+     - no
+   * - x3
+     - slack read scene by scene in the touch-up's session
+     - 4,095
+     - 2,409
+     - setup +5.5 ps, hold +1.7 ps, no misses
+     - no
+   * - x4
+     - x3 with 0.5 ps and 1 ps of tolerance in the test
+     - 4,095
+     - 2,409
+     - setup +5.5 ps, hold +1.7 ps, no misses
+     - yes
+   * - x5
+     - cones past eight cells or 200 counted as linked
+     - 4,022
+     - 2,373
+     - setup -34.9 ps, 1 slew miss
+     - no
+   * - x6
+     - x4 without its report lines
+     - 4,095
+     - 2,409
+     - equal to x4, DEF and netlist
+     - yes
+   * - x7
+     - x6 with the route step shared, as committed
+     - 4,095
+     - 2,409
+     - equal to x4, DEF and netlist
+     - yes
 
 In x1 and x2 the sessions of one corner picked another register as the port
 budgets' reference than the touch-up's two-corner session does (the
