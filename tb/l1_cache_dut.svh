@@ -89,3 +89,30 @@
   logic [11:0]  scan_out;
 
   l1_cache dut (.*);
+
+  // every functional input idle; the ready inputs of the response and L2
+  // request handshakes at the level given
+  task automatic idle_inputs(bit ready);
+    {req0_valid, req1_valid, req2_valid, req3_valid} = '0;
+    {req0_store, req1_store, req2_store, req3_store} = '0;
+    {req0_va, req1_va, req2_va, req3_va} = '0;
+    {req0_ctx, req1_ctx, req2_ctx, req3_ctx} = '0;
+    {req0_data, req1_data, req2_data, req3_data} = '0;
+    {req0_mask, req1_mask, req2_mask, req3_mask} = '0;
+    {req0_id, req1_id, req2_id, req3_id} = '0;
+    {resp0_ready, resp1_ready, resp2_ready, resp3_ready} = {4{ready}};
+    l2req_ready = ready;
+    l2fill_valid = 1'b0;
+    l2fill_tag = '0;
+    l2fill_sector = '0;
+    l2fill_data = '0;
+    sd_valid = 1'b0;
+    sd_start = '0;
+    sd_end = '0;
+    sd_ctx = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  endtask

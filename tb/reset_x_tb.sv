@@ -17,28 +17,7 @@ module reset_x_tb;
 
   // idle inputs
   initial begin
-    {req0_valid, req1_valid, req2_valid, req3_valid} = '0;
-    {req0_store, req1_store, req2_store, req3_store} = '0;
-    {req0_va, req1_va, req2_va, req3_va} = '0;
-    {req0_ctx, req1_ctx, req2_ctx, req3_ctx} = '0;
-    {req0_data, req1_data, req2_data, req3_data} = '0;
-    {req0_mask, req1_mask, req2_mask, req3_mask} = '0;
-    {req0_id, req1_id, req2_id, req3_id} = '0;
-    {resp0_ready, resp1_ready, resp2_ready, resp3_ready} = '1;
-    l2req_ready = 1'b1;
-    l2fill_valid = 1'b0;
-    l2fill_tag = '0;
-    l2fill_sector = '0;
-    l2fill_data = '0;
-    sd_valid = 1'b0;
-    sd_start = '0;
-    sd_end = '0;
-    sd_ctx = '0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
+    idle_inputs(1'b1);
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
