@@ -1970,6 +1970,19 @@ response ports, and holds the ports, the logic, the clock tree, the
 outline and the pins (the L2 pins excepted) to the base DEF in its
 ``[frozen]`` table.
 
+``make io-eco-trials`` runs the stage's pin and move code on the base
+database with one change at a time (``flow/io_eco_trials.tcl``), routes
+the changed nets globally and counts the nets that cross the north channel
+and ec at fixed places, without detailed routing. By those counts the
+corner lacks tracks in both directions: with the L2 pins on the east edge
+the north channel carries about 420 nets just west of the corner, its
+usable capacity, and ec below the corner already carries about 470 in the
+base, so that the 293 request wires fit neither way (runs/io_eco.rst, run
+i16). The base's floorplan does not hold the ECO's corner in its wire
+budget; a later base that is to take the ECO would keep about 100 to 150
+horizontal tracks free at the north channel's east end, with the request
+output register and the fill cluster out of it.
+
 Power
 -----
 

@@ -178,6 +178,25 @@ $(IO_ECO_DIR)/$(TOP).odb: $(IO_ECO_BASE).odb $(IO_ECO_BASE).spef $(IO_ECO_LEFS) 
 	$(LOG_CHECK) $(@D)/io_eco.log
 $(addprefix $(IO_ECO_DIR)/$(TOP),.def .v .spef _functional.v): $(IO_ECO_DIR)/$(TOP).odb ;
 
+# Global-route trials of the stage's pins and moves on the base database
+# (flow/io_eco_trials.tcl, runs/io_eco.rst, run i16). Each stops after the
+# pins' global route and writes only its log, whose last lines count the
+# nets across the north channel and ec.
+IO_ECO_TRIALS := base L M N O P Q R S T U U_base V
+.PHONY: io-eco-trials $(addprefix io-eco-trial-,$(IO_ECO_TRIALS))
+io-eco-trials: $(addprefix io-eco-trial-,$(IO_ECO_TRIALS))
+$(addprefix io-eco-trial-,$(IO_ECO_TRIALS)): io-eco-trial-%: $(IO_ECO_BASE).odb $(IO_ECO_BASE).spef \
+        $(IO_ECO_LEFS) $(IO_ECO_LIBS) $(IO_ECO_FAST_LIBS) $(BACKEND_COMMON) $(IO_ECO_SDC) \
+        flow/$(TOP).tcl flow/io_eco.tcl flow/io_eco_trials.tcl
+	@mkdir -p $(BUILD)/$(TOP)/io_eco_trial_$*
+	$(io_eco_env) IO_ECO_TRIAL=$* STAGE_DIR=$(BUILD)/$(TOP)/io_eco_trial_$* INPUT_DB=$< SPEF=$(IO_ECO_BASE).spef \
+	    ROUTE_SECONDS=$(call route_seconds,$(TOP)) \
+	    $(LAYOUT) flow/io_eco.tcl 2>&1 | tee $(BUILD)/$(TOP)/io_eco_trial_$*/io_eco.log > /dev/null
+	$(LOG_CHECK) $(BUILD)/$(TOP)/io_eco_trial_$*/io_eco.log
+	@grep '^io_eco' $(BUILD)/$(TOP)/io_eco_trial_$*/io_eco.log | grep -E 'trial|global route over|cut at'
+	@grep -q 'io_eco trial $*: north channel x 291' $(BUILD)/$(TOP)/io_eco_trial_$*/io_eco.log || \
+	    { echo "io-eco-trial-$*: the trial gave no cut counts"; exit 1; }
+
 $(IO_ECO_DIR)/$(TOP).gds: $(IO_ECO_DIR)/$(TOP).def flow/gds.py $(call block_gds,$(TOP))
 	$(STREAM) flow/gds.py -rd design=$(TOP) -rd def_file=$< -rd out=$@ \
 	    -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \

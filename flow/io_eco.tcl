@@ -2,6 +2,14 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
+# global-route trials of the pins and moves (make io-eco-trial-NAME); the
+# stage as built calls the hooks, which then do nothing
+if {[info exists ::env(IO_ECO_TRIAL)]} {
+    source [file join [file dirname [info script]] io_eco_trials.tcl]
+} else {
+    proc io_eco_trial_hook {point} {}
+}
+
 # routed base database, timed against the ECO constraints
 read_db $::env(INPUT_DB)
 define_corners_slow_fast
@@ -205,6 +213,7 @@ proc reroute {nets name seconds} {
         puts "io_eco: $name global route over by $total tracks, $corner of them in the north-east corner"
     }
     north_cut $name
+    io_eco_trial_hook routed
     detailed_route -output_drc $::stage_dir/$name.drc -droute_end_iter $::route_iterations \
         -droute_time_limit $seconds -verbose 1
 }
@@ -401,6 +410,7 @@ report_corners io_eco_before
 port_paths io_eco_before
 remove_fillers
 north_cut io_eco_before
+io_eco_trial_hook base
 set cells_start [placements]
 set rerouted {}
 
@@ -411,7 +421,9 @@ set rerouted {}
 # stopped on the corner's violations, and 704 were left in the hub beside
 # u_bank2 (run i6). Repaired here, they are routed while the rest of the
 # layout is still clean.
-repair_round io_eco_ports
+if {![info exists ::env(IO_ECO_TRIAL)]} {
+    repair_round io_eco_ports
+}
 
 global_route -start_incremental
 
@@ -438,6 +450,7 @@ set pin_groups {
     {l2fill_*} 3 0
     {l2req_va* l2req_ctx*} 2 43
 }
+io_eco_trial_hook pins
 set l2_ports {}
 set pin_step {}
 set pin_start {}
@@ -577,6 +590,7 @@ foreach name $l2_ports {
     }
 }
 puts "io_eco: [dict size $input_cells] input cells moved beside their pins"
+io_eco_trial_hook inputs
 
 # registers fed from ec beside their pins
 # The address and context registers take their data from the request
@@ -664,6 +678,7 @@ foreach name $l2_ports {
     }
 }
 puts "io_eco: [dict size $register_cells] register and inverter cells moved beside their pins"
+io_eco_trial_hook registers
 set moved_cells [dict merge $input_cells $register_cells]
 legalize $moved_cells
 

@@ -47,7 +47,7 @@ t1,l1_cache,placed,-52.7,-52.7,-52.7,-6.3,not measured,not routed,4271,,23681,to
 n1,l1_cache,global route (stopped on overflow),-138.8,not kept,not measured,not kept,77510,not routed,4984,,32317,top_route.rst
 n2,l1_cache,global route (stopped on overflow),-50.9,-88.4,not measured,-37.8,60960,not routed,5141,,31888,top_route.rst
 n3,l1_cache,global route (stopped on overflow),-24.9,-63.6,not measured,-45.9,77927,not routed,4937,,31807,top_route.rst
-n4,l1_cache,placed (clock stage stopped, placed database routed),not reached,not reached,not measured,not reached,64863,not routed,4253,,23378,top_route.rst
+n4,l1_cache,"placed (clock stage stopped, placed database routed)",not reached,not reached,not measured,not reached,64863,not routed,4253,,23378,top_route.rst
 n5,l1_cache,global route (stopped on overflow),-29.2,-427.6,not measured,-5.4,75568,not routed,4948,,31598,top_route.rst
 b9,l1_bank,eco (sign-off run),+3.9,0.0,+3.9,+6.3,1,0,3781,59%,22757,bank_signoff_b9.rst
 b10,l1_bank,eco (sign-off run of slack),-3.2,-4.0,-3.2,+1.7,not kept,0,3769,59%,22268,partitions_pass_through.rst
@@ -143,3 +143,4 @@ f5,l1_resp,sign-off (make signoff from a clean checkout of fe36a24),12.4,0.0,12.
 f5,l1_cache,sign-off (make signoff from a clean checkout of fe36a24),6.9,0.0,6.9,4.9,2979,0,4954,86.4%,32623,signoff_f5.rst
 i15,l1_cache,io eco on f5's base (built by make signoff in run f5),-31.2,-202.9,-31.2,0.2,not recorded,2067,not recorded,not recorded,not counted,io_eco.rst
 y1,l1_cache,probe: hold chains merged into fewer HB cells on f5's final layout; taken back (hold -0.2 ps),7.3,not recorded,7.3,-0.2,not recorded,0,not recorded,not recorded,not counted,hold_trim.rst
+i16,l1_cache,global-route trials of the I/O ECO stage's pins and moves on f5's base (make io-eco-trial-NAME); best trial N; none routable,not recorded,not recorded,not recorded,not recorded,1937,not routed,not recorded,not recorded,not counted,io_eco.rst

@@ -116,14 +116,23 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The I/O ECO revision ([runs/io_eco.rst](runs/io_eco.rst)) moves the 617
   L2 ports to the east edge with the tree frozen, stays within its
   instance budgets and proves the netlist equal to the RTL, but cannot
-  route the north-east corner clean: 513 nets cross the north channel above
+  route the north-east corner clean: 512 nets cross the north channel above
   `u_bank1` against 621 tracks (351 before the pins move). Run i15, built
   by f5, left 2,067 router violations and 56 shorts there, missed setup by
   31.2 ps at a request clock gate's enable (i14: 335.3 ps on the fill
   inputs) and left clock-pin slew at 92.9 ps on the address registers
   moved beside their pins; the stage repeats exactly. Runs i5 to i15 tried
   pin groups, registers beside the pins and repairs ahead of the pins; none
-  closed the corner.
+  closed the corner. The global-route trials of run i16 (`make
+  io-eco-trials`) find the corner short in both directions: with the pins
+  moved, the north channel carries 414 to 423 nets before the corner, at
+  its usable capacity, and ec below the corner already carries 453 to 473
+  in the base. Request bits taken down through the channel between the
+  bank rows, the fill cluster's cells moved down ec or the pins reordered
+  only move the overflow from one to the other (the best trial leaves
+  1,937 tracks over). The corner needs about 100 to 150 horizontal tracks
+  that only a base placed with the ECO's corner in its budget would leave
+  free.
 - The hand-off of both revisions (`make BLOCK_VIEWS=routed handoff-base
   handoff-eco`) was written from run f5's base layouts and run i15's ECO
   top, and both pass `scripts/handoff_check.sh`; the ECO revision's views
@@ -154,6 +163,7 @@ and can be removed at any time.
 | `make gds-l1_bank views-l1_bank` | a partition to GDS and its LEF and Liberty views |
 | `make signoff` | the partitions to GDS and views, then the top on their routed views, then `signoff run` on each level and the project's own checks on the final layouts, with the I/O ECO revision of the top built beside them, then its own sign-off |
 | `make io-eco-gds` | the I/O ECO revision of the top on the base's routed database |
+| `make io-eco-trials` | global-route trials of the I/O ECO's pins and moves on the base's routed database, which count the nets across the north channel and ec (run i16) |
 | `make handoff` | the hand-off views of both revisions under `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF per corner, SDC per mode) |
 | `make -f scripts/checks.mk checks` | the project's own checks: four-state reset, scan shift through every chain, SLVT share, flat timing, clock tree, partition utilization and channel widths |
 
