@@ -697,24 +697,39 @@
     end
     fill_lines(lines);
     for (int lane = 0; lane < 4; lane++) begin
-      int count [4] = '{0, 0, 0, 0};
-      resp_hold[lane] = 1;
-      for (int i = 0; i < 40; i++) begin
-        push_load(lane, ctx, in_line(lines[i % 4]));
-      end
-      wait_accepted();
-      wait_cycles(20);
-      resp_order[lane].delete();
-      order_log = 1;
-      resp_hold[lane] = 0;
-      wait_idle();
-      order_log = 0;
-      for (int i = 0; i < 16 && i < resp_order[lane].size(); i++) begin
-        count[resp_order[lane][i]]++;
-      end
-      if (count[0] < 3 || count[1] < 3 || count[2] < 3 || count[3] < 3) begin
-        model.error($sformatf("lane %0d: the first 16 responses after a stall came %0d, %0d, %0d and %0d from banks 0 to 3",
-                              lane, count[0], count[1], count[2], count[3]));
+      for (int pass = 0; pass < 2; pass++) begin
+        int count [4] = '{0, 0, 0, 0};
+        int waited = 0;
+        resp_hold[lane] = 1;
+        for (int i = 0; i < 40; i++) begin
+          push_load(lane, ctx, in_line(lines[i % 4]));
+        end
+        wait_accepted();
+        wait_cycles(20);
+        resp_order[lane].delete();
+        order_log = 1;
+        resp_hold[lane] = 0;
+
+        // the second pass takes a response every other cycle, so the lane
+        // stalls in every other cycle with all four banks waiting on it
+        if (pass == 1) begin
+          while (model.loads_in_flight > 0 && waited < 2000) begin
+            @(negedge clk);
+            resp_hold[lane] = !resp_hold[lane];
+            waited++;
+          end
+          resp_hold[lane] = 0;
+        end
+        wait_idle();
+        order_log = 0;
+        for (int i = 0; i < 16 && i < resp_order[lane].size(); i++) begin
+          count[resp_order[lane][i]]++;
+        end
+        if (count[0] < 3 || count[1] < 3 || count[2] < 3 || count[3] < 3) begin
+          model.error($sformatf("lane %0d: the first 16 responses after a stall%s came %0d, %0d, %0d and %0d from banks 0 to 3",
+                                lane, pass == 1 ? ", taken every other cycle," : "", count[0], count[1], count[2],
+                                count[3]));
+        end
       end
     end
   endtask
