@@ -144,3 +144,7 @@ f5,l1_cache,sign-off (make signoff from a clean checkout of fe36a24),6.9,0.0,6.9
 i15,l1_cache,io eco on f5's base (built by make signoff in run f5),-31.2,-202.9,-31.2,0.2,not recorded,2067,not recorded,not recorded,not counted,io_eco.rst
 y1,l1_cache,probe: hold chains merged into fewer HB cells on f5's final layout; taken back (hold -0.2 ps),7.3,not recorded,7.3,-0.2,not recorded,0,not recorded,not recorded,not counted,hold_trim.rst
 i16,l1_cache,global-route trials of the I/O ECO stage's pins and moves on f5's base (make io-eco-trial-NAME); best trial N; none routable,not recorded,not recorded,not recorded,not recorded,1937,not routed,not recorded,not recorded,not counted,io_eco.rst
+f6,l1_bank,sign-off (make signoff from a clean checkout of fedf937; layouts equal to f5),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f6.rst
+f6,l1_resp,sign-off (make signoff from a clean checkout of fedf937; layouts equal to f5),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f6.rst
+f6,l1_cache,sign-off (make signoff from a clean checkout of fedf937; layouts equal to f5),6.9,0.0,6.9,4.9,2979,0,4954,86.4%,32623,signoff_f6.rst
+i17,l1_cache,io eco on f6's base (built by make signoff in run f6; DEF equal to i15),-31.2,-202.9,-31.2,0.2,not recorded,2067,not recorded,not recorded,not counted,io_eco.rst
