@@ -170,7 +170,7 @@ io-eco-count: $(IO_ECO_DIR)/eco_count.rpt
 io-eco-equivalence: $(IO_ECO_DIR)/equivalence.log
 
 $(IO_ECO_DIR)/$(TOP).odb: $(IO_ECO_BASE).odb $(IO_ECO_BASE).spef $(IO_ECO_LEFS) $(IO_ECO_LIBS) $(IO_ECO_FAST_LIBS) \
-        $(BACKEND_COMMON) $(IO_ECO_SDC) flow/$(TOP).tcl flow/io_eco.tcl
+        $(BACKEND_COMMON) $(IO_ECO_SDC) flow/$(TOP).tcl flow/io_eco.tcl flow/eco_procs.tcl
 	@mkdir -p $(@D)
 	$(io_eco_env) STAGE_DIR=$(@D) INPUT_DB=$< SPEF=$(IO_ECO_BASE).spef \
 	    ROUTE_SECONDS=$(call route_seconds,$(TOP)) \
@@ -187,7 +187,7 @@ IO_ECO_TRIALS := base L M N O P Q R S T U U_base V
 io-eco-trials: $(addprefix io-eco-trial-,$(IO_ECO_TRIALS))
 $(addprefix io-eco-trial-,$(IO_ECO_TRIALS)): io-eco-trial-%: $(IO_ECO_BASE).odb $(IO_ECO_BASE).spef \
         $(IO_ECO_LEFS) $(IO_ECO_LIBS) $(IO_ECO_FAST_LIBS) $(BACKEND_COMMON) $(IO_ECO_SDC) \
-        flow/$(TOP).tcl flow/io_eco.tcl flow/io_eco_trials.tcl
+        flow/$(TOP).tcl flow/io_eco.tcl flow/eco_procs.tcl flow/io_eco_trials.tcl
 	@mkdir -p $(BUILD)/$(TOP)/io_eco_trial_$*
 	$(io_eco_env) IO_ECO_TRIAL=$* STAGE_DIR=$(BUILD)/$(TOP)/io_eco_trial_$* INPUT_DB=$< SPEF=$(IO_ECO_BASE).spef \
 	    ROUTE_SECONDS=$(call route_seconds,$(TOP)) \

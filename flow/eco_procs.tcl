@@ -34,6 +34,32 @@ proc signal_nets {inst} {
     return $nets
 }
 
+# Only the named cells (a dict of names) are legalized. Every other cell is
+# locked for the placer and set back to PLACED afterwards.
+proc legalize {names} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# signal nets of the named cells
+proc cell_nets {names} {
+    set nets {}
+    foreach name $names {
+        lappend nets {*}[signal_nets [[ord::get_db_block] findInst $name]]
+    }
+    return $nets
+}
+
 proc count_markers {file} {
     set count 0
     set channel [open $file]

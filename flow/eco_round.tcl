@@ -253,21 +253,8 @@ foreach name [concat $added $resized] {
 }
 puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed"
 
-# Only the new and resized cells are legalized. Every other cell is locked
-# for the placer and set back to PLACED afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $name]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# only the new and resized cells move
+legalize $changed
 
 # Wires go on every net whose pins changed: nets of new, resized or moved
 # cells, and nets that gained or lost a pin.

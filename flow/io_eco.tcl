@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # global-route trials of the pins and moves (make io-eco-trial-NAME); the
 # stage as built calls the hooks, which then do nothing
@@ -37,28 +38,6 @@ foreach name {repair_options hold_repair_options} {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-
-proc placements {} {
-    set state {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
-
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set names [lmap iterm [$net getITerms] {
-            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-        }]
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
 
 proc port_paths {name} {
     set file [open $::stage_dir/$name.ports.rpt w]
@@ -137,36 +116,6 @@ proc north_cut {name} {
     puts $file $line
     close $file
     puts "io_eco: $line"
-}
-
-proc signal_nets {names} {
-    set nets {}
-    foreach name $names {
-        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend nets [$net getName]
-            }
-        }
-    }
-    return $nets
-}
-
-# Only the named cells are legalized. Every other cell is locked for the
-# placer and set back to PLACED afterwards.
-proc legalize {names} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
 }
 
 # overflow of the congestion report in the north-east corner, from 20 um
@@ -254,7 +203,7 @@ proc touched_nets {cells_before pins_before changed} {
         set cell [$inst getName]
         if {[dict exists $changed $cell] || ([dict exists $cells_before $cell] &&
                 [lrange [dict get $cells_before $cell] 1 2] ne [list [$inst getLocation] [$inst getOrient]])} {
-            lappend touched {*}[signal_nets [list $cell]]
+            lappend touched {*}[cell_nets [list $cell]]
         }
     }
     dict for {net pins} [net_pins] {
@@ -313,7 +262,7 @@ proc late_ends {margin} {
 proc repair_round {name} {
     global setup_margin hold_margin repair_options hold_repair_options delay_cells ladder sweep_hold_margin enable rerouted
     set block [ord::get_db_block]
-    set cells_before [placements]
+    set cells_before [cell_state]
     set pins_before [net_pins]
     global_route -start_incremental
     lassign [scan_enable_tree] tree_cells tree_nets
@@ -411,7 +360,7 @@ port_paths io_eco_before
 remove_fillers
 north_cut io_eco_before
 io_eco_trial_hook base
-set cells_start [placements]
+set cells_start [cell_state]
 set rerouted {}
 
 # lane ports first
@@ -686,7 +635,7 @@ legalize $moved_cells
 # repair, which would otherwise time them on their old wires. This route
 # gets half of the router's time, since the route after the repair goes on
 # from its violations.
-set pin_route [concat $pin_nets [signal_nets [dict keys $moved_cells]]]
+set pin_route [concat $pin_nets [cell_nets [dict keys $moved_cells]]]
 reroute $pin_route io_eco_pins [expr {$::env(ROUTE_SECONDS) / 2}]
 lappend rerouted {*}$pin_route
 extract io_eco_pins
@@ -710,7 +659,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
 puts "io_eco: [llength $short] ends miss hold after the last round"
 if {[llength $short] > 0} {
-    set cells_before [placements]
+    set cells_before [cell_state]
     set pins_before [net_pins]
     global_route -start_incremental
     unset_dont_use $delay_cells
@@ -746,7 +695,7 @@ foreach inst [$block getInsts] {
         lappend moved $name
     }
 }
-set current [placements]
+set current [cell_state]
 set removed [lmap name [dict keys $cells_start] {
     if {[dict exists $current $name]} continue
     set name
@@ -760,14 +709,7 @@ check_placement -verbose
 
 write_stage $level
 drt::check_drc -output_file $stage_dir/$level.drc
-set markers 0
-set file [open $stage_dir/$level.drc]
-while {[gets $file line] >= 0} {
-    if {[string match "*violation type:*" $line]} {
-        incr markers
-    }
-}
-close $file
+set markers [count_markers $stage_dir/$level.drc]
 puts "io_eco: $markers DRC violations"
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[extraction_options]

@@ -306,7 +306,7 @@ proc io_eco_trial_hook {point} {
                 set moved [trial_spread {*}[dict get $setting spread]]
                 legalize $moved
                 global_route -start_incremental
-                reroute [signal_nets [dict keys $moved]] trial_base 0
+                reroute [cell_nets [dict keys $moved]] trial_base 0
             }
         }
         pins {

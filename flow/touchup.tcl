@@ -422,18 +422,11 @@ proc reroute_nets {names} {
         }
     }
     if {[llength $moved] > 0} {
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
+        set names_moved {}
+        foreach inst $moved {
+            dict set names_moved [$inst getName] 1
         }
-        detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        check_placement -verbose
+        legalize $names_moved
     }
     set nets $names
     foreach inst $moved {
