@@ -26,11 +26,11 @@ ahead of the shootdown range gate's clock pin, repairs hold at the
 request and fill data inputs and setup at the response outputs against
 the mean clock arrival over the whole hierarchy, and moves three buffers
 off the west edge, and it then takes out 4,095 hold cells that the global
-route's estimate of the clock wires asked for. Run f6, the last clean
-build, repeats f5's layouts and the ECO revision of i15 byte for byte, and
-its hand-off equals f5's but for date stamps. The base revision's hand-off
-is written from run f6's layouts, the ECO revision's from run i17's (f6's
-base). The sign-off result of every level in f6 is given in the README: the base revision
+route's estimate of the clock wires asked for. Runs f6 and f7, the last
+clean builds, repeat f5's layouts and the ECO revision of i15 byte for
+byte, and their hand-off equals f5's but for date stamps. The base
+revision's hand-off is written from run f7's layouts, the ECO revision's
+from run i18's (f7's base). The sign-off result of every level in f7 is given in the README: the base revision
 gives SIGNOFF PASS at every level, and the I/O ECO revision's top does
 not, so its views are not fit for tape-out.
 

@@ -130,6 +130,6 @@ Top 96
    first reset, in 108 runs.
 
 What was not checked: gate-level runs of the mutants, and a formal proof of
-any of the six that remain. With the new test, run f6 (runs/signoff_f6.rst)
-counts ``u_resp``'s control mutants 19 of 20 caught (17 in f5), and its
+any of the six that remain. With the new test, runs f6 and f7 (runs/signoff_f6.rst)
+count ``u_resp``'s control mutants 19 of 20 caught (17 in f5), and its
 survivors are the six above.

@@ -148,3 +148,7 @@ f6,l1_bank,sign-off (make signoff from a clean checkout of fedf937; layouts equa
 f6,l1_resp,sign-off (make signoff from a clean checkout of fedf937; layouts equal to f5),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f6.rst
 f6,l1_cache,sign-off (make signoff from a clean checkout of fedf937; layouts equal to f5),6.9,0.0,6.9,4.9,2979,0,4954,86.4%,32623,signoff_f6.rst
 i17,l1_cache,io eco on f6's base (built by make signoff in run f6; DEF equal to i15),-31.2,-202.9,-31.2,0.2,not recorded,2067,not recorded,not recorded,not counted,io_eco.rst
+f7,l1_bank,sign-off (make signoff from a clean checkout of c7009ea; layouts equal to f6),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f7.rst
+f7,l1_resp,sign-off (make signoff from a clean checkout of c7009ea; layouts equal to f6),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f7.rst
+f7,l1_cache,sign-off (make signoff from a clean checkout of c7009ea; layouts equal to f6),6.9,0.0,6.9,4.9,2979,0,4954,86.4%,32623,signoff_f7.rst
+i18,l1_cache,io eco on f7's base (built by make signoff in run f7; DEF equal to i15),-31.2,-202.9,-31.2,0.2,not recorded,2067,not recorded,not recorded,not counted,io_eco.rst

@@ -14,49 +14,49 @@ what the shader core's integrator needs is in
 ![l1_cache routed: u_bank0 and u_bank1 above, u_bank2 and u_bank3 below, u_resp at the south](runs/l1_cache.png)
 
 **Status: the base revision is signed off at every level; the I/O ECO
-revision is not, and release 1.0 is not declared.** Run f6, one
-`make signoff` from a clean checkout of commit fedf937 (no step done by
+revision is not, and release 1.0 is not declared.** Run f7, one
+`make signoff` from a clean checkout of commit c7009ea (no step done by
 hand), gave SIGNOFF PASS at `l1_bank`, `l1_resp` and `l1_cache`. Five of
 the project's own checks pass on its layouts, flat timing across the
 hierarchy among them; the clock-tree check across the hierarchy does not.
 The I/O ECO revision builds, stays within its instance budgets and proves
 equal to the RTL, but does not route clean at the north-east corner, so
-its sign-off fails. The figures below come from run f6 unless a row names
-another run; the ECO revision's come from run i17, which f6 built (records
-in [runs/](runs/), run f6 in [runs/signoff_f6.rst](runs/signoff_f6.rst)).
-Every level's layout in f6, and the ECO revision's, is byte for byte that
-of run f5, and every sign-off figure equals f5's except u_resp's control
-mutants.
+its sign-off fails. The figures below come from run f7 unless a row names
+another run; the ECO revision's come from run i18, which f7 built (records
+in [runs/](runs/), run f7 in [runs/signoff_f7.rst](runs/signoff_f7.rst)
+and [runs/signoff_f6.rst](runs/signoff_f6.rst)). Every level's layout in
+f7, and the ECO revision's, is byte for byte that of runs f6 and f5, and
+every sign-off figure equals f5's except u_resp's control mutants.
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f6, sign-off |
-| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f6, sign-off |
-| core clock, top | 943 ps | setup +6.9 ps, hold +4.9 ps; 0 router violations, DRC and LVS clean; SIGNOFF PASS | f6, sign-off |
-| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f6 |
-| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f6 |
-| L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top; worst `l2req_ready` to the L2 output register, +6.9 ps | f6, sign-off |
-| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f6 |
-| port registers | within 5% of the period of the mean arrival | bank 22.1 ps, resp 22.8 ps, top 42.8 ps, worst of the three corners (at most 47.15) | f6, sign-off |
-| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.5 ps | f6, sign-off |
-| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f6 |
-| SLVT share | at most 25% a level | worst 17.5% (top) | f6, checks |
-| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f6, bench |
-| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f6, bench `workload` |
-| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f6, checks |
-| top channels | at most 10 um | 9.8 um; the outline check passes | f6, checks |
-| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f6, sign-off |
-| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.46% | f6, sign-off |
-| power | (no limit) | 200.7 mW at the typical corner on the sustained workload, partitions included | f6, sign-off |
-| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f6 |
-| scan | every chain shifts | 12 chains, 42,826 flops, pattern and complement shifted through each | f6, checks |
-| cells | bank about 20,000, resp 19,000, top 13,000 (estimates) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,354 / 32,623, of them 6,726 hold and delay cells (goals 25,000 and 3,000, open) | f6 |
+| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f7, sign-off |
+| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f7, sign-off |
+| core clock, top | 943 ps | setup +6.9 ps, hold +4.9 ps; 0 router violations, DRC and LVS clean; SIGNOFF PASS | f7, sign-off |
+| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f7 |
+| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f7 |
+| L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top; worst `l2req_ready` to the L2 output register, +6.9 ps | f7, sign-off |
+| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f7 |
+| port registers | within 5% of the period of the mean arrival | bank 22.1 ps, resp 22.8 ps, top 42.8 ps, worst of the three corners (at most 47.15) | f7, sign-off |
+| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.5 ps | f7, sign-off |
+| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f7 |
+| SLVT share | at most 25% a level | worst 17.5% (top) | f7, checks |
+| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f7, bench |
+| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f7, bench `workload` |
+| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f7, checks |
+| top channels | at most 10 um | 9.8 um; the outline check passes | f7, checks |
+| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f7, sign-off |
+| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.46% | f7, sign-off |
+| power | (no limit) | 200.7 mW at the typical corner on the sustained workload, partitions included | f7, sign-off |
+| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f7 |
+| scan | every chain shifts | 12 chains, 42,826 flops, pattern and complement shifted through each | f7, checks |
+| cells | bank about 20,000, resp 19,000, top 13,000 (estimates) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,354 / 32,623, of them 6,726 hold and delay cells (goals 25,000 and 3,000, open) | f7 |
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
-| flat timing across the hierarchy | met | setup +9.2 ps (func, slow), hold +2.6 ps (func, fast): PASS | f6, checks |
-| clock skew across the hierarchy | 47.2 ps | 101.5 ps (fast) and 131.5 ps (slow) over all sinks; the top's own registers spread over 93.7 ps at the fast corner, the bank's over 25.3 ps and u_resp's over 19.0 ps: FAIL | f6, checks |
-| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f6's base (run i17, built by f6, whose DEF equals i15's): 46 added and 584 moved, 630 of 3,262 top instances, 0 in the partitions, proved equal to the RTL; 2,067 router violations at the north-east corner, 56 shorts, setup -31.2 ps at a request clock gate's enable, clock-pin slew 92.9 ps; port skew 43.0 ps passes; sign-off OPEN (routing, DRC, LVS, slack, clocks, electrical, record) | i17 |
+| flat timing across the hierarchy | met | setup +9.2 ps (func, slow), hold +2.6 ps (func, fast): PASS | f7, checks |
+| clock skew across the hierarchy | 47.2 ps | 101.5 ps (fast) and 131.5 ps (slow) over all sinks; the top's own registers spread over 93.7 ps at the fast corner, the bank's over 25.3 ps and u_resp's over 19.0 ps: FAIL | f7, checks |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f7's base (run i18, built by f7, whose DEF equals i15's): 46 added and 584 moved, 630 of 3,262 top instances, 0 in the partitions, proved equal to the RTL; 2,067 router violations at the north-east corner, 56 shorts, setup -31.2 ps at a request clock gate's enable, clock-pin slew 92.9 ps; port skew 43.0 ps passes; sign-off OPEN (routing, DRC, LVS, slack, clocks, electrical, record) | i18 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
@@ -69,7 +69,7 @@ and its review table (findings T1 to T15 in
 (`make model`), the RTL at full size, frozen with its outline, the
 self-checking testbench (12 runs; lines and branches 100% at every level;
 mutants caught 28 of 30 at the bank, 29 of 30 at u_resp and 29 of 30 at
-the top in f6, and in control logic 20, 19 and 19 of 20; the six survivors
+the top in f7, and in control logic 20, 19 and 19 of 20; the six survivors
 are traced in [runs/mutant_survivors.rst](runs/mutant_survivors.rst)), the
 constraints of both modes, and CI. The base revision signs off at every
 level. The top's second floorplan
@@ -122,8 +122,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   instance budgets and proves the netlist equal to the RTL, but cannot
   route the north-east corner clean: 512 nets cross the north channel above
   `u_bank1` against 621 tracks (351 before the pins move). Run i15, built
-  by f5 and repeated byte for byte by f6 (i17), left 2,067 router violations and 56 shorts there, missed setup by
-  31.2 ps at a request clock gate's enable (i14: 335.3 ps on the fill
+  by f5 and repeated byte for byte by f6 and f7 (i17, i18), left 2,067
+  router violations and 56 shorts there, missed setup by 31.2 ps at a request clock gate's enable (i14: 335.3 ps on the fill
   inputs) and left clock-pin slew at 92.9 ps on the address registers
   moved beside their pins; the stage repeats exactly. Runs i5 to i15 tried
   pin groups, registers beside the pins and repairs ahead of the pins; none
@@ -138,7 +138,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   that only a base placed with the ECO's corner in its budget would leave
   free.
 - The hand-off of both revisions (`make BLOCK_VIEWS=routed handoff-base
-  handoff-eco`) was written from run f6's base layouts and run i17's ECO
+  handoff-eco`) was written from run f7's base layouts and run i18's ECO
   top, and both pass `scripts/handoff_check.sh`; the ECO revision's views
   are of a layout that does not sign off.
 - The partitions are still extracted by the layout tool, with vias at
