@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 26000
+cells = 13000
 
 [limits]
 ir_drop_pct = 1.0
