@@ -26,9 +26,41 @@ module hub_allocator
   logic [STORE_COUNT_BITS-1:0] store_credits_next;
   logic                        store_open;
   logic [3:0]                  eligible;
+  logic [3:0]                  waiting;
+  logic [3:0]                  next_turn;
+  logic [3:0]                  turn;
+  logic                        turn_held;
+  logic                        turn_open;
+
+  // a store head passed over for want of a store credit keeps its turn, and
+  // the next credit goes to it ahead of every other lane
+  assign waiting = candidate & head_store & {4{queue_open && !store_open}};
+  assign turn_open = turn_held && store_open;
+
+  rotating_arbiter #(
+    .WIDTH(4)
+  ) u_turn_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request(waiting),
+    .advance(!turn_held),
+    .grant  (next_turn)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_held <= 1'b0;
+      turn <= '0;
+    end else if (!turn_held) begin
+      turn_held <= |waiting;
+      turn <= next_turn;
+    end else if (grant && |(select & turn)) begin
+      turn_held <= 1'b0;
+    end
+  end
 
   // a store also needs room in the store data queue of this bank
-  assign eligible = candidate & {4{queue_open}} & (~head_store | {4{store_open}});
+  assign eligible = candidate & {4{queue_open}} & (~head_store | {4{store_open}}) & (~{4{turn_open}} | turn);
 
   rotating_arbiter #(
     .WIDTH(4)
