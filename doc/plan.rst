@@ -450,7 +450,12 @@ its input-queue credit count is not zero. A store also needs a credit of its
 bank's store data queue, and at most one store is granted a cycle over all
 banks, which is the rate of the L2 request port. When a bank's allocator
 selects a store that loses this cross-bank store slot, the bank grants
-nothing in that cycle and its round-robin pointer stays. The granted head drives the
+nothing in that cycle and its round-robin pointer stays. A store head that
+is passed over for want of a store data queue credit keeps its turn. A
+second round robin over such waiting heads holds the turn for one of them,
+and the bank's next store credit goes to that lane ahead of every other,
+while loads and other lanes are granted as usual until then. Every store
+lane therefore gets a share of its bank's stores. The granted head drives the
 bank's request pins through the crossbar with no register between, and the
 bank registers it at E1.
 
