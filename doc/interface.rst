@@ -133,9 +133,11 @@ page             VA[46:12]  4 KB page, the unit of a shootdown range
 A line is named by context and VA[46:7], a sector by context and VA[46:5].
 Equal addresses in different contexts are different lines. A set holds four
 lines, so a line is replaced only when a line request goes out for a fifth
-line of its set and bank. Which line then goes is the cache's choice. Two virtual pages
-that L2 maps to one physical page (aliases) are not kept coherent with each
-other.
+line of its set and bank. The lines are counted at the miss's place in the
+bank's order, and a line that a later shootdown, store or invalidate-all
+removes still counts. Which line then goes is the cache's choice. Two
+virtual pages that L2 maps to one physical page (aliases) are not kept
+coherent with each other.
 
 Loads
 -----
@@ -179,9 +181,10 @@ zero data and mask, and ``l2req_tag`` equal to {bank, index}, where bank is
 VA[8:7]. A tag is not reused until its four beats have been taken. L2 answers
 each line request with exactly four beats that carry its tag, one for each
 sector, in any order and at any time. Beats of different line requests may be
-interleaved. L2 must take ``l2req`` transfers in order and apply each
+interleaved. L2 must take ``l2req`` transfers in order. It must apply each
 write-through, byte by byte under its mask, before it reads the data for any
-later line request.
+later line request, and read the data of each line request before it applies
+any later write-through.
 
 The cache orders its L2 requests by line. Requests that one bank accepted in
 a given order reach ``l2req`` in that order, so a line request that follows a
@@ -269,11 +272,11 @@ APB registers
 
 The register space is 4 KB of 32-bit registers in the ``apb_clk`` domain.
 ``apb_pready`` is high whenever the APB domain is out of reset, so every
-transfer takes a setup and an access cycle. A read of an unmapped address, or
-a write to a read-only register, completes with ``apb_pslverr`` high and has
-no effect. A read with ``apb_pslverr`` high returns zero. Every address other
-than the seven below is unmapped, including those with ``apb_paddr[1:0]`` not
-zero. Reserved bits read 0 and ignore writes.
+transfer takes a setup and an access cycle. A read or write of an unmapped
+address, or a write to a read-only register, completes with ``apb_pslverr``
+high and has no effect. A read with ``apb_pslverr`` high returns zero. Every
+address other than the seven below is unmapped, including those with
+``apb_paddr[1:0]`` not zero. Reserved bits read 0 and ignore writes.
 
 ========= =================== ======== ================================ =============
 offset    name                access   content                          reset
@@ -282,7 +285,7 @@ offset    name                access   content                          reset
 0x004     ``CTRL``            RW       bit 0 enable, bit 1 invalidate   0x0000_0001
                                        all
 0x008     ``STATUS``          RO       bit 0 sweep busy, bits 15:8      0
-                                       loads waiting for L2
+                                       outstanding-load entries in use
 0x010     ``HITS``            RO       loads that hit                   0
 0x014     ``MISSES``          RO       loads that missed                0
 0x018     ``WRITETHROUGHS``   RO       write-throughs taken at          0
@@ -309,7 +312,10 @@ a load that joins a fill in flight counting as a miss. Counters are 32 bits
 and wrap. A read returns a snapshot taken at most 16 ``apb_clk`` cycles
 before its access cycle while the core is out of reset. Sweep busy is 1 while
 a shootdown (from its transfer to its ``sd_ack``), an invalidate-all or the
-reset sweep is in progress.
+reset sweep is in progress. Bits 15:8 give the outstanding-load table
+entries in use over the four banks. A load that sent a line request keeps
+its entry until the fourth beat of its line, also after it has been
+answered.
 
 Resets
 ------
@@ -317,10 +323,11 @@ Resets
 Both resets are asserted asynchronously at the pins and act through a
 synchronizer in their own domain. ``rst_n`` must be low for at least 8 rising
 edges of ``clk`` and ``apb_rst_n`` for at least 4 rising edges of ``apb_clk``.
-Both clocks must run during a reset. After the two synchronizer stages and
-the registered reset behind them, 8 cycles leave every core register held in
-reset for at least four edges, and 4 ``apb_clk`` cycles leave the APB
-registers held in reset for at least one.
+Both clocks must run during a reset. Outside a reset ``apb_clk`` may stop
+between APB transfers, and the core keeps serving requests. After the two
+synchronizer stages and the registered reset behind them, 8 cycles leave
+every core register held in reset for at least four edges, and 4 ``apb_clk``
+cycles leave the APB registers held in reset for at least one.
 
 A port accepts no transfer while its domain is in reset. Edges are counted
 in the domain's own clock. Taking the first edge at which the reset pin is
@@ -330,15 +337,15 @@ From edge 5 the domain is in reset, and the cache holds ``reqK_ready``,
 ``sd_ack`` low (core) or ``apb_pready`` low (APB). Taking the first edge at
 which the pin is sampled high again as release edge 1, the domain stays in
 reset through release edge 4. The core domain then runs its reset sweep,
-which writes every line invalid, and all core ports are ready again by
-release edge 64, unless an invalidate-all requested before the reset is
-started again and holds them off until it is done. ``apb_pready`` is high
-again by release edge 6. From release edge 5 on, no ready or valid output of
-the domain, ``sd_ack`` or ``apb_pslverr`` is unknown in a four-state
-simulation, whatever state the other domain is in, provided that each
-domain has been reset once since power-up. At power-up both resets must
-therefore be asserted, and neither may be released before the other has
-been asserted.
+which writes every line invalid. Each ready that the cache drives has been
+high at some edge by release edge 64, unless an invalidate-all requested
+before the reset, or written since, holds the ports until it is done.
+``apb_pready`` is high again by release edge 6. From release edge 5 on, no
+ready or valid output of the domain, ``sd_ack`` or ``apb_pslverr`` is
+unknown in a four-state simulation, whatever state the other domain is in,
+provided that each domain has been reset once since power-up. At power-up
+both resets must therefore be asserted, and neither may be released before
+the other has been asserted.
 
 A core reset drops every request in flight. Loads are not answered, and a
 store whose write-through was not taken at ``l2req`` before the reset is
