@@ -66,8 +66,8 @@ the top's own sign-off reads. The top's own registers spread over 90.1 ps
 at the fast corner, so its tree alone breaks the 47.2 ps bar.
 
 The ECO revision, built beside the base's sign-off runs as run i12
-(runs/io_eco.rst), counts 811 of 3,672 added or moved instances at the
-top and none in the partitions, and its proof ended EQUIVALENT. Its
+(runs/io_eco.rst), adds or moves 811 of the top's 36,722 instances (limit
+3,672) and none in the partitions, and its proof ended EQUIVALENT. Its
 sign-off ended SIGNOFF OPEN with 24 checks passed; routing, DRC, LVS,
 slack, clocks, electrical and record fail, each under its pending row
 (``runs/signoff/l1_cache_eco_f3.txt``). That stage stopped its repair

@@ -68,8 +68,8 @@ clock-tree check alone, whose cause and trials are in ``signoff/pending``
 (row ``clock_tree``) and runs/clock_tree_trials.rst.
 
 The ECO revision, built beside the base's sign-off runs as run i15
-(runs/io_eco.rst), counts 630 of 3,262 added or moved instances at the top
-and none in the partitions, and its proof ended EQUIVALENT. Its sign-off
+(runs/io_eco.rst), adds or moves 630 of the top's 32,628 instances (limit
+3,262) and none in the partitions, and its proof ended EQUIVALENT. Its sign-off
 ended SIGNOFF OPEN with 24 checks passed; routing, DRC, LVS, slack,
 clocks, electrical and record fail, each under its pending row
 (``runs/signoff/l1_cache_eco_f5.txt``), on the north-east corner above

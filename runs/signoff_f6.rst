@@ -42,7 +42,7 @@ is i15 again.
    * - ``l1_cache_eco``
      - SIGNOFF OPEN, 24 passed
      - -31.2 / +0.2
-     - 630 of 3,262 added or moved
+     - 630 of 32,628 added or moved (limit 3,262)
      - 29 of 30, 19 of 20
 
 The project checks give f5's results (``runs/signoff/checks_f6.txt``):

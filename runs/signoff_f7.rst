@@ -16,8 +16,8 @@ sign-off reports equals f6's but for the simulation times. The verdicts
 and the figures of the table in runs/signoff_f6.rst therefore stand for
 f7: ``l1_bank``, ``l1_resp`` and ``l1_cache`` give SIGNOFF PASS (29, 28
 and 30 checks passed), and ``l1_cache_eco`` gives SIGNOFF OPEN with 24
-passed. The ECO revision counts 630 of 3,262 instances added or moved at
-the top and none in the partitions, and its proof ended EQUIVALENT.
+passed. The ECO revision adds or moves 630 of the top's 32,628 instances
+(limit 3,262) and none in the partitions, and its proof ended EQUIVALENT.
 
 The project checks give f6's results (``runs/signoff/checks_f7.txt``).
 Every one passes but the clock-tree check, at 101.5 ps (fast) and 131.5 ps

@@ -56,7 +56,7 @@ every sign-off figure equals f5's except u_resp's control mutants.
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
 | flat timing across the hierarchy | met | setup +9.2 ps (func, slow), hold +2.6 ps (func, fast): PASS | f7, checks |
 | clock skew across the hierarchy | 47.2 ps | 101.5 ps (fast) and 131.5 ps (slow) over all sinks; the top's own registers spread over 93.7 ps at the fast corner, the bank's over 25.3 ps and u_resp's over 19.0 ps: FAIL | f7, checks |
-| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f7's base (run i18, built by f7, whose DEF equals i15's): 46 added and 584 moved, 630 of 3,262 top instances, 0 in the partitions, proved equal to the RTL; 2,067 router violations at the north-east corner, 56 shorts, setup -31.2 ps at a request clock gate's enable, clock-pin slew 92.9 ps; port skew 43.0 ps passes; sign-off OPEN (routing, DRC, LVS, slack, clocks, electrical, record) | i18 |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f7's base (run i18, built by f7, whose DEF equals i15's): 46 added and 584 moved, 630 of the top's 32,628 instances (limit 3,262), 0 in the partitions, proved equal to the RTL; 2,067 router violations at the north-east corner, 56 shorts, setup -31.2 ps at a request clock gate's enable, clock-pin slew 92.9 ps; port skew 43.0 ps passes; sign-off OPEN (routing, DRC, LVS, slack, clocks, electrical, record) | i18 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
