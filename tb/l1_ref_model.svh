@@ -116,6 +116,10 @@ class l1_ref_model;
   longint total_acknowledged;
   longint removed_lines_refetched;
 
+  // requests accepted and write-throughs taken, by lane, over the run
+  longint lane_accepted[4];
+  longint lane_written[4];
+
   function new(l2_memory memory, l2_stop l2, shootdown_initiator initiator);
     this.memory = memory;
     this.l2 = l2;
@@ -158,6 +162,10 @@ class l1_ref_model;
     total_line_requests = 0;
     total_acknowledged = 0;
     removed_lines_refetched = 0;
+    foreach (lane_accepted[i]) begin
+      lane_accepted[i] = 0;
+      lane_written[i] = 0;
+    end
     foreach (loads[i, j]) begin
       loads[i][j].busy = 0;
     end
@@ -245,6 +253,7 @@ class l1_ref_model;
     end
     loads[lane][id] = entry;
     loads_in_flight++;
+    lane_accepted[lane]++;
   endfunction
 
   function void store_accepted(int lane, bit [7:0] ctx, bit [46:0] va, bit [255:0] data, bit [31:0] mask);
@@ -261,6 +270,7 @@ class l1_ref_model;
     entry.mask = mask;
     pending[lane * 4 + int'(va[8:7])].push_back(entry);
     stores_in_flight++;
+    lane_accepted[lane]++;
     forget_line(key);
     if (stores_to_line.exists(key)) begin
       stores_to_line[key]++;
@@ -418,6 +428,7 @@ class l1_ref_model;
       store_written[entry.seq] = now;
       stores_in_flight--;
       total_stores++;
+      lane_written[found]++;
       if (stores_to_line.exists(key)) begin
         stores_to_line[key]--;
       end
