@@ -769,6 +769,186 @@
     default_l2();
   endtask
 
+  // store turns of a bank's allocator
+  // A store head needs a credit of its bank's store data queue, which comes back as the L2 request port sends a
+  // write-through. With L2 always ready, a store lane can be passed over at every credit while a loading lane of the
+  // bank keeps the allocator's pointer moving, so these runs hold lanes at one bank and count what each lane gets.
+
+  // lanes that offer a request to the bank of flood_line in every cycle, a new one as soon as the last is taken:
+  // a store to another line of the bank (sets 10 to 29) or a load of flood_line, which is present
+  bit    flood_on;
+  bit    flood_store [4];
+  bit    flood_load [4];
+  line_t flood_line;
+
+  task automatic flood_thread();
+    int bank = int'(flood_line.va[8:7]);
+    while (flood_on) begin
+      for (int k = 0; k < 4; k++) begin
+        if (lane_queue[k].size() == 0 && flood_store[k]) begin
+          push_store(k, flood_line.ctx, in_line(new_line(flood_line.ctx, bank, 10 + rng.below(20))));
+        end else if (lane_queue[k].size() == 0 && flood_load[k]) begin
+          push_load(k, flood_line.ctx, in_line(flood_line));
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic start_flood(line_t line, int load_lane, bit [3:0] store_lanes);
+    flood_line = line;
+    for (int k = 0; k < 4; k++) begin
+      flood_store[k] = store_lanes[k];
+      flood_load[k] = k == load_lane;
+    end
+    flood_on = 1;
+    fork
+      flood_thread();
+    join_none
+  endtask
+
+  task automatic stop_flood();
+    flood_on = 0;
+    for (int k = 0; k < 4; k++) begin
+      flood_store[k] = 0;
+      flood_load[k] = 0;
+    end
+    wait_idle();
+  endtask
+
+  function automatic void lane_counts(output longint accepted [4], output longint written [4]);
+    for (int k = 0; k < 4; k++) begin
+      accepted[k] = model.lane_accepted[k];
+      written[k] = model.lane_written[k];
+    end
+  endfunction
+
+  // each store lane has at least a fifth of the bank's write-throughs between two counts
+  function automatic void check_store_shares(string what, bit [3:0] store_lanes, longint cycles,
+                                             longint accepted_from [4], longint written_from [4],
+                                             longint accepted_to [4], longint written_to [4]);
+    longint accepted [4];
+    longint written [4];
+    longint total = 0;
+    string  counts;
+    for (int k = 0; k < 4; k++) begin
+      accepted[k] = accepted_to[k] - accepted_from[k];
+      written[k] = written_to[k] - written_from[k];
+      if (store_lanes[k]) begin
+        total += written[k];
+      end
+    end
+    counts = $sformatf("lanes 0 to 3 had %0d, %0d, %0d and %0d requests accepted and %0d, %0d, %0d and %0d write-throughs",
+                       accepted[0], accepted[1], accepted[2], accepted[3], written[0], written[1], written[2],
+                       written[3]);
+    $display("store turns, %s: in %0d cycles %s", what, cycles, counts);
+    if (total == 0) begin
+      model.error($sformatf("store turns, %s: no write-through in %0d cycles (%s)", what, cycles, counts));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (store_lanes[k] && written[k] * 5 < total) begin
+        model.error($sformatf("store turns, %s: lane %0d had %0d of the bank's %0d write-throughs in %0d cycles, under a fifth (%s)",
+                              what, k, written[k], total, cycles, counts));
+      end
+    end
+  endfunction
+
+  // the reported input: lane 0 brings line F of bank 2 in, then lane 3 loads F while lanes 0 and 1 store to other
+  // lines of the bank in every cycle, and 100 cycles in lane 2 offers one store to the bank, which must be written
+  // through within 300 cycles of its acceptance
+  task automatic store_turn_lone_store();
+    bit [7:0] ctx = 8'h6C;
+    int bank = 2;
+    line_t present = new_line(ctx, bank, 5);
+    line_t lone = new_line(ctx, bank, 7);
+    line_t lines[$];
+    longint start;
+    longint accepted_at;
+    longint requests_before;
+    longint accepted_from [4];
+    longint written_from [4];
+    longint accepted_to [4];
+    longint written_to [4];
+    int seq = -1;
+    lines.push_back(present);
+    fill_lines(lines);
+    requests_before = model.line_requests;
+    lane_counts(accepted_from, written_from);
+    start = cycle;
+    push_store(2, ctx, in_line(lone), start + 100);
+    start_flood(present, 3, 4'b0011);
+    while ((lane_queue[2].size() > 0 || lane_presenting[2]) && cycle < start + 150) begin
+      @(negedge clk);
+    end
+    accepted_at = cycle;
+    if (model.pending[2 * 4 + bank].size() == 1) begin
+      seq = model.pending[2 * 4 + bank][0].seq;
+    end
+    if (seq < 0) begin
+      model.error($sformatf("store turns: lane 2's store to bank %0d not accepted by cycle %0d", bank, cycle));
+    end else begin
+      while (!model.store_written.exists(seq) && cycle < accepted_at + 300) begin
+        @(negedge clk);
+      end
+      lane_counts(accepted_to, written_to);
+      if (model.store_written.exists(seq)) begin
+        $display("store turns: lane 2's store to bank %0d, accepted by cycle %0d, written through at cycle %0d", bank,
+                 accepted_at, model.store_written[seq]);
+      end else begin
+        model.error($sformatf("store turns: lane 2's store to bank %0d, accepted by cycle %0d, not written through by cycle %0d while lanes 0 and 1 store to the bank and lane 3 loads a present line of it; since cycle %0d lanes 0 to 2 had %0d, %0d and %0d write-throughs",
+                              bank, accepted_at, cycle, start, written_to[0] - written_from[0],
+                              written_to[1] - written_from[1], written_to[2] - written_from[2]));
+      end
+    end
+    wait_until(start + 600);
+    lane_counts(accepted_to, written_to);
+    stop_flood();
+    check_store_shares("lanes 0 and 1 store, lane 3 loads, lane 2 stores once", 4'b0011, 600, accepted_from,
+                       written_from, accepted_to, written_to);
+    if (model.line_requests != requests_before) begin
+      model.error($sformatf("store turns: %0d line requests while the loading lane read a present line",
+                            model.line_requests - requests_before));
+    end
+  endtask
+
+  // three lanes store to bank 2 in every cycle beside a lane that loads a present line of it, for each place of the
+  // loading lane; each store lane must have a fifth of the bank's write-throughs over 2000 cycles
+  task automatic store_turn_shares();
+    bit [7:0] ctx = 8'h6D;
+    int bank = 2;
+    line_t present = new_line(ctx, bank, 5);
+    line_t lines[$];
+    longint requests_before;
+    longint accepted_from [4];
+    longint written_from [4];
+    longint accepted_to [4];
+    longint written_to [4];
+    lines.push_back(present);
+    fill_lines(lines);
+    requests_before = model.line_requests;
+    for (int place = 0; place < 4; place++) begin
+      int load_lane = 3 - place;
+      bit [3:0] store_lanes = 4'b1111 & ~(4'b0001 << load_lane);
+      start_flood(present, load_lane, store_lanes);
+      wait_cycles(100);
+      lane_counts(accepted_from, written_from);
+      wait_cycles(2000);
+      lane_counts(accepted_to, written_to);
+      stop_flood();
+      check_store_shares($sformatf("lane %0d loads, the others store", load_lane), store_lanes, 2000, accepted_from,
+                         written_from, accepted_to, written_to);
+    end
+    if (model.line_requests != requests_before) begin
+      model.error($sformatf("store turns: %0d line requests while the loading lane read a present line",
+                            model.line_requests - requests_before));
+    end
+  endtask
+
+  task automatic test_store_turns();
+    store_turn_lone_store();
+    store_turn_shares();
+  endtask
+
   task automatic test_apb();
     bit [7:0] ctx = 8'h91;
     line_t resident[$];
@@ -1502,7 +1682,11 @@
       "latency": test_latency();
       "shootdown": test_shootdown();
       "races": test_races();
-      "backpressure": test_backpressure();
+      // sign-off takes twelve runs at most, so the backpressure run also carries the store turns
+      "backpressure": begin
+        test_backpressure();
+        test_store_turns();
+      end
       "apb": test_apb();
       "replacement": test_replacement();
       "random": test_random();
@@ -1510,6 +1694,7 @@
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "model_cases": test_model_cases();
+      "store_turns": test_store_turns();
       default: model.error($sformatf("no test named %s", name));
     endcase
     wait_idle();
