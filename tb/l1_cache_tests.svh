@@ -770,9 +770,8 @@
   endtask
 
   // store turns of a bank's allocator
-  // A store head needs a credit of its bank's store data queue, which comes back as the L2 request port sends a
-  // write-through. With L2 always ready, a store lane can be passed over at every credit while a loading lane of the
-  // bank keeps the allocator's pointer moving, so these runs hold lanes at one bank and count what each lane gets.
+  // A store credit comes back as the L2 request port sends a write-through. With L2 always ready, a store lane can be
+  // passed over at every credit while a loading lane keeps the allocator's pointer moving.
 
   // lanes that offer a request to the bank of flood_line in every cycle, a new one as soon as the last is taken:
   // a store to another line of the bank (sets 10 to 29) or a load of flood_line, which is present
@@ -853,7 +852,7 @@
     end
   endfunction
 
-  // the reported input: lane 0 brings line F of bank 2 in, then lane 3 loads F while lanes 0 and 1 store to other
+  // lane 0 brings line F of bank 2 in, then lane 3 loads F while lanes 0 and 1 store to other
   // lines of the bank in every cycle, and 100 cycles in lane 2 offers one store to the bank, which must be written
   // through within 300 cycles of its acceptance
   task automatic store_turn_lone_store();

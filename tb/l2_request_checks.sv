@@ -1,13 +1,6 @@
-// Checks inside the L2 request port, bound into it by the RTL runs of make sim
-// (tb/l1_cache_tb.f). The port offers a bank's write-through token to its
-// arbiter only once the store's data is in that bank's store data queue
-// (candidate = token_valid & (~token_write | data_valid)). The design holds
-// that this mask never holds a token back, because store data enters the queue
-// a cycle after grant while the token still passes through the bank's
-// pipeline. A queue head that is a write-through without its data fails the
-// run. The check reads the port's own queue flags, which a netlist does not
-// keep, and sign-off runs the bench on netlists and lets no bench reach inside
-// dut, so the bench files of designs/*.json leave it out.
+// Bound into the L2 request port by make sim only: it reads the port's own
+// queue flags, which a netlist does not keep, and sign-off lets no bench
+// reach inside the design.
 module l2_request_checks (
   input logic       clk,
   input logic       rst_n,
@@ -34,6 +27,7 @@ module l2_request_checks (
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    // a write-through token never waits at the head for its store data
     a_write_data: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
         !(token_valid[bank] && token_write[bank] && !data_valid[bank]))
       else begin
