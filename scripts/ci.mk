@@ -6,14 +6,14 @@ SIGNOFF ?= signoff
 SIGNOFF_OPTIONS := -j 4
 FLOORPLAN_CHECK ?= openroad -no_init -exit scripts/check_floorplan.tcl
 
-CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) ci-layout ci-synthesis \
+CI_STEPS := $(addprefix ci-function-,$(CI_LEVELS)) ci-sim ci-layout ci-synthesis \
     $(addprefix ci-early-,$(CI_LEVELS)) ci-floorplan ci-floorplan-bad ci-checks-selftest
 
 # a step writes its output to its own log, shows the end of it if it fails, and marks a pass
 ci_run = { $(1); } > $(CI_DIR)/$@.log 2>&1 || { tail -n 40 $(CI_DIR)/$@.log; exit 1; }
 ci_pass = touch $(CI_DIR)/$@.pass
 
-.PHONY: ci ci-layout ci-synthesis ci-floorplan ci-floorplan-bad check-floorplan-bad
+.PHONY: ci ci-sim ci-layout ci-synthesis ci-floorplan ci-floorplan-bad check-floorplan-bad
 
 # every step runs, and the run fails if any of them failed
 ci:
@@ -35,6 +35,11 @@ ci:
 function_run = $(SIGNOFF) run $(SIGNOFF_OPTIONS) signoff/$(1).toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/$(1)-function
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	@$(call ci_run,$(call function_run,$*) || { grep -q 'Text file busy' $(BUILD)/signoff/$*-function/report.json && $(call function_run,$*); })
+	@$(ci_pass)
+
+# the testbench's RTL runs, with the checks bound inside the design
+ci-sim:
+	@$(call ci_run,$(MAKE) --no-print-directory sim)
 	@$(ci_pass)
 
 # the bank through global placement, with its equivalence check

@@ -160,8 +160,8 @@ and can be removed at any time.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: design, bench, coverage and mutants at every level, the bank through global placement with its equivalence proof, the early sign-off runs, the floorplan and scan check and the self-test of the project's own checks |
-| `make sim` | every run of the testbench in the four-state simulator |
+| `make ci` | the test command that CI runs: design, bench, coverage and mutants at every level, the testbench's RTL runs with the L2 request port check bound in, the bank through global placement with its equivalence proof, the early sign-off runs, the floorplan and scan check and the self-test of the project's own checks |
+| `make sim` | every run of the testbench in the four-state simulator, with a check bound into the L2 request port that no write-through waits at a queue head for its store data |
 | `make model` | the two protocol models (outside CI) |
 | `make place` | every level through placement, with layout pictures |
 | `make gds-l1_bank views-l1_bank` | a partition to GDS and its LEF and Liberty views |
