@@ -29,13 +29,14 @@ module hub_allocator
   logic [3:0]                  waiting;
   logic [3:0]                  next_turn;
   logic [3:0]                  turn;
+  logic [3:0]                  turn_next;
   logic                        turn_held;
-  logic                        turn_open;
+  logic                        turn_held_next;
+  logic [3:0]                  turn_mask;
 
   // a store head passed over for want of a store credit keeps its turn, and
   // the next credit goes to it ahead of every other lane
   assign waiting = candidate & head_store & {4{queue_open && !store_open}};
-  assign turn_open = turn_held && store_open;
 
   rotating_arbiter #(
     .WIDTH(4)
@@ -47,20 +48,34 @@ module hub_allocator
     .grant  (next_turn)
   );
 
+  always_comb begin
+    turn_held_next = turn_held;
+    turn_next = turn;
+    if (!turn_held) begin
+      turn_held_next = |waiting;
+      turn_next = next_turn;
+    end else if (grant && |(select & turn)) begin
+      turn_held_next = 1'b0;
+    end
+  end
+
+  // The mask of lanes that may be granted is registered, so that the held
+  // turn adds no logic ahead of the arbiter on the request path. It holds
+  // every lane but the turn's while the turn is held and a store credit is free.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_held <= 1'b0;
       turn <= '0;
-    end else if (!turn_held) begin
-      turn_held <= |waiting;
-      turn <= next_turn;
-    end else if (grant && |(select & turn)) begin
-      turn_held <= 1'b0;
+      turn_mask <= '1;
+    end else begin
+      turn_held <= turn_held_next;
+      turn <= turn_next;
+      turn_mask <= ~{4{turn_held_next && store_credits_next != '0}} | turn_next;
     end
   end
 
   // a store also needs room in the store data queue of this bank
-  assign eligible = candidate & {4{queue_open}} & (~head_store | {4{store_open}}) & (~{4{turn_open}} | turn);
+  assign eligible = candidate & {4{queue_open}} & (~head_store | {4{store_open}}) & turn_mask;
 
   rotating_arbiter #(
     .WIDTH(4)
