@@ -121,12 +121,14 @@ set edge_keepout 14.0
 # corner (run m1). The touch-up repairs hold at these inputs against a
 # reference flat_hold_offset ps earlier, and setup at these outputs against
 # one flat_setup_offset ps earlier, with the outputs' budget of the
-# constraints (lane_out). Only the data and mask buses take the offset,
-# since each bit loads one register with over 200 ps of setup to spare:
-# padded as well, l2req_ready took 9.7 ps of setup from the L2 output
-# register's write bit (run m2).
+# constraints (lane_out). Only the request fields that are loaded into the
+# lane buffers and the fill data take the offset, since each bit loads one
+# register with over 200 ps of setup to spare: padded as well, l2req_ready
+# took 9.7 ps of setup from the L2 output register's write bit (run m2).
+# With the address, context and id bits left out, flat timing read hold at
+# six lane buffer entries from req?_va up to 2.7 ps short (run a4).
 set flat_hold_offset 20.0
-set flat_hold_inputs {req?_data* req?_mask* l2fill_data*}
+set flat_hold_inputs {req?_data* req?_mask* req?_va* req?_ctx* req?_id* l2fill_data*}
 set flat_setup_offset 26.0
 set flat_setup_outputs {resp?_valid resp?_data* resp?_id*}
 
