@@ -22,20 +22,20 @@ l1_cache,bench_hit_bytes_per_cycle,128
 l1_cache,bench_hit_latency_cycles,8
 l1_cache,bench_steady_end_ns,5115.8
 l1_cache,bench_steady_start_ns,2317
-l1_cache,cell_area_um2,4954.49
+l1_cache,cell_area_um2,5069.06
 l1_cache,core_area_um2,99917.3
 l1_cache,die_area_um2,101291
 l1_cache,excepted_endpoints,628
 l1_cache,exceptions,14
-l1_cache,hold_slack_ns,0.004943
+l1_cache,hold_slack_ns,0.007593
 l1_cache,max_delays_ns,0.943
 l1_cache,multicycles,3
 l1_cache,period_ns,0.943
-l1_cache,power_mw,200.664
-l1_cache,setup_slack_ns,0.006925
-l1_cache,synth_cells,16354
-l1_cache,timed_endpoints,38688
-l1_cache,wire_length_um,656037
+l1_cache,power_mw,200.671
+l1_cache,setup_slack_ns,0.025099
+l1_cache,synth_cells,16614
+l1_cache,timed_endpoints,38864
+l1_cache,wire_length_um,640341
 l1_resp,bench_cycles,6015
 l1_resp,bench_hit_bytes_per_cycle,128
 l1_resp,bench_hit_latency_cycles,8
