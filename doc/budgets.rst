@@ -309,7 +309,7 @@ with 29.2 ps to spare (run k1), so 15 ps moved from the top to the bank.
 The rebuilt bank (run b8) still missed, by 19.7 ps on the input-queue tail
 pointer, because its tree clocked those registers 47 ps before the mean
 arrival. Every bank layout kept since run b9 meets the budget, and the bank
-signs off with it in run f7. The synthesis estimate is well above the 650 ps
+signs off with it in run f9. The synthesis estimate is well above the 650 ps
 that :doc:`the plan <plan>` gives for this path (Pipeline and load hit
 path).
 

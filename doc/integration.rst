@@ -16,23 +16,20 @@ revision. Everything not listed under Port budgets and Pins is the same in
 both.
 
 The figures below come from run f0, a build of the second floorplan
-whose partitions and top, up to the top's final database, are byte for
-byte those of the final run f5, unless a row names another run. Run f5
-differs in the top's ECO stage, which hangs late leaves and the L2 output
-register's clock gate on earlier tree nets and adds port buffers and
-return repeaters, and in its touch-up, which hangs the fill buffer's two
-clock gates on a later net and gives them LVT masters, puts a buffer
-ahead of the shootdown range gate's clock pin, repairs hold at the
-request and fill data inputs and setup at the response outputs against
-the mean clock arrival over the whole hierarchy, and moves three buffers
-off the west edge, and it then takes out 4,095 hold cells that the global
-route's estimate of the clock wires asked for. Runs f6 and f7, the last
-clean builds, repeat f5's layouts and the ECO revision of i15 byte for
-byte, and their hand-off equals f5's but for date stamps. The base
-revision's hand-off is written from run f7's layouts, the ECO revision's
-from run i18's (f7's base). The sign-off result of every level in f7 is given in the README: the base revision
-gives SIGNOFF PASS at every level, and the I/O ECO revision's top does
-not, so its views are not fit for tape-out.
+whose partitions are byte for byte those of the final run f9, unless a row
+names another run. The top of run f9 differs in its RTL, whose allocators
+keep the turn of a store that waits for its store credit, and in its ECO
+stage, which hangs late leaves and the L2 output register's clock gate on
+earlier tree nets and adds port buffers and return repeaters, and in its
+touch-up, which repairs hold at the request data, mask, address, context
+and id inputs and the fill data inputs and setup at the response outputs
+against the mean clock arrival over the whole hierarchy, and then takes
+out 2,114 hold cells that the global route's estimate of the clock wires
+asked for. The base revision's hand-off is written from run f9's layouts,
+the ECO revision's from run i19's (f9's base). The sign-off result of
+every level in f9 is given in the README: the base revision gives SIGNOFF
+PASS at every level, and the I/O ECO revision's top does not, so its views
+are not fit for tape-out.
 
 Pins
 ----
@@ -662,7 +659,7 @@ names the level and ``clk`` and reads no other file.
    :header-rows: 1
    :widths: 22 12 22 22 22
 
-   * - constraints (slow corner, f5 layout)
+   * - constraints (slow corner, f9 layout)
      - mode
      - timed ends, setup and hold
      - worst setup slack
@@ -679,26 +676,26 @@ names the level and ``clk`` and reads no other file.
      - 13.8 ps
    * - ``l1_cache_func.sdc``
      - ``func``
-     - 19,481 and 19,336
-     - 7.7 ps
-     - 33.2 ps
+     - 19,569 and 19,424
+     - 25.9 ps
+     - 24.2 ps
    * - ``l1_cache_shift.sdc``
      - ``shift``
-     - 19,481 and 19,336
-     - 204.2 ps
-     - 33.2 ps
-   * - ``l1_cache_func.sdc``, ECO revision (run i15)
+     - 19,569 and 19,424
+     - 225.8 ps
+     - 24.2 ps
+   * - ``l1_cache_func.sdc``, ECO revision (run i19)
      - ``func``
-     - 19,481 and 19,336
-     - -17.5 ps
-     - 10.0 ps
+     - 19,569 and 19,424
+     - -21.9 ps
+     - 3.3 ps
 
-These figures come from the layouts of runs f5 and i15, with the SPEF that each
+These figures come from the layouts of runs f9 and i19, with the SPEF that each
 level's layout flow wrote and the routed views of the partitions, and the
 written constraints reproduce them exactly. They differ from those of
 sign-off, which extracts each layout itself and times hold at the fast
-corner. The setup slack that sign-off gave at the slow corner in run f5 is
-17.9 ps for the bank, 12.4 ps for ``u_resp`` and 6.9 ps for the top; the
+corner. The setup slack that sign-off gave at the slow corner in run f9 is
+17.9 ps for the bank, 12.4 ps for ``u_resp`` and 25.1 ps for the top; the
 partitions' and the ECO revision's SPEF leave the vias at 0 ohm, and
 ``u_resp``'s hand-off session reads 4.7 ps where its sign-off reads
 12.4 ps.

@@ -1411,7 +1411,7 @@ The cell counts of each level, with the flops behind them, are these:
      - 31,331, 27% (g2, global route only)
 
 The planned size of each level, with ``OLT_ENTRIES`` at 32, as the second
-floorplan builds it (run f0, the top after routing from run f5):
+floorplan builds it (run f0, the top from run f9):
 
 .. list-table::
    :header-rows: 1
@@ -1435,16 +1435,16 @@ floorplan builds it (run f0, the top after routing from run f5):
      - 2,138 hold cells once the chains go one clock net at a time (7,487
        before, run r20), and the fanout repair of the crossbar
    * - ``l1_cache``
-     - 16,354 (7,521)
-     - 32,623 (run f5)
+     - 16,614 (7,565)
+     - 32,782 (run f9)
      - 1
-     - 6,726 hold and delay cells on the inputs and on buses between far
+     - 6,964 hold and delay cells on the inputs and on buses between far
        branches of a tree about 500 ps deep, once the touch-up has taken
-       out the 4,095 that the global route's estimate of the clock wires
+       out the 2,114 that the global route's estimate of the clock wires
        asked for, and 1,052 response port buffers
    * - all
-     - 116,678 with four banks
-     - 164,842
+     - 116,938 with four banks
+     - 165,001
      -
      -
 

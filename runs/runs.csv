@@ -152,3 +152,15 @@ f7,l1_bank,sign-off (make signoff from a clean checkout of c7009ea; layouts equa
 f7,l1_resp,sign-off (make signoff from a clean checkout of c7009ea; layouts equal to f6),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f7.rst
 f7,l1_cache,sign-off (make signoff from a clean checkout of c7009ea; layouts equal to f6),6.9,0.0,6.9,4.9,2979,0,4954,86.4%,32623,signoff_f7.rst
 i18,l1_cache,io eco on f7's base (built by make signoff in run f7; DEF equal to i15),-31.2,-202.9,-31.2,0.2,not recorded,2067,not recorded,not recorded,not counted,io_eco.rst
+a1,l1_cache,top alone with the held store turn's mask ahead of the arbiter; through the ECO rounds and stopped,-346.2,-5664.9,-346.2,-0.4,not recorded,337082,6248,87.7%,48475,store_turns.rst
+a2,l1_cache,top alone of e94ef4a again on this machine (reference; the flow's figures of f7's layout),5.5,0.0,5.5,1.7,2979,0,4954,86.4%,32623,store_turns.rst
+a3,l1_cache,top alone with the held store turn's mask registered; to global route,-30.4,-92.2,not recorded,9.9,2315,not routed,5201,86.7%,34665,store_turns.rst
+f8,l1_bank,sign-off (make signoff from a clean checkout of aefce43; layouts equal to f7),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,store_turns.rst
+f8,l1_resp,sign-off (make signoff from a clean checkout of aefce43; layouts equal to f7),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,store_turns.rst
+f8,l1_cache,through the touch-up (make signoff from a clean checkout of aefce43); stopped before sign-off (flat timing in a4),5.7,0.0,5.7,not recorded,2315,0,5047,86.5%,32602,store_turns.rst
+a4,l1_cache,flat timing across the hierarchy on f8's layouts (FAIL on hold),8.9,0.0,8.9,-2.7,not recorded,0,5047,86.5%,32602,store_turns.rst
+a5,l1_cache,touch-up of fb5bcc6 on f8's ECO rounds; sign-off with --record (SIGNOFF PASS),25.1,0.0,25.1,7.6,2315,0,5069,86.5%,32782,store_turns.rst
+f9,l1_bank,sign-off (make signoff from a clean checkout of d357e20; layouts equal to f7),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f9.rst
+f9,l1_resp,sign-off (make signoff from a clean checkout of d357e20; layouts equal to f7),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f9.rst
+f9,l1_cache,sign-off (make signoff from a clean checkout of d357e20; DEF equal to a5),25.1,0.0,25.1,7.6,2315,0,5069,86.5%,32782,signoff_f9.rst
+i19,l1_cache,io eco on f9's base (built by make signoff in run f9),-27.9,-176.3,-27.9,-5.8,not recorded,2087,5069,86.5%,32819,io_eco.rst

@@ -14,49 +14,49 @@ what the shader core's integrator needs is in
 ![l1_cache routed: u_bank0 and u_bank1 above, u_bank2 and u_bank3 below, u_resp at the south](runs/l1_cache.png)
 
 **Status: the base revision is signed off at every level; the I/O ECO
-revision is not, and release 1.0 is not declared.** Run f7, one
-`make signoff` from a clean checkout of commit c7009ea (no step done by
+revision is not, and release 1.0 is not declared.** Run f9, one
+`make signoff` from a clean checkout of commit d357e20 (no step done by
 hand), gave SIGNOFF PASS at `l1_bank`, `l1_resp` and `l1_cache`. Five of
 the project's own checks pass on its layouts, flat timing across the
 hierarchy among them; the clock-tree check across the hierarchy does not.
 The I/O ECO revision builds, stays within its instance budgets and proves
 equal to the RTL, but does not route clean at the north-east corner, so
-its sign-off fails. The figures below come from run f7 unless a row names
-another run; the ECO revision's come from run i18, which f7 built (records
-in [runs/](runs/), run f7 in [runs/signoff_f7.rst](runs/signoff_f7.rst)
-and [runs/signoff_f6.rst](runs/signoff_f6.rst)). Every level's layout in
-f7, and the ECO revision's, is byte for byte that of runs f6 and f5, and
-every sign-off figure equals f5's except u_resp's control mutants.
+its sign-off fails. The figures below come from run f9 unless a row names
+another run; the ECO revision's come from run i19, which f9 built (records
+in [runs/](runs/), run f9 in [runs/signoff_f9.rst](runs/signoff_f9.rst)).
+The partitions' layouts in f9 are byte for byte those of run f7. The top
+was laid out again for the allocator's held store turns
+([runs/store_turns.rst](runs/store_turns.rst)).
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f7, sign-off |
-| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f7, sign-off |
-| core clock, top | 943 ps | setup +6.9 ps, hold +4.9 ps; 0 router violations, DRC and LVS clean; SIGNOFF PASS | f7, sign-off |
-| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f7 |
-| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f7 |
-| L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top; worst `l2req_ready` to the L2 output register, +6.9 ps | f7, sign-off |
-| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f7 |
-| port registers | within 5% of the period of the mean arrival | bank 22.1 ps, resp 22.8 ps, top 42.8 ps, worst of the three corners (at most 47.15) | f7, sign-off |
-| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.5 ps | f7, sign-off |
-| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f7 |
-| SLVT share | at most 25% a level | worst 17.5% (top) | f7, checks |
-| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f7, bench |
-| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f7, bench `workload` |
-| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f7, checks |
-| top channels | at most 10 um | 9.8 um; the outline check passes | f7, checks |
-| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f7, sign-off |
-| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.46% | f7, sign-off |
-| power | (no limit) | 200.7 mW at the typical corner on the sustained workload, partitions included | f7, sign-off |
-| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f7 |
-| scan | every chain shifts | 12 chains, 42,826 flops, pattern and complement shifted through each | f7, checks |
-| cells | bank about 20,000, resp 19,000, top 13,000 (estimates) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,354 / 32,623, of them 6,726 hold and delay cells (goals 25,000 and 3,000, open) | f7 |
+| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f9, sign-off |
+| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f9, sign-off |
+| core clock, top | 943 ps | setup +25.1 ps, hold +7.6 ps; 0 router violations, DRC and LVS clean; SIGNOFF PASS | f9, sign-off |
+| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f9 |
+| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f9 |
+| L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top; worst `l2req_ready` to the enable of the L2 output register's clock gate, +25.1 ps | f9, sign-off |
+| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f9 |
+| port registers | within 5% of the period of the mean arrival | bank 22.1 ps, resp 22.8 ps, top 41.0 ps, worst of the three corners (at most 47.15) | f9, sign-off |
+| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.6 ps | f9, sign-off |
+| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f9 |
+| SLVT share | at most 25% a level | worst 19.3% (top) | f9, checks |
+| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f9, bench |
+| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f9, bench `workload` |
+| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f9, checks |
+| top channels | at most 10 um | 9.8 um; the outline check passes | f9, checks |
+| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f9, sign-off |
+| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.47% | f9, sign-off |
+| power | (no limit) | 200.7 mW at the typical corner on the sustained workload, partitions included | f9, sign-off |
+| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f9 |
+| scan | every chain shifts | 12 chains, 42,870 flops, pattern and complement shifted through each | f9, checks |
+| cells | bank about 20,000, resp 19,000, top 13,000 (estimates, the locked settings; sign-off's size check allows 1.5 times as many synthesized cells) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,614 / 32,782, of them 6,964 hold and delay cells (goals 25,000 and 3,000, open); the size check passes at every level | f9, sign-off |
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
-| flat timing across the hierarchy | met | setup +9.2 ps (func, slow), hold +2.6 ps (func, fast): PASS | f7, checks |
-| clock skew across the hierarchy | 47.2 ps | 101.5 ps (fast) and 131.5 ps (slow) over all sinks; the top's own registers spread over 93.7 ps at the fast corner, the bank's over 25.3 ps and u_resp's over 19.0 ps: FAIL | f7, checks |
-| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f7's base (run i18, built by f7, whose DEF equals i15's): 46 added and 584 moved, 630 of the top's 32,628 instances (limit 3,262), 0 in the partitions, proved equal to the RTL; 2,067 router violations at the north-east corner, 56 shorts, setup -31.2 ps at a request clock gate's enable, clock-pin slew 92.9 ps; port skew 43.0 ps passes; sign-off OPEN (routing, DRC, LVS, slack, clocks, electrical, record) | i18 |
+| flat timing across the hierarchy | met | setup +19.7 ps (func, slow), hold +6.2 ps (shift, fast): PASS | f9, checks |
+| clock skew across the hierarchy | 47.2 ps | 95.5 ps (fast) and 110.7 ps (slow) over all sinks; the top's own registers spread over 95.5 ps at the fast corner, the bank's over 25.3 ps and u_resp's over 19.0 ps: FAIL | f9, checks |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f9's base (run i19, built by f9): 37 added and 683 moved, 720 of the top's 32,787 instances (limit 3,278), 0 in the partitions, proved equal to the RTL; 2,087 router violations at the north channel's east end and the north-east corner, 115 shorts, setup -27.9 ps at a request clock gate's enable and at `resp3_ready`, hold -5.8 ps at a request address input, clock-pin slew 93.9 ps; port skew 39.8 ps passes; sign-off OPEN (routing, DRC, LVS, slack, clocks, electrical, record) | i19 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
@@ -69,25 +69,29 @@ and its review table (findings T1 to T15 in
 (`make model`), the RTL at full size, frozen with its outline, the
 self-checking testbench (12 runs; lines and branches 100% at every level;
 mutants caught 28 of 30 at the bank, 29 of 30 at u_resp and 29 of 30 at
-the top in f7, and in control logic 20, 19 and 19 of 20; the six survivors
+the top in f9, and in control logic 20, 19 and 19 of 20; the six survivors
 are traced in [runs/mutant_survivors.rst](runs/mutant_survivors.rst)), the
-constraints of both modes, and CI. The base revision signs off at every
+constraints of both modes, and CI. A bank's allocator keeps the turn of a
+store head that waits for its store credit, so every store lane beside a
+loading lane gets a share of the bank's stores, and the testbench's store
+turn test fails on the allocator without it. The base revision signs off at every
 level. The top's second floorplan
 ([runs/top_second_floorplan.rst](runs/top_second_floorplan.rst)) routes
-clean (global route 2,979 tracks over, 0 router violations) with an IR
-drop of 0.46%. Its ECO stage ([runs/top_eco_closure.rst](runs/top_eco_closure.rst))
+clean (global route 2,315 tracks over, 0 router violations) with an IR
+drop of 0.47%. Its ECO stage ([runs/top_eco_closure.rst](runs/top_eco_closure.rst))
 brings the port registers within sign-off's window, buffers every port,
 adds repeaters to the returns at u_resp's pins and repairs on fresh
 extraction. The touch-up after it ([runs/top_touchup.rst](runs/top_touchup.rst))
 repairs the last misses on OpenROAD's extraction, which equals sign-off's:
 the layout tool's own extraction gives every via 0 ohm, and that, not the
 choice of the port budgets' reference register, was the whole of run f2's
-10 ps setup gap. The touch-up also repairs hold at the request and fill
-data inputs and setup at the response outputs against the earlier
+10 ps setup gap. The touch-up also repairs hold at the request data, mask,
+address, context and id inputs and the fill data inputs and setup at the
+response outputs against the earlier
 reference that flat timing across the hierarchy counts the port budgets
 from, so flat timing now passes, and it brings the shootdown registers
 later for their port skew (runs m1 to m5). It ends by taking out the
-4,095 hold cells that the global route's estimate of the clock wires asked
+hold cells (2,114 in f9) that the global route's estimate of the clock wires asked
 for and the routed top does not need, with the router clean and setup and
 hold kept ([runs/hold_trim.rst](runs/hold_trim.rst), runs x1 to x7). The skid buffer's checks in
 u_resp now stand outside synthesis with no branch for coverage to
@@ -99,10 +103,10 @@ signs off the ECO revision after the base.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The project's clock-tree check reads 101.5 ps (fast) and 131.5 ps (slow)
-  of skew over all sinks against 47.2 ps. The partitions' own trees spread
+- The project's clock-tree check reads 95.5 ps (fast) and 110.7 ps (slow)
+  of skew over all sinks against 47.2 ps (101.5 and 131.5 ps in f7). The partitions' own trees spread
   over 40.8 ps (bank) and 39.6 ps (u_resp) at the slow corner, which leaves
-  under 7 ps to align five partitions and the top's 7,338 registers, and a
+  under 7 ps to align five partitions and the top's 7,382 registers, and a
   buffer on a partition's clock feed adds 2.3 to 3.3 times as much at the
   slow corner as at the fast one, where the gaps to close stand at 1.1 to
   1.2 times. Trials of the tree builder's own options
@@ -110,8 +114,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   to 23 ps at 12 ps less setup, leave u_resp near 40 ps and the top's own
   tree at 56 ps or more before routing, so no full run was made with them;
   the bound needs a hand-built distribution at the top.
-- The top holds 6,726 hold and delay cells against the goal of 3,000,
-  and 32,623 cells against 25,000 (10,821 and 36,723 in run f4): the
+- The top holds 6,964 hold and delay cells against the goal of 3,000,
+  and 32,782 cells against 25,000 (10,821 and 36,723 in run f4): the
   derates on its 500 ps tree make every input ask for 50 to 80 ps.
 - u_resp buffers its return inputs up to 98 um inside its pins, so its pins
   load the banks' M7 returns with up to 32 fF. Buffered at the pins (run
@@ -120,25 +124,26 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The I/O ECO revision ([runs/io_eco.rst](runs/io_eco.rst)) moves the 617
   L2 ports to the east edge with the tree frozen, stays within its
   instance budgets and proves the netlist equal to the RTL, but cannot
-  route the north-east corner clean: 512 nets cross the north channel above
-  `u_bank1` against 621 tracks (351 before the pins move). Run i15, built
-  by f5 and repeated byte for byte by f6 and f7 (i17, i18), left 2,067
-  router violations and 56 shorts there, missed setup by 31.2 ps at a request clock gate's enable (i14: 335.3 ps on the fill
-  inputs) and left clock-pin slew at 92.9 ps on the address registers
-  moved beside their pins; the stage repeats exactly. Runs i5 to i15 tried
-  pin groups, registers beside the pins and repairs ahead of the pins; none
-  closed the corner. The global-route trials of run i16 (`make
-  io-eco-trials`) find the corner short in both directions: with the pins
-  moved, the north channel carries 414 to 423 nets before the corner, at
-  its usable capacity, and ec below the corner already carries 453 to 473
-  in the base. Request bits taken down through the channel between the
-  bank rows, the fill cluster's cells moved down ec or the pins reordered
-  only move the overflow from one to the other (the best trial leaves
-  1,937 tracks over). The corner needs about 100 to 150 horizontal tracks
-  that only a base placed with the ECO's corner in its budget would leave
-  free.
+  route the north-east corner clean: 457 nets, 292 of them on L2 request
+  ports, cross the north channel at its east end. Run i19, built by f9 on
+  the base with the allocator's held store turns, left 2,087 router
+  violations and 115 shorts there (i15 on f5's base: 2,067 and 56), missed
+  setup by 27.9 ps at a request clock gate's enable and at `resp3_ready`
+  and hold by 5.8 ps at a request address input, and left clock-pin slew
+  at 93.9 ps on the address registers moved beside their pins; the stage
+  repeats exactly. Runs i5 to i15 tried pin groups, registers beside the
+  pins and repairs ahead of the pins; none closed the corner. The
+  global-route trials of run i16 (`make io-eco-trials`, on f5's base) find
+  the corner short in both directions: with the pins moved, the north
+  channel carries 414 to 423 nets before the corner, at its usable
+  capacity, and ec below the corner already carries 453 to 473 in the
+  base. Request bits taken down through the channel between the bank rows,
+  the fill cluster's cells moved down ec or the pins reordered only move
+  the overflow from one to the other (the best trial leaves 1,937 tracks
+  over). The corner needs about 100 to 150 horizontal tracks that only a
+  base placed with the ECO's corner in its budget would leave free.
 - The hand-off of both revisions (`make BLOCK_VIEWS=routed handoff-base
-  handoff-eco`) was written from run f7's base layouts and run i18's ECO
+  handoff-eco`) was written from run f9's base layouts and run i19's ECO
   top, and both pass `scripts/handoff_check.sh`; the ECO revision's views
   are of a layout that does not sign off.
 - The partitions are still extracted by the layout tool, with vias at
