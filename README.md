@@ -89,8 +89,9 @@ choice of the port budgets' reference register, was the whole of run f2's
 address, context and id inputs and the fill data inputs and setup at the
 response outputs against the earlier
 reference that flat timing across the hierarchy counts the port budgets
-from, so flat timing now passes, and it brings the shootdown registers
-later for their port skew (runs m1 to m5). It ends by taking out the
+from, so flat timing now passes, and it hangs clock gates whose enables
+or port registers miss on other tree nets (runs m1 to m5; none needed it
+in f9). It ends by taking out the
 hold cells (2,114 in f9) that the global route's estimate of the clock wires asked
 for and the routed top does not need, with the router clean and setup and
 hold kept ([runs/hold_trim.rst](runs/hold_trim.rst), runs x1 to x7). The skid buffer's checks in
