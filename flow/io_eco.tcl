@@ -23,8 +23,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Setup is repaired 15 ps past zero and hold 2 ps, since the reroute moves
-# the slack of the changed nets by a few ps either way and sign-off read a
-# path across the north-east corner 9 ps worse than this stage (run i2).
+# the slack of the changed nets by a few ps either way.
 set setup_margin 15
 set hold_margin 2
 
@@ -214,9 +213,12 @@ proc touched_nets {cells_before pins_before changed} {
     lsort -unique $touched
 }
 
+# Each round, and the stage's end, is timed on OpenROAD's extraction, which
+# equals sign-off's (flow/checks.tcl), as is the base's SPEF that the stage
+# starts from. The layout tool's own extraction leaves the vias at 0 ohm and
+# reads the request address paths about 8 ps faster at the fast corner.
 proc extract {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}[extraction_options]
-    write_spef $::stage_dir/$name.spef
+    extract_to_spef $::stage_dir/$name.spef
     foreach scene {slow fast} {
         read_spef -corner $scene $::stage_dir/$name.spef
     }
@@ -279,15 +281,15 @@ proc repair_round {name} {
     # path still late, worst first, each buffer or delay cell of its path
     # takes the master that brings the end to the margin with the most hold
     # slack left on the paths through the cell, or else the one that gives
-    # the end the most setup slack. Hold through the cell stays at 6 ps,
-    # because sign-off read those respK_ready paths 3.6 ps worse than this
-    # stage. Each end costs about 10 s, and on this base the repair leaves
-    # some 900 ends under the margin, so the sweep takes late port paths
-    # alone and stops after sweep_ends of them (run i4 was still in it after
-    # 90 minutes). It counts ends, not seconds, so that the stage repeats
-    # exactly: stopped after 300 s, two runs on the same base swept 9 and 12
-    # ends in their first sweep, depending on the machine's load, and ended
-    # 1,585 and 1,632 router violations apart (run i12).
+    # the end the most setup slack. Hold through the cell stays at 6 ps, for
+    # the reroute that follows. Each end costs about 10 s, and on this base
+    # the repair leaves some 900 ends under the margin, so the sweep takes
+    # late port paths alone and stops after sweep_ends of them (run i4 was
+    # still in it after 90 minutes). It counts ends, not seconds, so that
+    # the stage repeats exactly: stopped after 300 s, two runs on the same
+    # base swept 9 and 12 ends in their first sweep, depending on the
+    # machine's load, and ended 1,585 and 1,632 router violations apart
+    # (run i12).
     unset_dont_use $delay_cells
     set short [late_ends $setup_margin]
     set late {}
@@ -362,6 +364,69 @@ north_cut io_eco_before
 io_eco_trial_hook base
 set cells_start [cell_state]
 set rerouted {}
+
+# lane input buffers beside their pins
+# An input whose one load is a buffer far from its pin leaves the wire
+# between them to the port's driver, whose delay on that wire counts
+# against the port's budget. Such buffers of the lane and shootdown inputs
+# that miss setup, over 20 um from their pins, move to the edge of the core
+# beside the pin, and the port's wire and the buffer's are routed and
+# extracted before the repair. On the base these are req0_valid's and
+# req3_valid's buffers, 65 and 50 um from their pins, whose paths end at
+# the enables of their lanes' slot clock gates and miss the ECO budget by
+# the most.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set far_inputs {}
+if {![info exists ::env(IO_ECO_TRIAL)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT" || !([string match {req?_*} $name] ||
+                [string match {resp?_ready} $name] || [string match {sd_*} $name])} {
+            continue
+        }
+        set iterms [[$bterm getNet] getITerms]
+        if {[llength $iterms] != 1} {
+            continue
+        }
+        set inst [[lindex $iterms 0] getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || ![string match BUF* [$master getName]]} {
+            continue
+        }
+        set path [lindex [find_timing_paths -from [get_ports $name] -path_delay max -scenes slow] 0]
+        if {$path eq "" || [get_property $path slack] >= 0} {
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance <= 20 * $dbu} {
+            continue
+        }
+        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {[$core yMin] + (min(max($pin_y, [$core yMin]), [$core yMax] - $row_height) - [$core yMin]) / $row_height * $row_height}]
+        dict set far_inputs [$inst getName] [list $x $y]
+        puts [format "io_eco: %s moves beside %s, from %.1f um away" [$inst getName] [$bterm getName] \
+            [expr {double($distance) / $dbu}]]
+    }
+    unset_case_analysis [get_ports scan_en]
+}
+if {[dict size $far_inputs] > 0} {
+    global_route -start_incremental
+    dict for {name location} $far_inputs {
+        [$block findInst $name] setLocation {*}$location
+    }
+    legalize $far_inputs
+    set input_route [cell_nets [dict keys $far_inputs]]
+    reroute $input_route io_eco_inputs [expr {$::env(ROUTE_SECONDS) / 4}]
+    lappend rerouted {*}$input_route
+    extract io_eco_inputs
+    port_paths io_eco_inputs
+}
 
 # lane ports first
 # The lane ports miss the ECO budgets on the base's own wires, and their
@@ -515,8 +580,6 @@ puts [format "io_eco: %d L2 pins on the east edge from y %.3f to %.3f um" [lleng
 # east edge of the core at the height of their new pins. Left at the north
 # edge, their nets climb into the north-east corner, where the request
 # wires already take every track.
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set input_cells {}
 foreach name $l2_ports {
     set bterm [$block findBTerm $name]
@@ -651,28 +714,49 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     }
 }
 
-# hold on the last wires
+# hold and limits on the last wires
 # Each round pads hold before its reroute, and the reroute can speed a path
 # up again: in run i6 the last route took l2fill_data[107] to its register
-# 12 ps under hold. Ends that miss hold on the final wires are padded here,
-# and only the nets of the new and moved cells are routed again.
-set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
-puts "io_eco: [llength $short] ends miss hold after the last round"
-if {[llength $short] > 0} {
+# 12 ps under hold. The reroute can also send a net round the north-east
+# corner, as it sent the scan enable net of twenty L2 address registers
+# over 304 um from its inverter there, 783 ps of slew, in run i21. Ends
+# that miss hold and pins over their slew or load limits on the final wires
+# are repaired here, the scan enable tree included, and only the nets of
+# the new and moved cells are routed again, in up to hold_passes passes,
+# counted so that the stage repeats exactly, until none is left.
+proc limit_misses {} {
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    regexp -all {VIOLATED} $report
+}
+set hold_passes 3
+for {set pass 1} {$pass <= $hold_passes} {incr pass} {
+    set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    set limits [limit_misses]
+    puts "io_eco: [llength $short] ends miss hold and $limits pins their slew or load limits before pass $pass"
+    if {[llength $short] == 0 && $limits == 0} {
+        break
+    }
     set cells_before [cell_state]
     set pins_before [net_pins]
     global_route -start_incremental
-    unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}$hold_repair_options
-    set_dont_use $delay_cells
-    set changed [changed_cells $cells_before hold]
+    if {$limits > 0} {
+        repair_design
+    }
+    if {[llength $short] > 0} {
+        unset_dont_use $delay_cells
+        repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}$hold_repair_options
+        set_dont_use $delay_cells
+    }
+    set changed [changed_cells $cells_before hold$pass]
     legalize $changed
     set touched [touched_nets $cells_before $pins_before $changed]
-    puts "io_eco: hold, [dict size $changed] cells changed, wires removed from [llength $touched] nets"
-    reroute $touched io_eco_hold [expr {$::env(ROUTE_SECONDS) / 4}]
+    puts "io_eco: pass $pass, [dict size $changed] cells changed, wires removed from [llength $touched] nets"
+    reroute $touched io_eco_hold$pass [expr {$::env(ROUTE_SECONDS) / 4}]
     lappend rerouted {*}$touched
-    extract io_eco_hold
+    extract io_eco_hold$pass
 }
+set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+puts "io_eco: [llength $short] ends miss hold and [limit_misses] pins their slew or load limits after the passes"
 
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "io_eco: $antennas antenna violations"
@@ -712,11 +796,7 @@ drt::check_drc -output_file $stage_dir/$level.drc
 set markers [count_markers $stage_dir/$level.drc]
 puts "io_eco: $markers DRC violations"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[extraction_options]
-write_spef $stage_dir/$level.spef
-foreach scene {slow fast} {
-    read_spef -corner $scene $stage_dir/$level.spef
-}
+extract $level
 
 report_stage io_eco
 report_corners io_eco
