@@ -164,3 +164,10 @@ f9,l1_bank,sign-off (make signoff from a clean checkout of d357e20; layouts equa
 f9,l1_resp,sign-off (make signoff from a clean checkout of d357e20; layouts equal to f7),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f9.rst
 f9,l1_cache,sign-off (make signoff from a clean checkout of d357e20; DEF equal to a5),25.1,0.0,25.1,7.6,2315,0,5069,86.5%,32782,signoff_f9.rst
 i19,l1_cache,io eco on f9's base (built by make signoff in run f9),-27.9,-176.3,-27.9,-5.8,not recorded,2087,5069,86.5%,32819,io_eco.rst
+i20,l1_cache,io eco on f9's base with the rounds on OpenROAD's extraction (dev run of 3eeecbc plus that change); sign-off of every check,-28.9,-131.2,-28.9,3.6,not recorded,2023,5081,86.6%,33071,io_eco.rst
+i21,l1_cache,i20 with the buffers of late lane inputs beside their pins; sign-off of every check,-26.9,-95.0,-26.9,4.0,not recorded,2042,5080,86.6%,33065,io_eco.rst
+i22,l1_cache,i21 with slew and load repaired on the last wires (the stage of 7090df9); sign-off of every check,-28.1,-102.3,-28.1,4.1,not recorded,1636,5080,86.6%,33075,io_eco.rst
+f10,l1_bank,sign-off (make signoff from a clean checkout of 4c29ae8; layouts equal to f9),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f10.rst
+f10,l1_resp,sign-off (make signoff from a clean checkout of 4c29ae8; layouts equal to f9),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f10.rst
+f10,l1_cache,sign-off (make signoff from a clean checkout of 4c29ae8; DEF equal to f9),25.1,0.0,25.1,7.6,2315,0,5069,86.5%,32782,signoff_f10.rst
+i23,l1_cache,io eco on f10's base (built by make signoff in run f10; DEF equal to i22),-28.1,-102.3,-28.1,4.1,not recorded,1636,5080,86.6%,33075,io_eco.rst
