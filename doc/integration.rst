@@ -16,8 +16,8 @@ revision. Everything not listed under Port budgets and Pins is the same in
 both.
 
 The figures below come from run f0, a build of the second floorplan
-whose partitions are byte for byte those of the final run f9, unless a row
-names another run. The top of run f9 differs in its RTL, whose allocators
+whose partitions are byte for byte those of the final run f10, unless a row
+names another run. The top of run f10 (byte for byte run f9's) differs in its RTL, whose allocators
 keep the turn of a store that waits for its store credit, and in its ECO
 stage, which hangs late leaves and the L2 output register's clock gate on
 earlier tree nets and adds port buffers and return repeaters, and in its
@@ -25,9 +25,9 @@ touch-up, which repairs hold at the request data, mask, address, context
 and id inputs and the fill data inputs and setup at the response outputs
 against the mean clock arrival over the whole hierarchy, and then takes
 out 2,114 hold cells that the global route's estimate of the clock wires
-asked for. The base revision's hand-off is written from run f9's layouts,
-the ECO revision's from run i19's (f9's base). The sign-off result of
-every level in f9 is given in the README: the base revision gives SIGNOFF
+asked for. The base revision's hand-off is written from run f10's layouts,
+the ECO revision's from run i23's (f10's base). The sign-off result of
+every level in f10 is given in the README: the base revision gives SIGNOFF
 PASS at every level, and the I/O ECO revision's top does not, so its views
 are not fit for tape-out.
 
@@ -633,9 +633,9 @@ run t7 its pick and that of the hand-off are 3.8 ps apart in arrival.
 
 ASAP7 has one set of extraction rules, which holds a single corner. Each
 level is therefore extracted once, and its three SPEF files are copies of
-that one extraction. The base top's SPEF comes from OpenROAD with the
-kit's via resistances, as sign-off extracts it; the partitions' SPEF and
-the ECO revision's come from the layout tool, which gives every via 0 ohm
+that one extraction. The SPEF of both tops, base and ECO revision, comes
+from OpenROAD with the kit's via resistances, as sign-off extracts it; the
+partitions' SPEF comes from the layout tool, which gives every via 0 ohm
 (runs/top_touchup.rst). For the bank's slow view that changed the clock
 insertion by 1.4 ps (258.8 against 257.4 ps); the top's tree, with its
 longer M5 to M7 wires, read about 4% later with the vias counted. Sign-off of run f0 also reads the same wire
@@ -659,7 +659,7 @@ names the level and ``clk`` and reads no other file.
    :header-rows: 1
    :widths: 22 12 22 22 22
 
-   * - constraints (slow corner, f9 layout)
+   * - constraints (slow corner, f10 layout)
      - mode
      - timed ends, setup and hold
      - worst setup slack
@@ -684,21 +684,22 @@ names the level and ``clk`` and reads no other file.
      - 19,569 and 19,424
      - 225.8 ps
      - 24.2 ps
-   * - ``l1_cache_func.sdc``, ECO revision (run i19)
+   * - ``l1_cache_func.sdc``, ECO revision (run i23)
      - ``func``
      - 19,569 and 19,424
-     - -21.9 ps
-     - 3.3 ps
+     - -27.9 ps
+     - 7.8 ps
 
-These figures come from the layouts of runs f9 and i19, with the SPEF that each
+These figures come from the layouts of runs f10 and i23, with the SPEF that each
 level's layout flow wrote and the routed views of the partitions, and the
 written constraints reproduce them exactly. They differ from those of
 sign-off, which extracts each layout itself and times hold at the fast
-corner. The setup slack that sign-off gave at the slow corner in run f9 is
+corner. The setup slack that sign-off gave at the slow corner in run f10 is
 17.9 ps for the bank, 12.4 ps for ``u_resp`` and 25.1 ps for the top; the
-partitions' and the ECO revision's SPEF leave the vias at 0 ohm, and
-``u_resp``'s hand-off session reads 4.7 ps where its sign-off reads
-12.4 ps.
+partitions' SPEF leaves the vias at 0 ohm, and ``u_resp``'s hand-off
+session reads 4.7 ps where its sign-off reads 12.4 ps. Both tops' SPEF
+comes from OpenROAD's extraction with the kit's via values, as sign-off's
+does.
 
 SRAM views
 ----------

@@ -14,49 +14,50 @@ what the shader core's integrator needs is in
 ![l1_cache routed: u_bank0 and u_bank1 above, u_bank2 and u_bank3 below, u_resp at the south](runs/l1_cache.png)
 
 **Status: the base revision is signed off at every level; the I/O ECO
-revision is not, and release 1.0 is not declared.** Run f9, one
-`make signoff` from a clean checkout of commit d357e20 (no step done by
+revision is not, and release 1.0 is not declared.** Run f10, one
+`make signoff` from a clean checkout of commit 4c29ae8 (no step done by
 hand), gave SIGNOFF PASS at `l1_bank`, `l1_resp` and `l1_cache`. Five of
 the project's own checks pass on its layouts, flat timing across the
 hierarchy among them; the clock-tree check across the hierarchy does not.
 The I/O ECO revision builds, stays within its instance budgets and proves
 equal to the RTL, but does not route clean at the north-east corner, so
-its sign-off fails. The figures below come from run f9 unless a row names
-another run; the ECO revision's come from run i19, which f9 built (records
-in [runs/](runs/), run f9 in [runs/signoff_f9.rst](runs/signoff_f9.rst)).
-The partitions' layouts in f9 are byte for byte those of run f7. The top
-was laid out again for the allocator's held store turns
-([runs/store_turns.rst](runs/store_turns.rst)).
+its sign-off fails. The figures below come from run f10 unless a row names
+another run; the ECO revision's come from run i23, which f10 built (records
+in [runs/](runs/), run f10 in [runs/signoff_f10.rst](runs/signoff_f10.rst)).
+The layouts of the base revision in f10 are byte for byte those of run f9,
+whose top was laid out again for the allocator's held store turns
+([runs/store_turns.rst](runs/store_turns.rst)); the partitions' are those
+of run f7.
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f9, sign-off |
-| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f9, sign-off |
-| core clock, top | 943 ps | setup +25.1 ps, hold +7.6 ps; 0 router violations, DRC and LVS clean; SIGNOFF PASS | f9, sign-off |
-| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f9 |
-| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f9 |
-| L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top; worst `l2req_ready` to the enable of the L2 output register's clock gate, +25.1 ps | f9, sign-off |
-| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f9 |
-| port registers | within 5% of the period of the mean arrival | bank 22.1 ps, resp 22.8 ps, top 41.0 ps, worst of the three corners (at most 47.15) | f9, sign-off |
-| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.6 ps | f9, sign-off |
-| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f9 |
-| SLVT share | at most 25% a level | worst 19.3% (top) | f9, checks |
-| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f9, bench |
-| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f9, bench `workload` |
-| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f9, checks |
-| top channels | at most 10 um | 9.8 um; the outline check passes | f9, checks |
-| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f9, sign-off |
-| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.47% | f9, sign-off |
-| power | (no limit) | 200.7 mW at the typical corner on the sustained workload, partitions included | f9, sign-off |
-| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f9 |
-| scan | every chain shifts | 12 chains, 42,870 flops, pattern and complement shifted through each | f9, checks |
-| cells | bank about 20,000, resp 19,000, top 13,000 (estimates, the locked settings; sign-off's size check allows 1.5 times as many synthesized cells) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,614 / 32,782, of them 6,964 hold and delay cells (goals 25,000 and 3,000, open); the size check passes at every level | f9, sign-off |
+| core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f10, sign-off |
+| core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f10, sign-off |
+| core clock, top | 943 ps | setup +25.1 ps, hold +7.6 ps; 0 router violations, DRC and LVS clean; SIGNOFF PASS | f10, sign-off |
+| request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f10 |
+| response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f10 |
+| L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top; worst `l2req_ready` to the enable of the L2 output register's clock gate, +25.1 ps | f10, sign-off |
+| shootdown in / out, APB | 380 / 420 ps, 50% of 10 ns | met at the top | f10 |
+| port registers | within 5% of the period of the mean arrival | bank 22.1 ps, resp 22.8 ps, top 41.0 ps, worst of the three corners (at most 47.15) | f10, sign-off |
+| clock-pin slew | 60 ps at typical | bank 26.6, resp 36.0, top 56.6 ps | f10, sign-off |
+| clock uncertainty, OCV | 28 / 8 ps, 5% (10% on SRAMs) | in every constraint set; sign-off's sdc check passes at every level | f10 |
+| SLVT share | at most 25% a level | worst 19.3% (top) | f10, checks |
+| load hit latency | at most 10 cycles | 8 cycles in every testbench run | f10, bench |
+| hit throughput | 128 bytes a cycle (goal at least 127) | 128.00 bytes a cycle | f10, bench `workload` |
+| utilization | bank 56%, resp 54% | outlines sized at 56.1% and 54.1%; 59.6% and 62.0% after repair and routing, within the outline check | f10, checks |
+| top channels | at most 10 um | 9.8 um; the outline check passes | f10, checks |
+| die (RTL freeze) | 101,291.5 um2 (locked goal) | 295.164 x 343.170 um, 101,291 um2; the goal passes at every level | f10, sign-off |
+| IR drop | 1% a level (2% in all) | bank 0.93%, resp 0.40%, top 0.47% | f10, sign-off |
+| power | (no limit) | 200.7 mW at the typical corner on the sustained workload, partitions included | f10, sign-off |
+| routing layers | M1 to M6 partitions, M1 to M7 top | held by the floorplan check and sign-off's routing check | f10 |
+| scan | every chain shifts | 12 chains, 42,870 flops, pattern and complement shifted through each | f10, checks |
+| cells | bank about 20,000, resp 19,000, top 13,000 (estimates, the locked settings; sign-off's size check allows 1.5 times as many synthesized cells) | bank 18,567 synthesized / 24,326 placed (`OLT_ENTRIES` = 32); resp 26,056 / 34,915; top 16,614 / 32,782, of them 6,964 hold and delay cells (goals 25,000 and 3,000, open); the size check passes at every level | f10, sign-off |
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
-| flat timing across the hierarchy | met | setup +19.7 ps (func, slow), hold +6.2 ps (shift, fast): PASS | f9, checks |
-| clock skew across the hierarchy | 47.2 ps | 95.5 ps (fast) and 110.7 ps (slow) over all sinks; the top's own registers spread over 95.5 ps at the fast corner, the bank's over 25.3 ps and u_resp's over 19.0 ps: FAIL | f9, checks |
-| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f9's base (run i19, built by f9): 37 added and 683 moved, 720 of the top's 32,787 instances (limit 3,278), 0 in the partitions, proved equal to the RTL; 2,087 router violations at the north channel's east end and the north-east corner, 115 shorts, setup -27.9 ps at a request clock gate's enable and at `resp3_ready`, hold -5.8 ps at a request address input, clock-pin slew 93.9 ps; port skew 39.8 ps passes; sign-off OPEN (routing, DRC, LVS, slack, clocks, electrical, record) | i19 |
+| flat timing across the hierarchy | met | setup +19.7 ps (func, slow), hold +6.2 ps (shift, fast): PASS | f10, checks |
+| clock skew across the hierarchy | 47.2 ps | 95.5 ps (fast) and 110.7 ps (slow) over all sinks; the top's own registers spread over 95.5 ps at the fast corner, the bank's over 25.3 ps and u_resp's over 19.0 ps: FAIL | f10, checks |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f10's base (run i23, built by f10): 293 added and 815 moved, 1,108 of the top's 32,787 instances (limit 3,278), 0 in the partitions, proved equal to the RTL; hold met at every corner (+4.1 ps, fast), slew and load met; 1,636 router violations, 1,609 of them at the north channel's east end and the north-east corner, 119 shorts, setup -28.1 ps at `resp3_ready` into u_resp, clock-pin slew 88.8 ps; port skew 38.7 ps passes; sign-off OPEN (routing, DRC, LVS, slack, clocks, record) | i23 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
@@ -69,7 +70,7 @@ and its review table (findings T1 to T15 in
 (`make model`), the RTL at full size, frozen with its outline, the
 self-checking testbench (12 runs; lines and branches 100% at every level;
 mutants caught 28 of 30 at the bank, 29 of 30 at u_resp and 29 of 30 at
-the top in f9, and in control logic 20, 19 and 19 of 20; the six survivors
+the top in f10, and in control logic 20, 19 and 19 of 20; the six survivors
 are traced in [runs/mutant_survivors.rst](runs/mutant_survivors.rst)), the
 constraints of both modes, and CI. A bank's allocator keeps the turn of a
 store head that waits for its store credit, so every store lane beside a
@@ -125,14 +126,20 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The I/O ECO revision ([runs/io_eco.rst](runs/io_eco.rst)) moves the 617
   L2 ports to the east edge with the tree frozen, stays within its
   instance budgets and proves the netlist equal to the RTL, but cannot
-  route the north-east corner clean: 457 nets, 292 of them on L2 request
-  ports, cross the north channel at its east end. Run i19, built by f9 on
-  the base with the allocator's held store turns, left 2,087 router
-  violations and 115 shorts there (i15 on f5's base: 2,067 and 56), missed
-  setup by 27.9 ps at a request clock gate's enable and at `resp3_ready`
-  and hold by 5.8 ps at a request address input, and left clock-pin slew
-  at 93.9 ps on the address registers moved beside their pins; the stage
-  repeats exactly. Runs i5 to i15 tried pin groups, registers beside the
+  route the north-east corner clean: about 455 nets, 294 of them on L2
+  request ports, cross the north channel at its east end. The stage times
+  and repairs its rounds on OpenROAD's extraction, as sign-off does, so
+  its hold and its slew and load limits hold at sign-off. Run i23, built
+  by f10, left 1,636 router violations, 1,609 of them there, and 119
+  shorts (i19 on the same base: 2,087 and 115), met hold at every corner
+  (i19: -5.8 ps at a request address input), and missed setup by 28.1 ps
+  at `resp3_ready` into u_resp, whose path is the port, its buffer and
+  u_resp's pin and misses the ECO's input budget before any cell moves
+  (i19: -27.9 ps at a request clock gate and at `resp3_ready`; the figure
+  moves by about 1 ps between layouts with the mean clock arrival that the
+  budget counts from). Clock-pin slew stays at 88.8 ps on the L2 output
+  register, whose address and context registers moved beside their pins
+  and lengthen the leaves that they share; the stage repeats exactly. Runs i5 to i15 tried pin groups, registers beside the
   pins and repairs ahead of the pins; none closed the corner. The
   global-route trials of run i16 (`make io-eco-trials`, on f5's base) find
   the corner short in both directions: with the pins moved, the north
@@ -144,7 +151,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   over). The corner needs about 100 to 150 horizontal tracks that only a
   base placed with the ECO's corner in its budget would leave free.
 - The hand-off of both revisions (`make BLOCK_VIEWS=routed handoff-base
-  handoff-eco`) was written from run f9's base layouts and run i19's ECO
+  handoff-eco`) was written from run f10's base layouts and run i23's ECO
   top, and both pass `scripts/handoff_check.sh`; the ECO revision's views
   are of a layout that does not sign off.
 - The partitions are still extracted by the layout tool, with vias at
