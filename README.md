@@ -129,7 +129,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   route the north-east corner clean: about 455 nets, 294 of them on L2
   request ports, cross the north channel at its east end. The stage times
   and repairs its rounds on OpenROAD's extraction, as sign-off does, so
-  its hold and its slew and load limits hold at sign-off. Run i23, built
+  the hold, slew and load that it repairs stay met at sign-off. Run i23, built
   by f10, left 1,636 router violations, 1,609 of them there, and 119
   shorts (i19 on the same base: 2,087 and 115), met hold at every corner
   (i19: -5.8 ps at a request address input), and missed setup by 28.1 ps
@@ -139,8 +139,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   moves by about 1 ps between layouts with the mean clock arrival that the
   budget counts from). Clock-pin slew stays at 88.8 ps on the L2 output
   register, whose address and context registers moved beside their pins
-  and lengthen the leaves that they share; the stage repeats exactly. Runs i5 to i15 tried pin groups, registers beside the
-  pins and repairs ahead of the pins; none closed the corner. The
+  and lengthen the leaves that they share; the stage repeats exactly.
+  Runs i5 to i15 tried pin groups, registers beside the pins and repairs
+  ahead of the pins; none closed the corner. The
   global-route trials of run i16 (`make io-eco-trials`, on f5's base) find
   the corner short in both directions: with the pins moved, the north
   channel carries 414 to 423 nets before the corner, at its usable
