@@ -221,6 +221,9 @@ checks-selftest:
 	    'small/small.lef is missing'; do \
 	    scripts/expect_fail.sh handoff "FAIL handoff: $$fault" scripts/handoff_check.sh $(CASES)/handoff tiny small || status=1; \
 	done; \
+	klayout -b -r $(CASES)/metal_gaps/make_case.rb -rd output=$(SELFTEST)/gaps_bad.gds > $(SELFTEST)/gaps_bad.log 2>&1 || status=1; \
+	scripts/expect_fail.sh metal_gaps 'FAIL metal_gaps: gaps_bad: M2.S.1 1, M2.S.3 0, M2.S.4-5 0, M3.S.1 1, M3.S.3 1, M3.S.4-5 1 ' \
+	    scripts/metal_gaps.sh $(SELFTEST)/gaps_bad.gds gaps_bad $(SELFTEST)/metal_gaps || status=1; \
 	scripts/expect_fail.sh eco_count_moved 'FAIL eco_count: eco_top 0 added, 3 moved, 3 of at most 2' \
 	    tclsh scripts/eco_count.tcl -skip 'FILLER*' eco_top 10 $(CASES)/eco_count/base.def \
 	    $(CASES)/eco_count/moved.def || status=1; \

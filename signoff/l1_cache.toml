@@ -13,6 +13,11 @@ synth = "build/l1_cache/synth/netlist.v"
 def = "build/l1_cache/eco/l1_cache.def"
 gds = "build/l1_cache/eco/l1_cache.gds"
 
+# The project's deck: M2 and M3 gaps at short edges, which the kit's deck
+# does not measure, over the whole die (comments in the deck)
+[decks]
+own = ["signoff/metal_gaps.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l1_cache.sdc"]

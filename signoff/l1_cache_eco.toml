@@ -16,6 +16,11 @@ synth = "build/l1_cache/synth/netlist.v"
 def = "build/l1_cache/$stage/l1_cache.def"
 gds = "build/l1_cache/$stage/l1_cache.gds"
 
+# The project's deck: M2 and M3 gaps at short edges, which the kit's deck
+# does not measure, over the whole die (comments in the deck)
+[decks]
+own = ["signoff/metal_gaps.drc"]
+
 # The ECO revision starts from the routed base revision. Its L2 ports move
 # to the east edge and the repair resizes and moves cells of the top, so the
 # ports, the logic, the clock tree, the outline and the other pins stay.

@@ -6,6 +6,11 @@ synth = "build/l1_resp/synth/netlist.v"
 def = "build/l1_resp/eco/l1_resp.def"
 gds = "build/l1_resp/eco/l1_resp.gds"
 
+# The project's deck: M2 and M3 gaps at short edges, which the kit's deck
+# does not measure, over the whole die (comments in the deck)
+[decks]
+own = ["signoff/metal_gaps.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l1_resp.sdc"]
