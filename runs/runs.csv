@@ -171,3 +171,10 @@ f10,l1_bank,sign-off (make signoff from a clean checkout of 4c29ae8; layouts equ
 f10,l1_resp,sign-off (make signoff from a clean checkout of 4c29ae8; layouts equal to f9),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f10.rst
 f10,l1_cache,sign-off (make signoff from a clean checkout of 4c29ae8; DEF equal to f9),25.1,0.0,25.1,7.6,2315,0,5069,86.5%,32782,signoff_f10.rst
 i23,l1_cache,io eco on f10's base (built by make signoff in run f10; DEF equal to i22),-28.1,-102.3,-28.1,4.1,not recorded,1636,5080,86.6%,33075,io_eco.rst
+f11,l1_bank,sign-off (make signoff from a clean checkout of 7b25828; figures equal to f10; the run was stopped during the top's sign-off),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f12.rst
+f11,l1_resp,sign-off (make signoff from a clean checkout of 7b25828; figures equal to f10),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f12.rst
+i24,l1_cache,io eco built by run f11 on its base; the stage's own figures (its sign-off was not run),-28.0,-101.6,-28.0,4.2,not recorded,1633,not recorded,not recorded,not recorded,io_eco.rst
+f12,l1_bank,sign-off (make signoff from a clean checkout of 2cea0d0; figures equal to f10; no gap marker),17.9,0.0,17.9,8.3,not recorded,0,4194,59.6%,24326,signoff_f12.rst
+f12,l1_resp,sign-off (make signoff from a clean checkout of 2cea0d0; figures equal to f10; no gap marker),12.4,0.0,12.4,9.3,not recorded,0,6110,62.0%,34915,signoff_f12.rst
+f12,l1_cache,sign-off (make signoff from a clean checkout of 2cea0d0; figures equal to f10; no gap marker),25.1,0.0,25.1,7.6,2315,0,5069,86.5%,32782,signoff_f12.rst
+i25,l1_cache,io eco on f12's base (built by make signoff in run f12); sign-off of every check; 143 gap markers,-27.4,-97.8,-27.4,3.2,not recorded,1999,5080,86.6%,33067,io_eco.rst
