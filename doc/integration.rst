@@ -16,8 +16,9 @@ revision. Everything not listed under Port budgets and Pins is the same in
 both.
 
 The figures below come from run f0, a build of the second floorplan
-whose partitions are byte for byte those of the final run f10, unless a row
-names another run. The top of run f10 (byte for byte run f9's) differs in its RTL, whose allocators
+whose partitions are byte for byte those of run f10, unless a row
+names another run; the last full run, f12, repeats f10's sign-off figures
+at every level of the base revision. The top of run f10 (byte for byte run f9's) differs in its RTL, whose allocators
 keep the turn of a store that waits for its store credit, and in its ECO
 stage, which hangs late leaves and the L2 output register's clock gate on
 earlier tree nets and adds port buffers and return repeaters, and in its
@@ -26,7 +27,9 @@ and id inputs and the fill data inputs and setup at the response outputs
 against the mean clock arrival over the whole hierarchy, and then takes
 out 2,114 hold cells that the global route's estimate of the clock wires
 asked for. The base revision's hand-off is written from run f10's layouts,
-the ECO revision's from run i23's (f10's base). The sign-off result of
+the ECO revision's from run i23's (f10's base); the last run's ECO
+revision, i25, is another layout of the same stage, whose router stops by
+the time left, and its hand-off was not written. The sign-off result of
 every level in f10 is given in the README: the base revision gives SIGNOFF
 PASS at every level, and the I/O ECO revision's top does not, so its views
 are not fit for tape-out.

@@ -4,7 +4,7 @@
 #
 # Why it is needed: sign-off's ASAP7 deck measures the M1 to M3 spacing rules
 # with a filter on edge length. Its S.1 (18 nm) drops every marker that
-# touches an edge of 36 nm or less, and its S.2 to S.5 drop those that touch
+# touches an edge under 36 nm, and its S.2 to S.5 drop those that touch
 # an edge of another length class, so a gap at a wire's end, a via's landing
 # or any other short edge is never reported, however small. Sign-off also
 # reads only a fifth of the windows of a die as large as the top's. This

@@ -14,16 +14,20 @@ what the shader core's integrator needs is in
 ![l1_cache routed: u_bank0 and u_bank1 above, u_bank2 and u_bank3 below, u_resp at the south](runs/l1_cache.png)
 
 **Status: the base revision is signed off at every level; the I/O ECO
-revision is not, and release 1.0 is not declared.** Run f10, one
-`make signoff` from a clean checkout of commit 4c29ae8 (no step done by
-hand), gave SIGNOFF PASS at `l1_bank`, `l1_resp` and `l1_cache`. Five of
+revision is not, and release 1.0 is not declared.** Run f12, one
+`make signoff` from a clean checkout of commit 2cea0d0 (no step done by
+hand), gave SIGNOFF PASS at `l1_bank`, `l1_resp` and `l1_cache`, with the
+project's M2 and M3 gap deck in each level's DRC. Five of
 the project's own checks pass on its layouts, flat timing across the
 hierarchy among them; the clock-tree check across the hierarchy does not.
 The I/O ECO revision builds, stays within its instance budgets and proves
 equal to the RTL, but does not route clean at the north-east corner, so
 its sign-off fails. The figures below come from run f10 unless a row names
-another run; the ECO revision's come from run i23, which f10 built (records
-in [runs/](runs/), run f10 in [runs/signoff_f10.rst](runs/signoff_f10.rst)).
+another run: f12 repeated every sign-off figure and project check of f10 at
+each level of the base revision (sign-off's record check passes at each).
+The ECO revision's come from run i25, which f12 built (records in
+[runs/](runs/), runs f10 and f12 in [runs/signoff_f10.rst](runs/signoff_f10.rst)
+and [runs/signoff_f12.rst](runs/signoff_f12.rst)).
 The layouts of the base revision in f10 are byte for byte those of run f9,
 whose top was laid out again for the allocator's held store turns
 ([runs/store_turns.rst](runs/store_turns.rst)); the partitions' are those
@@ -36,6 +40,7 @@ of run f7.
 | core clock, bank | 943 ps, setup and hold met at every corner and mode | setup +17.9 ps, hold +8.3 ps; SIGNOFF PASS | f10, sign-off |
 | core clock, response partition | 943 ps | setup +12.4 ps, hold +9.3 ps; SIGNOFF PASS | f10, sign-off |
 | core clock, top | 943 ps | setup +25.1 ps, hold +7.6 ps; 0 router violations, DRC and LVS clean; SIGNOFF PASS | f10, sign-off |
+| M2 and M3 gaps over the whole die | none under 18 nm, and none under 27 / 31 nm between line ends (the kit's spacing rules) | none at any level of the base revision; 143 in the ECO revision, all at its router violations | f12, sign-off (the project's deck) |
 | request input / ready output delay | 380 / 420 ps (ECO 470 / 515) | met at the top | f10 |
 | response output / ready input delay | 420 / 380 ps (ECO 515 / 470) | met; every response port has a top buffer in the response exit | f10 |
 | L2 fill and request delay | 420 ps, north edge (ECO east edge) | met at the top; worst `l2req_ready` to the enable of the L2 output register's clock gate, +25.1 ps | f10, sign-off |
@@ -57,7 +62,7 @@ of run f7.
 | 32 SRAM macros | 4 tag and 4 data a bank | 32 | all |
 | flat timing across the hierarchy | met | setup +19.7 ps (func, slow), hold +6.2 ps (shift, fast): PASS | f10, checks |
 | clock skew across the hierarchy | 47.2 ps | 95.5 ps (fast) and 110.7 ps (slow) over all sinks; the top's own registers spread over 95.5 ps at the fast corner, the bank's over 25.3 ps and u_resp's over 19.0 ps: FAIL | f10, checks |
-| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f10's base (run i23, built by f10): 293 added and 815 moved, 1,108 of the top's 32,787 instances (limit 3,278), 0 in the partitions, proved equal to the RTL; hold met at every corner (+4.1 ps, fast), slew and load met; 1,636 router violations, 1,609 of them at the north channel's east end and the north-east corner, 119 shorts, setup -28.1 ps at `resp3_ready` into u_resp, clock-pin slew 88.8 ps; port skew 38.7 ps passes; sign-off OPEN (routing, DRC, LVS, slack, clocks, record) | i23 |
+| I/O ECO revision | ECO column, tree frozen, 3% / 10% of instances | on run f12's base (run i25, built by f12): 285 added and 814 moved, 1,099 of the top's 32,787 instances (limit 3,278), 0 in the partitions, proved equal to the RTL; hold met at every corner (+3.2 ps, fast), slew and load met; 1,999 router violations in sign-off's count, 1,996 of them at the north channel's east end and the north-east corner, with 143 M2 and M3 gaps and 410 markers of the kit's deck there, 99 shorts, setup -27.4 ps at `resp3_ready` into u_resp, clock-pin slew 87.3 ps; port skew 38.9 ps passes; sign-off OPEN (routing, DRC, LVS, slack, clocks, record) | i25 |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so those
 figures are estimates.
@@ -129,17 +134,25 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   route the north-east corner clean: about 455 nets, 294 of them on L2
   request ports, cross the north channel at its east end. The stage times
   and repairs its rounds on OpenROAD's extraction, as sign-off does, so
-  the hold, slew and load that it repairs stay met at sign-off. Run i23, built
-  by f10, left 1,636 router violations, 1,609 of them there, and 119
-  shorts (i19 on the same base: 2,087 and 115), met hold at every corner
-  (i19: -5.8 ps at a request address input), and missed setup by 28.1 ps
+  the hold, slew and load that it repairs stay met at sign-off. Run i25, built
+  by f12, left 1,999 router violations in sign-off's count (1,625 in the
+  router's own), 1,996 of them there, and 99 shorts (i23 on f10's base:
+  1,636 and 119), met hold at every corner, and missed setup by 27.4 ps
   at `resp3_ready` into u_resp, whose path is the port, its buffer and
   u_resp's pin and misses the ECO's input budget before any cell moves
-  (i19: -27.9 ps at a request clock gate and at `resp3_ready`; the figure
+  (i23: -28.1 ps; the figure
   moves by about 1 ps between layouts with the mean clock arrival that the
-  budget counts from). Clock-pin slew stays at 88.8 ps on the L2 output
-  register, whose address and context registers moved beside their pins
-  and lengthen the leaves that they share; the stage repeats exactly.
+  budget counts from). At those violations the project's deck finds 143
+  M2 and M3 gaps (16 and 8 under 18 nm, 101 and 18 between line ends under
+  31 nm), which sign-off's deck does not report, and the kit's deck, on the
+  fifth of the die that sign-off reads, 410 markers on M4 to V6
+  ([runs/l1_cache_eco_gaps.png](runs/l1_cache_eco_gaps.png)). Clock-pin
+  slew stays at 87.3 ps, worst on the L2 output register, whose address
+  and context registers moved beside their pins and lengthen the leaves
+  that they share. The stage does not repeat exactly from run to run:
+  its router stops each route by the time left (`ROUTE_SECONDS`), so a
+  slower or busier machine ends at another round (i24, the same commit's
+  stage in run f11, beside other jobs: 1,098 instances, 152 gaps).
   Runs i5 to i15 tried pin groups, registers beside the pins and repairs
   ahead of the pins; none closed the corner. The
   global-route trials of run i16 (`make io-eco-trials`, on f5's base) find
@@ -188,3 +201,20 @@ and can be removed at any time.
 The sign-off configurations are in [signoff/](signoff/), with the locked
 limits beside them and the open items in `signoff/pending`. Only SIGNOFF PASS
 from `signoff run` counts as signed off.
+
+Sign-off's DRC on ASAP7 runs the flow's KLayout deck, whose M1 to M3
+spacing rules drop each marker that touches an edge of another length
+class than the rule's (S.1, 18 nm, any edge under 36 nm), so a gap at a
+line end or a via's landing is not reported, however small; on
+the top it also reads only a fifth of the 10 um windows (210 of 1,050),
+which `--seed` draws. The project's deck
+[signoff/metal_gaps.drc](signoff/metal_gaps.drc) stands in for those
+gaps: every level's configuration runs it through `decks.own`, on M2 and
+M3 over the whole die, for gaps under 18 nm at any edge and line ends
+closer than 27 or 31 nm, and `checks-selftest` sees it catch a gap of
+each kind in a generated layout. It does not measure the 25 nm between a
+line end and a long edge, which the router's rules do not ask (the deck's
+comments give the reason), nor M1. The kit's other rules are read on the
+drawn windows alone; the router's own check, over the whole die, finds
+nothing in the base revision. `make eco-gap-picture` draws the ECO
+revision's gaps.
