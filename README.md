@@ -211,8 +211,9 @@ which `--seed` draws. The project's deck
 [signoff/metal_gaps.drc](signoff/metal_gaps.drc) stands in for those
 gaps: every level's configuration runs it through `decks.own`, on M2 and
 M3 over the whole die, for gaps under 18 nm at any edge and line ends
-closer than 27 or 31 nm, and `checks-selftest` sees it catch a gap of
-each kind in a generated layout. It does not measure the 25 nm between a
+closer than 27 or 31 nm, and `checks-selftest` sees it catch each kind of
+gap in a generated layout (S.1 on M2 and M3, S.3 and S.4-5 on M3), and
+pass over a pair at exactly 18 nm. It does not measure the 25 nm between a
 line end and a long edge, which the router's rules do not ask (the deck's
 comments give the reason), nor M1. The kit's other rules are read on the
 drawn windows alone; the router's own check, over the whole die, finds
